@@ -1,0 +1,452 @@
+Plumbline-PRC design specification
+===================================
+
+Plumbline-PRC computes the multicast precoding weights of one 16-beam
+precoding cluster. It keeps an exponentially averaged 16x16 complex
+covariance for each of 32 multicast groups. On each schedule command it finds
+the dominant eigenvector of every scheduled group by the power method, forms
+the coupling gains between the scheduled groups, balances their powers for
+max-min fairness and streams the scaled weight vectors to the beamforming
+network. The block is one flat level, ``plumbline``, hardened in ASAP7 at
+1.35 GHz with 18 SRAM macros.
+
+The ports, the register map and the ordering rules seen from outside are
+given in :doc:`interface`. This document gives the arithmetic, the
+architecture, the budgets, the floorplan and the clocking. The reference
+model (``model/plumbline.py``) implements the arithmetic below and is
+bit-exact with the RTL.
+
+Parameters
+----------
+
+=================  ==========  ==================================================
+Name               Value       Meaning
+=================  ==========  ==================================================
+``LANES``          8           complex MAC lanes (4 is accepted); must divide 16
+``GROUPS``         32          covariances held
+``ELEMENTS``       16          antenna elements of the cluster
+``MAX_SCHEDULED``  16          groups in one weight set
+``NPM_MAX``        8           largest number of power-method steps
+``NS_MAX``         8           largest number of power-balancing iterations
+=================  ==========  ==================================================
+
+Number formats
+--------------
+
+All arithmetic is on two's complement or unsigned integers. The notation
+below is used throughout.
+
+* ``x >> s`` is an arithmetic shift right (floor division by 2^s).
+* ``rne(x, s)`` is x / 2^s rounded to the nearest integer, with ties to the
+  even integer. ``rne(x, 0)`` is x.
+* ``sat16(x)`` clamps x to [-32768, 32767]; ``satu(x, n)`` clamps x to
+  [0, 2^n - 1].
+* ``lead(x)`` is the position of the most significant one of an unsigned
+  x > 0 (floor of log2 x).
+
+A channel element and a weight element are complex Q1.15 values: 16-bit
+signed I and Q, value = word / 2^15.
+
+The covariance of group g is held in block floating point. Each entry
+R[r][c] has a 16-bit signed I and Q mantissa M, and the group has one shared
+exponent x_g in 0 to 16. The value of the entry is
+M x 2^(x_g) x 2^-30, so that an exact product of two Q1.15 elements
+(2^-30 units) needs x_g = 0, and the largest such product (2^31 units) fits
+at x_g = 16.
+
+The total power P and the noise power N of a command are unsigned Q0.16
+(value = word / 2^16). A group's power p_i is unsigned Q0.16 as well, and
+the powers of a set always sum to at most P. The noise power is in the same
+scale as a received power, G_ij x p_j, with G in covariance units.
+
+Rank-1 update
+-------------
+
+A report h (16 complex elements) for group g is applied with the forgetting
+factor k (0 to 15, latched from the register file when the pass starts) as
+R' = R - R/2^k + h h^H / 2^k. Every entry is computed from the exact
+product
+
+  p_I = h_r.I x h_c.I + h_r.Q x h_c.Q
+
+  p_Q = h_r.Q x h_c.I - h_r.I x h_c.Q
+
+which is h_r conj(h_c) in 2^-30 units (34-bit signed).
+
+The exponent moves by at most one step per pass, decided before the pass
+from two flags that the group's previous pass left:
+
+* ``big``: some mantissa written by that pass had \|M\| >= 2^14 (I or Q),
+  that is M >= 16384 or M <= -16384.
+* ``small``: every mantissa written by that pass had -8192 < M < 8192.
+
+The step d is +1 if ``big`` and x_g < 16, -1 if ``small``, not ``big`` and
+x_g > 0, and 0 otherwise. The new exponent is x' = x_g + d.
+
+For a group that is not empty, each mantissa (I and Q alike) becomes
+
+  M' = sat16(rne(M x (2^k - 1) x 2^(x_g) + p, k + x'))
+
+that is, the exact value of R - R/2^k + hh^H/2^k rounded once, at the new
+exponent. For an empty group (see below) the memory's read data are ignored,
+x' = 16 - k, and
+
+  M' = sat16(rne(p, 16))
+
+The flags ``big`` and ``small`` are recomputed over all 512 mantissas that
+the pass writes, and stored with x' for the group's next pass. The diagonal
+entries have p_Q = 0, so their Q mantissas stay 0.
+
+Empty flags
+~~~~~~~~~~~
+
+Each group has an empty flag in flops, set by the core reset and cleared by
+the group's first completed pass. The exponent and both flags of an empty
+group are don't-care. An empty group is never read: neither power-up contents
+nor a reset in the middle of a pass can reach a result. A core reset in the
+middle of a pass leaves that group empty.
+
+Power method
+------------
+
+Each scheduled group that is not empty is taken through power steps in set
+order. A step forms y = R v for the operand vector v: for each row r,
+
+  y_r = sum over c of R[r][c] x v_c
+
+with exact complex products in 40-bit I and Q sums that saturate at
+[-2^39, 2^39 - 1] (16 products of 16-bit operands never reach that bound).
+
+Rescale
+~~~~~~~
+
+The step then finds one power-of-two scale for all 32 components. For each
+component y, m = y XOR (y >> 39) (its ones' complement magnitude); the OR of
+all 32 values of m is W. If W = 0, the step result is zero. Otherwise
+L = lead(W), s = L - 14, and each component becomes
+
+  v = y >> s            for s >= 0
+
+  v = y x 2^(-s)        for s < 0
+
+so that every new component lies in [-2^15, 2^15 - 1] and the largest
+magnitude is at least 2^14. The rescaled vector is the next step's operand.
+
+Start vector and restart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first step uses the start vector x_n = exp(-j pi n^2 / 16) x 2^14, a
+Zadoff-Chu sequence whose discrete Fourier transform has the same magnitude
+in every bin. It is therefore not orthogonal to any regular array beam, the
+all-ones and alternating vectors included. The words, rounded half up, are:
+
+===  ======  ======  ===  ======  ======
+n    I       Q       n    I       Q
+===  ======  ======  ===  ======  ======
+0    16384   0       8    16384   0
+1    16069   -3196   9    -16069  3196
+2    11585   -11585  10   11585   -11585
+3    -3196   -16069  11   3196    16069
+4    -16384  0       12   -16384  0
+5    3196    16069   13  -3196    -16069
+6    11585   -11585  14   11585   -11585
+7    -16069  3196    15   16069   -3196
+===  ======  ======  ===  ======  ======
+
+During the first step the sequencer notes which diagonal entries R[r][r]
+are nonzero (I or Q). If the first step's result is zero and some diagonal
+entry is nonzero, the step is repeated once from the unit vector e_i of the
+lowest such row i (I = 16384 at element i, every other word 0), and the
+group then runs its full N_pm steps from there. If the result is still zero,
+or no diagonal entry is nonzero, the group is void. A later step whose
+result is zero also makes the group void.
+
+After N_pm steps the last rescaled vector is the group's eigenvector v_g.
+Its squared norm, n_g = sum of I^2 + Q^2 over the 16 elements (36-bit
+unsigned), goes to the norm register file with recip(n_g).
+
+Coupling gains
+--------------
+
+The set's positions are the scheduled groups in ascending group number,
+0 to n-1. Its exponent X is the largest x_g of the scheduled groups that
+are not empty (0 if there is none). For every ordered pair (i, j) of
+positions, with neither group void, the quadratic form
+
+  q = sum over r of (v_j[r].I x y_r.I + v_j[r].Q x y_r.Q),  y = R_i v_j
+
+is exact (58-bit signed), and the gain is
+
+  G_ij = satu(max(q, 0) x r_j >> (L_j + 4 + X - x_i), 32)
+
+where (r_j, L_j) = recip(n_j). That is G_ij = v_j^H R_i v_j / v_j^H v_j in
+2^(X - 42) covariance units, clamped at zero because rounded covariances need
+not be positive semidefinite. A pair with a void group has G_ij = 0 and
+reads no covariance. G_ij is written to the coupling memory at address
+{i, j} (i x 16 + j).
+
+Reciprocal and reciprocal square root
+-------------------------------------
+
+``recip(x)`` of an unsigned x returns a 17-bit mantissa r in [2^15, 2^16]
+and L, with 1/x close to r x 2^-(L + 16):
+
+#. If x = 0, return r = 65536, L = 0.
+#. L = lead(x); m = floor(x x 2^15 / 2^L), in [2^15, 2^16).
+#. t = (m >> 8) - 128; r0 = RT[t], where
+   RT[t] = floor(2^31 / (32768 + 256 t + 128) + 1/2), t = 0 to 127.
+#. e = 2^31 - m x r0 (signed); r = r0 + ((r0 x e) >> 31).
+#. Clamp r to [32768, 65536].
+
+``rsqrt(x)`` of an unsigned x > 0 returns a 17-bit y in [2^15, 2^16] and u,
+with 1/sqrt(x) close to y x 2^-(u + 16):
+
+#. L = lead(x); u = floor(L / 2).
+#. m = floor(x x 2^14 / 2^(2u)), in [2^14, 2^16).
+#. t = (m >> 9) - 32; y0 = ST[t], where
+   ST[t] = floor(2^16 x sqrt(16384 / ((t + 32) x 512 + 256)) + 1/2),
+   t = 0 to 95.
+#. s = (y0 x y0) >> 16; z = (m x s) >> 14; y = (y0 x (196608 - z)) >> 17.
+#. Clamp y to [32768, 65536].
+
+rsqrt(0) returns y = 65536, u = 0; it is used only with a zero power, whose
+weights are zero anyway.
+
+Power balancing
+---------------
+
+A position is active when its group is not void and G_ii > 0. A position
+whose G_ii is zero is void from here on. With na active positions, N_s
+iterations (latched at the command) run as follows, on the active positions
+only. Void positions keep p = 0 and count in no sum.
+
+#. n_set = satu(N x 2^(42 - X), 54), the noise in the set's gain scale.
+#. Start: p_i = (P x INV[na]) >> 16, with INV[1] = 65536 and
+   INV[n] = floor(65536 / n) otherwise. (r_i, L_i) = recip(G_ii).
+#. Each iteration, for every active i:
+
+   A_i = n_set + sum over active j != i of G_ij x p_j  (56-bit)
+
+   T_i = satu((A_i x r_i) >> L_i, 48)
+
+#. S = sum of T_i; (r_S, L_S) = recip(S).
+#. For every active i: f_i = min((T_i x r_S) >> L_S, 65536);
+   c_i = (f_i x P) >> 16; p_i = (p_i + c_i) >> 1.
+
+T_i is the interference and noise of group i over its own gain, so the
+undamped update p_i = P T_i / sum T converges to equal SINRs and keeps the
+sum at P. It oscillates when the groups' couplings are very unequal (two
+groups with G12 = 0.5, G21 = 0.05 and noise 0.001 swap their powers every
+iteration), so each result is averaged with the previous power, which keeps
+the same fixed point and the sum. With na = 0 every power is zero.
+
+Output scaling
+--------------
+
+For position i with p_i > 0 and a group that is not void:
+
+#. x = p_i x n_i (52-bit); (y, u) = rsqrt(x); c = p_i x y (33-bit).
+#. Every I and Q word v of v_i becomes w = sat16(rne(v x c, u + 9)).
+
+This is w = sqrt(p_i) v_i / \|v_i\| in Q1.15, so that the vector's power is
+p_i. A void position, or one with p_i = 0, gets a zero vector.
+
+Architecture
+------------
+
+The datapath is a pipeline of units that share the MAC array in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Ingest (``ingest``)
+     - report buffer (512 bits), framing checks, empty flags, exponents and
+       their flags, the update adders with rounding and saturation
+   * - Covariance store (``cov_store``)
+     - 16 ``fakeram_256x64`` macros in two banks of eight
+   * - MAC lane (``mac_lane``), LANES copies
+     - operand registers, memory data register, Gauss pre-add, three radix-4
+       Booth multipliers with counter trees, carry-save I and Q outputs
+   * - Lane-sum tree and accumulator (``lane_sum``, ``row_acc``)
+     - reduces the lanes' carry-save pairs, merges them into the running
+       40-bit I and Q sums with saturation, row result file of 16 entries
+   * - Power-method sequencer (``pm_seq``)
+     - start vector, rescale, restart, void groups, norm register file,
+       quadratic-form unit, coupling memory writes
+   * - Scalar unit (``scalar_unit``)
+     - power balancing with the reciprocal unit
+   * - Output unit (``out_unit``)
+     - reciprocal square root, in-place scaling, output buffer, weight stream
+   * - Register file and APB bridge (``regfile``, ``apb_bridge``)
+     - configuration, status, counters; the only clock crossing
+
+Covariance store
+~~~~~~~~~~~~~~~~
+
+Row r of group g lies in bank r[0] at address {g, r[3:1]}. Macro m of a bank
+holds columns 2m (bits 31:0) and 2m+1 (bits 63:32), each with I in the low
+half. At 8 lanes, lane l reads and writes only macro l of each bank, and at
+4 lanes macros 2l and 2l+1. The operand vector is split the same way, so the
+memory data of a macro stay inside its lane. A covariance row is read in one
+cycle and consumed in 16/LANES cycles, one complex product a lane a cycle.
+
+MAC lane
+~~~~~~~~
+
+A complex product (a + jb)(c + jd), with a + jb from memory and c + jd the
+operand, takes three real multiplies in Gauss's form:
+
+  k1 = c x (a + b),  k2 = a x (d - c),  k3 = b x (c + d)
+
+  Re = k1 - k3,  Im = k1 + k2
+
+The operand sums d - c and c + d are made once when the operand registers
+load, and a + b in the pre-add stage after the memory data register. Each
+multiply is 16 by 17 bits, in radix-4 Booth partial products reduced by full
+adders used as (3,2) counters and by (4,2) compressors, after the reference
+documents "Parallel counters" (Swartzlander, 1973) and "Binary counters and
+the Wallace tree multiplier". Each lane produces a carry-save pair for I and
+one for Q. In an ingest pass, the operand registers hold the report's
+elements of the lane's columns and the memory side is h_r, broadcast to the
+lanes; the lane-sum tree is bypassed and each lane's pair goes to its own
+update adders.
+
+Lane-sum tree and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane-sum tree reduces the LANES carry-save pairs to one pair for I and
+one for Q. The row accumulator merges that pair into the running 40-bit I
+and Q sums, with saturation, in one cycle, because the chunks of one row's
+dot product arrive back to back. This loop is the critical path of the
+block. Finished rows go to a 16-entry row result file.
+
+Pipeline of a power step at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================================  ======
+Stage                                              Cycles
+=================================================  ======
+memory read and lane data register                 2
+pre-add, partial products, lane compressor         2
+lane-sum tree and transport                        1
+16 rows of 2 chunks into the accumulator           32
+last merge, scale search, rescale, operand load    5
+total                                              42
+=================================================  ======
+
+The limit is 48 cycles from the first covariance read to the rescaled vector
+in the operand registers.
+
+Weight set budget
+~~~~~~~~~~~~~~~~~
+
+The worst case at 8 lanes is a set of 16 groups at N_pm = NPM_MAX and
+N_s = NS_MAX in which every group restarts once.
+
+=========================  ====================================  ======
+Phase                      Count                                 Cycles
+=========================  ====================================  ======
+power method               16 x (8 + 1) x 48                     6,912
+coupling gains             256 x (32 + 2) + 16 x 8               8,832
+power balancing            8 x (256 + 30)                        2,288
+output scaling and stream  16 x 24 + 128                         512
+total                                                            18,544
+=========================  ====================================  ======
+
+The limit is 20,000 cycles. NPM_MAX = 9 would give 19,312 cycles with no
+margin for the command's own latencies, so both maxima are 8. At 4 lanes a
+row takes 4 cycles and the same set takes about 33,000 cycles.
+
+Order and ownership
+~~~~~~~~~~~~~~~~~~~
+
+A command runs in three phases: power method and gains on the MAC array,
+power balancing in the scalar unit, then scaling and streaming in the output
+unit. The MAC array serves one job at a time, so reports wait during the
+first phase and are ingested during the other two. The covariances and
+exponents of a command stay fixed until its last gain is written. A command
+is accepted only when the output unit has finished scaling the previous set,
+which frees the coupling memory, the powers and the norm registers, and when
+the output buffer half that the new set will fill has sent its last beat.
+The output buffer has two halves of 128 words that alternate between sets;
+the sequencer has priority on its single port, and the stream waits.
+
+Memories
+--------
+
+=====================  =====  ========================  ==================
+Macro                  Count  Use                       Organisation
+=====================  =====  ========================  ==================
+``fakeram_256x64``     16     covariance banks 0 and 1  see above
+``fakeram7_256x32``    1      coupling gains            address {i, j}
+``fakeram_256x64``     1      output buffer             {half, i, word}
+=====================  =====  ========================  ==================
+
+Every macro is used through a wrapper, and its read data are registered
+before use. The macros' Liberty views are typical only (218 ps clock to
+output), so every figure that rests on them is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  =======  ==========================================
+Clock      Port      Period   Domain
+=========  ========  =======  ==========================================
+``clk``    ``clk``   740.7 ps datapath, memories, register file
+``apb_clk``          10 ns    APB bridge, asynchronous to ``clk``
+=========  ========  =======  ==========================================
+
+In mode ``func`` the clocks run at the periods above with ``scan_en`` and
+``test_mode`` at 0. In mode ``shift`` both clocks run at 10 ns, ``test_mode``
+is 1 and ``scan_en`` is timed as an input, so that both the shift and the
+capture paths are timed.
+
+Each reset port passes through three plain flops of its own clock, so that
+both its assertion and its release are synchronous and timed. The port
+handshake registers take the reset from the second flop and stay in reset
+until the third flop releases, so they enter reset one cycle before the rest
+of the domain and leave it together with it. Every other register has a
+synchronous reset, so that it can be a scan flop. The synchronized reset
+forces every clock gate's enable on. In ``test_mode`` the synchronized resets
+are replaced by their ports. The APB bridge is the only clock crossing; its
+protocol and the reset rules are in :doc:`interface`.
+
+Clock gating, scan and Vt
+-------------------------
+
+Clock gates are instantiated through one wrapper around an ``ICGx*`` cell,
+with the test enable from ``scan_en``. There is a gate for each lane, the
+lane-sum tree and accumulator, the report buffer, the sequencer, the scalar
+unit, the output unit, the register file and each memory bank. At idle only
+the interface handshakes, the APB bridge and the gate enables are clocked.
+
+Every register except the reset synchronizers becomes a scan flop after the
+floorplan, and 16 chains (15 on ``clk``, one on ``apb_clk``) are stitched by
+location after global placement. Flops and the clock tree use LVT, and SLVT
+is used only where timing needs it, for at most 32% of cells.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 62% starting utilization, counting cells
+and macros over the core. The covariance banks lie flush with the north and
+south core edges, macro l of bank 0 above lane l and macro l of bank 1 below
+it, as four mirrored pairs per bank whose pin edges face a shared channel.
+The lanes lie between their macros, and the lane-sum tree, accumulator and
+rescale sit at the centre of the lane span. The ingest unit and the report
+buffer lie at the west end beside the ``chan_*`` and ``sched_*`` pins. The
+coupling memory and the output buffer close the north and south rows at the
+east end, with the sequencer, scalar unit and output unit between them, next
+to the ``wgt_*`` pins. APB, resets and scan pins are at the west end of the
+south edge, and ``clk`` enters through a gap in bank 1 near its middle.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 straps run vertically over rows and macros and
+reach the macros' M4 pins, M6 and M7 straps are sparse, and M8 and M9 carry
+the supply as the block's power pins. Signals route on M2 to M7. The static
+drop is at most 3% per rail at the workload's power, with 2 mW for each SRAM
+macro.
