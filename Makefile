@@ -1,0 +1,45 @@
+include tools/tools.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := help
+
+LANES     ?= 8
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SYNTH_DIR := build/synth
+NETLIST   ?= $(SYNTH_DIR)/plumbline.v
+
+.PHONY: help synth cells equiv clean-synth
+
+help:
+	@echo "make synth    netlist, cell counts and timing at SS in $(SYNTH_DIR)"
+	@echo "make cells    cell counts by unit of NETLIST"
+	@echo "make equiv    prove NETLIST (default $(NETLIST)) equal to the RTL"
+
+# Synthesis reruns only when the content of its inputs or the tool's version
+# changes, since file dates move with every checkout.
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc scripts/count_cells.tcl
+
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@digest=$$( { echo "$(SYNTH_VERSION) LANES=$(LANES)"; sha256sum $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(SYNTH_DIR)/plumbline.v ] && [ "$$digest" = "$$(cat $(SYNTH_DIR)/inputs.sha256 2>/dev/null)" ]; then \
+		echo "synthesis inputs unchanged, keeping $(SYNTH_DIR)/plumbline.v"; \
+	else \
+		rm -f $(SYNTH_DIR)/inputs.sha256; \
+		echo "synthesis of plumbline, LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"; \
+		$(SYNTH_RUN) $(SYNTH_DIR) plumbline $(LANES) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+			|| { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+		tclsh scripts/count_cells.tcl $(SYNTH_DIR)/plumbline.v plumbline > $(SYNTH_DIR)/cells.txt; \
+		cp constraints/func.sdc $(SYNTH_DIR)/plumbline.sdc; \
+		echo $$digest > $(SYNTH_DIR)/inputs.sha256; \
+	fi
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+
+cells:
+	@tclsh scripts/count_cells.tcl $(NETLIST) plumbline
+
+equiv: synth
+	$(EQUIV_RUN) $(NETLIST) $(LANES) $(RTL_FILES)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
