@@ -74,8 +74,10 @@ set_false_path -hold -from $reset_ports
 
 # The scan inputs reach only the scan data pins, which scan_en = 0 deselects,
 # so they carry nothing in operation. The shift mode times them.
+# Chains 0 to 14 shift on clk and chain 15 on apb_clk.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay -clock clk 0 $scan_inputs
+set_input_delay -clock clk 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock apb_clk 0 [get_ports {scan_in[15]}]
 set_false_path -from $scan_inputs
 
 # apb crossing

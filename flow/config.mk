@@ -1,0 +1,56 @@
+export DESIGN_NAME = plumbline
+export DESIGN_NICKNAME = plumbline
+export PLATFORM = asap7
+
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export VERILOG_FILES = $(NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.666667
+export CORE_MARGIN = 1.08 1.08 1.62 1.62
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_PLAIN_REGISTERS = u_core_reset?* u_apb_reset?*
+
+# macros and pins
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
+export COVARIANCE_MACROS = *u_store?g_macro*
+export OUTPUT_BUFFER_MACRO = *u_out_unit?*
+export BANK_CHANNEL = 8.0
+export WEST_COLUMN = 24.0
+export PIN_PITCH = 0.384
+
+# taps and power grid
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY_LB_ADDON = 0.05
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS_CLK = 15
+export SCAN_CHAINS_APB_CLK = 1
+export SYNC_FIRST_STAGES = *_sync?stage\[0\]*
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

@@ -1,0 +1,63 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+FLOW_THREADS ?= 4
+
+FLOW_BUILD := $(abspath build/flow)
+FLOW_CONFIG := $(abspath flow/config.mk)
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/base
+NETLIST ?= $(abspath build/synth/plumbline.v)
+FLOW_SDC ?= $(abspath constraints/func.sdc)
+PLACED_DEF := $(FLOW_BUILD)/placed.def
+LAYOUT_PICTURE ?= doc/layout.png
+FLOORPLAN_EDIT ?=
+
+# DFFHQx4 has no scan twin. The platform sets its own list, so the whole list
+# goes on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NETLIST=$(NETLIST) \
+	FLOW_SDC=$(FLOW_SDC) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(FLOW_RESULTS)/1_2_yosys.v \
+	-o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+.PHONY: floorplan place layout-picture check-floorplan flow-clean
+
+# A new netlist or constraint file starts the layout again from the netlist.
+$(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
+	rm -rf $(FLOW_RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.v
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	cp $< $@
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+
+place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) place
+	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DEF)
+
+layout-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) PICTURE=$(abspath $(LAYOUT_PICTURE)) \
+		$(OPENROAD) -no_init -exit flow/picture.tcl
+
+check-floorplan: $(PLACED_DEF)
+	LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(FLOW_CONFIG) \
+		FLOORPLAN_EDIT=$(FLOORPLAN_EDIT) \
+		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(PLACED_DEF)

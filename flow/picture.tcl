@@ -1,0 +1,12 @@
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# placement view, without the supply nets and filler
+save_image -width 640 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/*} false} \
+  -display_option {{Misc/Detailed view} true} \
+  $::env(PICTURE)

@@ -1,0 +1,10 @@
+write_def $::env(RESULTS_DIR)/3_place.def
+
+# Setup is worst at the slow corner, so the figures over both corners are
+# those of the slow one.
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+estimate_parasitics -placement
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_design_area >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} >> $report

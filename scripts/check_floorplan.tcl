@@ -1,0 +1,418 @@
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# flow settings
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(\w+)\s*\+?=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+
+set failures 0
+proc result {passed item detail} {
+  global failures
+  if {$passed} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# A test case can change the design here, to show that the check fails.
+if {[info exists ::env(FLOORPLAN_EDIT)] && $::env(FLOORPLAN_EDIT) ne ""} {
+  source $::env(FLOORPLAN_EDIT)
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# starting utilization, from the synthesized netlist
+set netlist [open $::env(NETLIST)]
+set start_area 0.0
+set instances 0
+foreach line [split [read $netlist] \n] {
+  if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> cell]} {
+    set master [$db findMaster $cell]
+    if {$master ne "NULL"} {
+      set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr instances
+    }
+  }
+}
+close $netlist
+set target [dict get $settings CORE_UTILIZATION]
+set utilization [expr {100.0 * $start_area / $core_area}]
+result [expr {abs($utilization - $target) <= 1.0}] utilization \
+  [format "%.2f%% of the core at the start (%d instances, %.0f um2), target %s +- 1" \
+    $utilization $instances $start_area $target]
+
+# outline
+foreach {name box} [list die $die core $core] {
+  set aspect [expr {double([$box dx]) / [$box dy]}]
+  result [expr {abs($aspect - 1.5) <= 0.015}] "aspect $name" \
+    [format "%.2f x %.2f um, %.4f against 3:2" [um [$box dx]] [um [$box dy]] $aspect]
+}
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set outside {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [plain_name $inst]
+  }
+}
+result [expr {[llength $outside] == 0}] "macros in core" \
+  "[llength $macros] macros, [llength $outside] outside [lrange $outside 0 2]"
+
+# side of a macro that holds its signal pins
+proc pin_side {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+      incr count
+    }
+  }
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  return [expr {$sum / $count > $middle ? "east" : "west"}]
+}
+
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set north_edge [um [$core yMax]]
+set south_edge [um [$core yMin]]
+set east_edge [um [$core xMax]]
+proc flush {value edge} {
+  return [expr {abs($value - $edge) < $::row_height}]
+}
+
+# covariance banks
+set banks {0 {} 1 {}}
+foreach inst $macros {
+  if {[string match [dict get $settings COVARIANCE_MACROS] [$inst getName]] &&
+      [regexp {g_macro\[([0-9]+)\].*u_bank([01])} [plain_name $inst] -> index bank]} {
+    dict lappend banks $bank [list $index $inst]
+  }
+}
+set channel [dict get $settings BANK_CHANNEL]
+foreach bank {0 1} side {north south} {
+  set entries [lsort -integer -index 0 [dict get $banks $bank]]
+  set insts [lmap entry $entries {lindex $entry 1}]
+  set problems {}
+  set previous ""
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set edge [expr {$side eq "north" ? [um [$box yMax]] : [um [$box yMin]]}]
+    if {![flush $edge [expr {$side eq "north" ? $north_edge : $south_edge}]]} {
+      lappend problems "[plain_name $inst] not on the $side edge"
+    }
+    if {$previous ne "" && [[$previous getBBox] xMax] > [$box xMin]} {
+      lappend problems "[plain_name $inst] not east of the lane before it"
+    }
+    set previous $inst
+  }
+  result [expr {[llength $insts] == 8 && [llength $problems] == 0}] "bank $bank position" \
+    "[llength $insts] macros along the $side edge in lane order [lrange $problems 0 1]"
+
+  set problems {}
+  for {set pair 0} {2 * $pair + 1 < [llength $insts]} {incr pair} {
+    set left [lindex $insts [expr {2 * $pair}]]
+    set right [lindex $insts [expr {2 * $pair + 1}]]
+    set width [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+    if {[pin_side $left] ne "east" || [pin_side $right] ne "west"} {
+      lappend problems "pair $pair pins [pin_side $left]/[pin_side $right]"
+    }
+    if {abs($width - $channel) > 1.0} {
+      lappend problems [format "pair %d channel %.2f um" $pair $width]
+    }
+  }
+  result [expr {[llength $problems] == 0}] "bank $bank orientation" \
+    "pin edges of each pair face a channel of $channel um [lrange $problems 0 1]"
+}
+
+# output buffer and coupling memory at the east end
+set buffer {}
+set coupling {}
+foreach inst $macros {
+  if {[string match [dict get $settings OUTPUT_BUFFER_MACRO] [$inst getName]]} {
+    lappend buffer $inst
+  }
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    lappend coupling $inst
+  }
+}
+foreach inst [list [lindex $buffer 0] [lindex $coupling 0]] side {south north} label {"output buffer" "coupling memory"} {
+  if {$inst eq ""} {
+    result 0 $label "not found"
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [expr {$side eq "north" ? [um [$box yMax]] : [um [$box yMin]]}]
+  set passed [expr {[flush $edge [expr {$side eq "north" ? $north_edge : $south_edge}]] &&
+                    [flush [um [$box xMax]] $east_edge] && [pin_side $inst] eq "west"}]
+  result $passed $label [format "at the %s-east corner, pins facing west (%.2f, %.2f)" \
+    $side [um [$box xMin]] [um [$box yMin]]]
+}
+
+# soft blockages in the pin channels of the pairs
+proc soft_cover {x0 y0 x1 y1} {
+  set covered 0.0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+      set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set covered [expr {$covered + double($dx) * $dy}]
+      }
+    }
+  }
+  return $covered
+}
+
+set uncovered {}
+set channels 0
+foreach bank {0 1} {
+  set insts [lmap entry [lsort -integer -index 0 [dict get $banks $bank]] {lindex $entry 1}]
+  for {set pair 0} {2 * $pair + 1 < [llength $insts]} {incr pair} {
+    set left [[lindex $insts [expr {2 * $pair}]] getBBox]
+    set right [[lindex $insts [expr {2 * $pair + 1}]] getBBox]
+    set x0 [$left xMax]
+    set x1 [$right xMin]
+    set y0 [$left yMin]
+    set y1 [$left yMax]
+    incr channels
+    if {$x1 <= $x0 || [soft_cover $x0 $y0 $x1 $y1] < 0.95 * ($x1 - $x0) * double($y1 - $y0)} {
+      lappend uncovered "bank $bank pair $pair"
+    }
+  }
+}
+result [expr {$channels == 8 && [llength $uncovered] == 0}] "channel blockages" \
+  "$channels pin channels, [llength $uncovered] without a soft blockage [lrange $uncovered 0 2]"
+
+# pins
+set bank1 [lmap entry [lsort -integer -index 0 [dict get $banks 1]] {lindex $entry 1}]
+set gap_x0 [um [[[lindex $bank1 3] getBBox] xMax]]
+set gap_x1 [um [[[lindex $bank1 4] getBBox] xMin]]
+set west_end [um [[[lindex $bank1 1] getBBox] xMax]]
+set wrong {}
+set counted 0
+set layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -glob $name {
+    chan_* - sched_* {set edge west}
+    wgt_* {set edge east}
+    clk {set edge middle}
+    default {set edge south}
+  }
+  incr counted
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set layers [[$box getTechLayer] getName] 1
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      switch $edge {
+        west {set passed [expr {[$box xMin] == [$die xMin]}]}
+        east {set passed [expr {[$box xMax] == [$die xMax]}]}
+        south {set passed [expr {[$box yMin] == [$die yMin] && $x < $west_end}]}
+        middle {set passed [expr {[$box yMin] == [$die yMin] && $x > $gap_x0 && $x < $gap_x1}]}
+      }
+      if {!$passed} {
+        lappend wrong [format "%s (%.1f, %.1f)" $name $x $y]
+      }
+    }
+  }
+}
+result [expr {[llength $wrong] == 0}] "pin edges" \
+  "$counted signal pins, [llength $wrong] off their edge [lrange $wrong 0 2]"
+
+# routing layers
+set lowest [dict get $settings MIN_ROUTING_LAYER]
+set highest [dict get $settings MAX_ROUTING_LAYER]
+set allowed {M2 M3 M4 M5 M6 M7}
+set stray {}
+foreach layer [dict keys $layers] {
+  if {$layer ni $allowed} {
+    lappend stray $layer
+  }
+}
+result [expr {$lowest eq "M2" && $highest eq "M7" && [llength $stray] == 0}] "routing layers" \
+  "signals on $lowest to $highest, pins on [lsort [dict keys $layers]]"
+
+# Density of the lane band, the rows between the banks over the lane span,
+# against that of all rows.
+set band_x0 [[[lindex $bank1 0] getBBox] xMin]
+set band_x1 [[[lindex $bank1 end] getBBox] xMax]
+set band_y0 [[[lindex $bank1 0] getBBox] yMax]
+set band_y1 [[[lindex [lmap entry [dict get $banks 0] {lindex $entry 1}] 0] getBBox] yMin]
+proc overlap {box x0 y0 x1 y1} {
+  set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+  set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+set row_area 0.0
+set band_rows 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  set band_rows [expr {$band_rows + [overlap $box $band_x0 $band_y0 $band_x1 $band_y1]}]
+}
+set cell_area 0.0
+set band_cells 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+  set band_cells [expr {$band_cells + [overlap $box $band_x0 $band_y0 $band_x1 $band_y1]}]
+}
+set average [expr {100.0 * $cell_area / $row_area}]
+set band [expr {100.0 * $band_cells / $band_rows}]
+result [expr {$band - $average <= 10.0}] "lane band density" \
+  [format "%.1f%% in the lane band (%.1f x %.1f um) against %.1f%% over all rows" \
+    $band [um [expr {$band_x1 - $band_x0}]] [um [expr {$band_y1 - $band_y0}]] $average]
+
+# scan chains, traced from each scan input
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc driven_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    set inputs [signal_pins $driver in]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# the next scan flop, also behind buffers that repair added
+proc next_in_chain {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [next_in_chain [[lindex [signal_pins $inst out] 0] getNet]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chain_clocks {}
+set problems {}
+set stitched 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set clocks {}
+  set length 0
+  set last ""
+  set inst [expr {$net eq "NULL" ? "" : [next_in_chain $net]}]
+  while {$inst ne "" && $length <= $scan_flops} {
+    dict set clocks [driven_source [[$inst findITerm CLK] getNet]] 1
+    incr length
+    set last $inst
+    set inst [next_in_chain [[$inst findITerm QN] getNet]]
+    set name [plain_name $last]
+    if {[string match [dict get $settings SYNC_FIRST_STAGES] $name] && $inst ne "" &&
+        [plain_name $inst] ne [string map {stage\[0\] stage\[1\]} $name]} {
+      lappend problems "chain $index leaves $name for [plain_name $inst]"
+    }
+  }
+  incr stitched $length
+  if {$length == 0} {
+    lappend problems "chain $index is empty"
+    continue
+  }
+  if {[dict size $clocks] != 1} {
+    lappend problems "chain $index mixes [dict keys $clocks]"
+  }
+  if {[string match [dict get $settings SYNC_FIRST_STAGES] [plain_name $last]]} {
+    lappend problems "chain $index ends on [plain_name $last]"
+  }
+  lappend chain_clocks [lindex [dict keys $clocks] 0]
+}
+set clk_chains [llength [lsearch -all -exact $chain_clocks clk]]
+set apb_chains [llength [lsearch -all -exact $chain_clocks apb_clk]]
+result [expr {$clk_chains == [dict get $settings SCAN_CHAINS_CLK] &&
+              $apb_chains == [dict get $settings SCAN_CHAINS_APB_CLK] &&
+              $stitched == $scan_flops && [llength $problems] == 0}] "scan chains" \
+  "$clk_chains on clk, $apb_chains on apb_clk, $stitched of $scan_flops scan flops stitched [lrange $problems 0 2]"
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: passed"
