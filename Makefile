@@ -3,7 +3,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 
-LANES     ?= 8
+LANES     ?= 4
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SYNTH_DIR := build/synth
 NETLIST   ?= $(SYNTH_DIR)/plumbline.v
@@ -43,3 +43,27 @@ equiv: synth
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
+
+# checks that every landing runs, in the order of their cost
+.PHONY: model-test bench signoff-function early placed-netlist equiv-placed ci
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	VERILATE='$(SIM_VERILATE)' tb/run.sh
+
+signoff-function:
+	signoff run signoff/plumbline.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+
+placed-netlist: place
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(abspath build/flow/placed.v) \
+		$(PNR_EXE) -exit flow/write_netlist.tcl
+
+equiv-placed: placed-netlist
+	$(MAKE) equiv NETLIST=build/flow/placed.v
+
+early: place
+	signoff run signoff/plumbline.toml --early build/flow/placed.def -j 4
+
+ci: model-test signoff-function synth place check-floorplan equiv-placed early

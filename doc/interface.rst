@@ -61,11 +61,19 @@ of exactly four beats with one ``chan_tdest`` is a report and is applied to
 its group (:doc:`plan`, rank-1 update). Any other packet is discarded whole,
 up to and including its last beat, and counts once in ``REPORT_ERRORS``.
 A packet may be longer than four beats; its beats are accepted and dropped
-until ``chan_tlast``.
+until ``chan_tlast``. A packet whose ``chan_tdest`` changes on any beat, the
+last included, is malformed, and it is counted when its last beat is
+accepted. A core reset drops a partly received report, and the beats of it
+that follow the reset form a packet of their own.
 
-``chan_tready`` is low while a report is being applied (an ingest pass),
-during a command's first phase, and while the core is in reset. It is high
-otherwise, including while a malformed packet is being dropped.
+``chan_tready`` is a register. It is high in a cycle exactly when, in the
+cycle before, the core was out of reset, no command was held in its first
+phase, no complete report was waiting or being applied, and no beat with
+``chan_tlast`` was transferred. It is therefore low from the cycle after a
+report's last beat until one cycle after its update pass ends, and low from
+the second cycle after a valid command's handshake until one cycle after the
+command's first phase ends. It stays high while a malformed packet is being
+dropped.
 
 Schedule commands
 -----------------
@@ -79,15 +87,21 @@ Bits       Field   Meaning
 =========  ======  ===================================================
 
 A command whose mask has no bit set or more than 16 bits set, or whose
-noise is zero, is rejected. It is accepted by the handshake, has no other
+noise is zero, is rejected. A total power of zero is valid and gives a set
+of zero vectors. It is accepted by the handshake, has no other
 effect and counts once in ``COMMAND_ERRORS``. A valid command counts in
 ``COMMANDS`` and produces exactly one weight set.
 
-``sched_ready`` is high when the core is out of reset, no ingest pass is
-running, no command is in its first phase, the output unit has finished
-scaling the previous set, and the output buffer half that the next set will
-fill has sent its last beat. It may be high while a rejected command is
-being counted.
+``sched_ready`` is a register. It is high in a cycle exactly when, in the
+cycle before, the core was out of reset, no command handshake took place,
+no command was in its first phase, the output unit had finished scaling the
+previous set and the output buffer half that the next set will fill had sent
+its last beat, no report was waiting or being applied, and no beat with
+``chan_tlast`` was transferred. After any handshake it is low for at least
+two cycles, in which a rejected command is decided. Because ``chan_tready``
+and ``sched_ready`` rise together after a pass, and a report needs four
+beats, a waiting command is accepted before any report whose first beat has
+not been transferred.
 
 Weight sets
 -----------
@@ -123,9 +137,11 @@ Register map
 ------------
 
 Registers are 32 bits wide at word addresses. ``apb_pstrb`` selects the
-bytes that a write changes. An access to an address not listed below, or a
-write to a read-only register, completes with PSLVERR and has no effect; a
-read then returns 0. Every register is in the core domain and is reset by
+bytes that a write changes. An access to an address not listed below (an
+address that is not a multiple of 4 included), or a write to a read-only
+register, completes with PSLVERR and has no effect; a read then returns 0.
+A write to ``CONFIG`` with no strobe set completes normally and changes
+nothing. Every register is in the core domain and is reset by
 the core reset.
 
 =======  ===============  ====  =========================================
@@ -161,7 +177,13 @@ Bits   Field   Reset  Meaning
 =====  ======  =====  =============================================
 
 A value of 0 written to ``npm`` or ``ns`` is stored as 1, and a value above
-8 is stored as 8. Other bits read 0.
+8 is stored as 8. The clamp applies only to a field whose byte is written.
+Other bits read 0.
+
+``STATUS.ingest`` is high from the operand load of a pass to its end, and a
+report waiting in the buffer does not set it. ``STATUS.command`` is high
+from two cycles after a valid command's handshake to the set's last beat,
+and covers two sets in flight. A rejected command never sets it.
 
 ``STATUS`` fields:
 
@@ -193,8 +215,11 @@ flags, the register file, the counters and the core side of the bridge.
 ``apb_rst_n`` resets the APB side of the bridge only. Each domain's reset
 state is synchronized into the other.
 
-* While the core is in reset, an APB access completes at once with PSLVERR
-  and has no effect. ``chan_tready``, ``sched_ready`` and ``wgt_tvalid`` are
+* While the core is in reset, an APB access completes after three access
+  cycles with PSLVERR, read data 0 and no effect (the bridge must see the
+  core's reset state in two access cycles running). An access whose setup
+  phase starts on or after the first ``apb_clk`` edge after ``rst_n`` rises
+  is served normally once the synchronizers release. ``chan_tready``, ``sched_ready`` and ``wgt_tvalid`` are
   low while the core is in reset, and the port handshake registers enter
   reset one cycle before the rest of the core, so that no transfer is taken
   by logic that is being reset.
@@ -204,8 +229,12 @@ state is synchronized into the other.
   reset the core acts on a request only once it has seen the request low,
   so an access is never performed twice.
 * ``apb_pready`` is low while the bridge is in reset. A bridge reset abandons
-  an open request; the core finishes the access it has started, and its
-  acknowledge is ignored.
+  an open request without ``apb_pready``, so the master must start the
+  transfer again; the core performs the abandoned access at most once, and
+  its acknowledge is ignored.
+* A transfer that ends with PSLVERR returns ``apb_prdata`` = 0. The read
+  data of a write are don't-care. ``apb_pstrb[3]`` and the strobes of a read
+  are ignored.
 * A core reset in the middle of an ingest pass leaves that group empty. A
   core reset discards the report buffer, any command in progress and any
   set not yet streamed.

@@ -22,7 +22,7 @@ Parameters
 =================  ==========  ==================================================
 Name               Value       Meaning
 =================  ==========  ==================================================
-``LANES``          8           complex MAC lanes (4 is accepted); must divide 16
+``LANES``          4           complex MAC lanes (4 to 8 accepted); must divide 16
 ``GROUPS``         32          covariances held
 ``ELEMENTS``       16          antenna elements of the cluster
 ``MAX_SCHEDULED``  16          groups in one weight set
@@ -93,6 +93,10 @@ x' = 16 - k, and
 
   M' = sat16(rne(p, 16))
 
+Note that sat16 is not symmetric. An entry that saturates at -32768 has a
+mirror entry at 32767, so a covariance driven to full scale is Hermitian only
+to one LSB. The power method does not depend on the symmetry.
+
 The flags ``big`` and ``small`` are recomputed over all 512 mantissas that
 the pass writes, and stored with x' for the group's next pass. The diagonal
 entries have p_Q = 0, so their Q mantissas stay 0.
@@ -130,7 +134,8 @@ L = lead(W), s = L - 14, and each component becomes
   v = y x 2^(-s)        for s < 0
 
 so that every new component lies in [-2^15, 2^15 - 1] and the largest
-magnitude is at least 2^14. The rescaled vector is the next step's operand.
+magnitude is at least 2^14. A result whose components are all 0 or -1 has
+W = 0 and counts as zero. The rescaled vector is the next step's operand.
 
 Start vector and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,8 +161,9 @@ n    I       Q       n    I       Q
 During the first step the sequencer notes which diagonal entries R[r][r]
 are nonzero (I or Q). If the first step's result is zero and some diagonal
 entry is nonzero, the step is repeated once from the unit vector e_i of the
-lowest such row i (I = 16384 at element i, every other word 0), and the
-group then runs its full N_pm steps from there. If the result is still zero,
+lowest such row i (I = 16384 at element i, every other word 0). The repeated
+step counts as the first of the N_pm steps, so a group that restarts forms
+N_pm + 1 products. If the result is still zero,
 or no diagonal entry is nonzero, the group is void. A later step whose
 result is zero also makes the group void.
 
@@ -221,6 +227,8 @@ iterations (latched at the command) run as follows, on the active positions
 only. Void positions keep p = 0 and count in no sum.
 
 #. n_set = satu(N x 2^(42 - X), 54), the noise in the set's gain scale.
+   It saturates only when N >= 2^(12 + X), that is for sets whose strongest
+   group has an exponent of 3 or less and a noise far above its gains.
 #. Start: p_i = (P x INV[na]) >> 16, with INV[1] = 65536 and
    INV[n] = floor(65536 / n) otherwise. (r_i, L_i) = recip(G_ii).
 #. Each iteration, for every active i:
@@ -320,7 +328,9 @@ The lane-sum tree reduces the LANES carry-save pairs to one pair for I and
 one for Q. The row accumulator merges that pair into the running 40-bit I
 and Q sums, with saturation, in one cycle, because the chunks of one row's
 dot product arrive back to back. This loop is the critical path of the
-block. Finished rows go to a 16-entry row result file.
+block. Finished rows stream to the sequencer, which rescales them into its
+vector register as they arrive, so no separate row result file is needed.
+The true sums stay within 2^35, so the saturation never acts in a dot pass.
 
 Pipeline of a power step at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,9 +365,47 @@ output scaling and stream  16 x 24 + 128                         512
 total                                                            18,544
 =========================  ====================================  ======
 
-The limit is 20,000 cycles. NPM_MAX = 9 would give 19,312 cycles with no
-margin for the command's own latencies, so both maxima are 8. At 4 lanes a
-row takes 4 cycles and the same set takes about 33,000 cycles.
+The limit is 20,000 cycles at 8 lanes. NPM_MAX = 9 would give 19,312 cycles
+with no margin for the command's own latencies, so both maxima are 8. At 4
+lanes a row takes 4 cycles and a power step 75, and the worst-case set
+stays within 36,000 cycles:
+
+=========================  ====================================  ======
+Phase, 4 lanes             Count                                 Cycles
+=========================  ====================================  ======
+power method               16 x (8 + 1) x 75                     10,800
+coupling gains             256 x (64 + 2) + 16 x 8               17,024
+power balancing            8 x (256 + 30)                        2,288
+output scaling and stream  16 x 24 + 128                         512
+total                                                            30,624
+=========================  ====================================  ======
+
+Size
+----
+
+The first synthesis of the full RTL, at the SS corner with registers kept,
+gave these counts. LANES is set to the accepted value that comes nearest
+85,000 placed instances, which is 4.
+
+==========================================  ===========  ===========
+Unit                                        8 lanes      4 lanes
+==========================================  ===========  ===========
+MAC lanes                                   51,700       about 27,000
+update adders                               18,700       about 9,400
+lane-sum tree and accumulators              3,600        about 2,600
+sequencer with its reciprocal unit          16,600       16,600
+scalar unit with its reciprocal unit        18,200       18,200
+output unit with its reciprocal square root 12,600       12,600
+ingest, register file, bridge, control      3,900        3,900
+total                                       108,019      83,478
+==========================================  ===========  ===========
+
+The control units are about three times the first estimate (15,000 cells),
+mainly because of the wide multipliers of the quadratic forms, the power
+balancing and the output scaling, and the parallel rescale of the 32 vector
+components. The cost of 4 lanes is the weight set's length (about 29,400
+cycles in the sustained workload against a limit of 20,000 that holds at 8
+lanes), which still fits the 40 us frame slot at 1.35 GHz (54,000 cycles).
 
 Order and ownership
 ~~~~~~~~~~~~~~~~~~~

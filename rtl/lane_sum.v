@@ -1,5 +1,5 @@
 module lane_sum #(
-    parameter LANES     = 8,
+    parameter LANES     = 4,
     parameter WIDTH     = 34,
     parameter SUM_WIDTH = 37
 ) (

@@ -1,5 +1,5 @@
 module plumbline #(
-    parameter LANES = 8
+    parameter LANES = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,

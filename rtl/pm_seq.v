@@ -1,5 +1,5 @@
 module pm_seq #(
-    parameter LANES = 8
+    parameter LANES = 4
 ) (
     input  wire         clk,
     input  wire         rst,

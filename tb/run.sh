@@ -17,7 +17,7 @@ python3 tests/cases/gen_cases.py --check > "$build/gen_check.log" || {
 }
 
 # the random start state needs --x-initial unique at build time and +verilator+rand+reset+2 at run time
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+${VERILATE:-verilator} --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --x-initial unique --x-assign unique \
   --top-module plumbline_tb --Mdir "$build/obj" -o plumbline_tb \
   tb/plumbline_tb.sv rtl/*.v sim/models/*.v > "$build/build.log" 2>&1 || {

@@ -84,7 +84,8 @@ STATUS_COMMAND = 0x2
 
 # 4 apb_clk periods, longer than 16 clk periods
 RESET_MIN_PS = 40000
-SET_LIMIT_CYCLES = 20000
+# the specification's bound on a 16-group set at 4 lanes, the built size
+SET_LIMIT_CYCLES = 36000
 
 
 class Op:

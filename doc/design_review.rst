@@ -1,0 +1,139 @@
+Design review
+=============
+
+The architecture was reviewed before design work against the requirements
+alone, by working concrete cases through it. The budgets that were recomputed
+and found to close are the 42-cycle power step (limit 48), the weight set
+(about 17,800 cycles at 8 lanes, 18,544 in the worst case with a restart in
+every group, limit 20,000), the accumulator loop at about 15 gate levels, the
+memory read path, the outline, the pin counts per edge, the idle ratio
+estimate of 5 to 9%, the SLVT share and the cell count against the sign-off
+capacity. The static IR drop could not be judged from the plan.
+
+A second review of the plan added the cases S1 to S4. Each finding below
+gives the failing case, the fix now in the specification and the test or run
+that covers it. Bench runs are named by their ``+test`` argument, and model
+tests by their name in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A one-group command accepted right after a 16-group command writes its
+       gain while the first set's scalar unit still reads the coupling memory,
+       and a third command overwrites the half that the first set still
+       streams or holds under ``wgt_tready`` low.
+     - A command is accepted only when the previous set has been scaled and
+       the half it will fill has sent its last beat.
+     - bench ``reports_sets`` (one-group set after a full one, back to back),
+       ``backpressure`` (``wgt_tready`` held low across the next commands)
+   * - R2
+     - high
+     - The covariance memory is never cleared, so the first report after
+       power-up or a core reset updates stale contents, and a reset in mid-pass
+       leaves a non-Hermitian matrix.
+     - Empty flags in flops, set by reset. The first update of an empty group
+       writes hh^H/2^k alone, and an empty group is never read.
+     - bench ``reset_core`` (reset in mid-pass, then reports), ``reset_both``
+       (random start), ``reports_sets`` (a never-reported group scheduled)
+   * - R3
+     - high
+     - Scaling only after the last iteration ends two groups at unequal SINRs
+       (1.67 and 1.92), and with G12 = G21 = 2 the powers double every step.
+     - Scale to the total in every iteration.
+     - model ``balance_unequal_coupling`` and ``balance_strong_coupling``; bench ``balance``
+   * - R4
+     - medium
+     - The eigenvector area holds exactly 16 x 8 words, so the squared norms
+       have no address.
+     - A 16-entry norm register file in the sequencer.
+     - bench ``workload`` (16-group sets, bit-exact weights)
+   * - R5
+     - medium
+     - A write of k between rows of an ingest pass makes R non-Hermitian, and
+       N_pm or N_s written in mid-set changes a set halfway.
+     - k is latched at the start of each pass, N_pm, N_s and the powers when
+       a command is accepted.
+     - bench ``config_midpass``
+   * - R6
+     - high
+     - Gate-enable flops reset to 0, so gated units get no clock edge during
+       reset and keep their power-up state.
+     - The synchronized reset forces every gate enable on, and the minimum
+       reset length counts the gate latch and two gated edges.
+     - bench ``reset_both`` from a random start, four-state simulation after
+       reset
+   * - R7
+     - high
+     - A core reset clears the read-data holding register after the
+       acknowledge, or a short reset lets the core repeat a write.
+     - The holding register has no reset and loads only on a new request, the
+       core acts only after seeing the request low, and ``rst_n`` lasts at
+       least four ``apb_clk`` periods.
+     - bench ``reset_core`` and ``reset_both`` (a reset in each cycle of an
+       APB read and write, no repeated write)
+   * - R8
+     - high
+     - A zero covariance gives a zero vector and a reciprocal of zero, and a
+       noise of zero gives 0/0.
+     - A zero vector or a zero own gain makes the group void, a zero-noise
+       command is rejected, and recip(0) is defined.
+     - model ``zero_covariance_is_void`` and ``zero_own_gain_is_void``; bench ``reports_sets`` (void group in a full
+       set), ``malformed`` (zero-noise command)
+   * - R9
+     - medium
+     - With ``clk`` at the west end, the trunk to the far sinks is about
+       300 um, and the derate on the port registers' latency eats into the
+       370 ps output budget.
+     - ``clk`` enters through a gap in bank 1 near its middle, and port
+       registers are balanced to the mean arrival.
+     - pin placement in the floorplan check; port-path slack and insertion
+       delay at the clock tree stage (not yet run)
+   * - R10
+     - medium
+     - The lane band would hold the lanes, the centre unit and the sequencer
+       at about 70% density against 21% elsewhere.
+     - The sequencer moves to the east end, the bank pairs spread over the
+       width, and the floorplan check holds the band's density.
+     - floorplan check (lane band density), placed density map
+   * - S1
+     - high
+     - Two groups with G11 = G22 = 1, G12 = 0.5, G21 = 0.05, P = 1 and noise
+       0.001 swap their powers every iteration, ending after eight at SINRs
+       of about 2.3 and 17 instead of 6.2 each.
+     - Each iteration averages the scaled result with the previous powers,
+       which keeps the fixed point and the sum.
+     - model ``balance_oscillation_damped``; bench ``balance``
+   * - S2
+     - high
+     - An all-ones start vector is orthogonal to an alternating channel, so a
+       live group is voided, and with R = 0.4 aa^H + 0.04 uu^H it returns u
+       forever.
+     - A Zadoff-Chu start vector, whose spectrum is flat, and one restart from
+       the unit vector of the first nonzero diagonal entry.
+     - model ``alternating_report``, ``dominant_over_weaker_component`` and ``restart_from_unit_vector``;
+       bench ``arithmetic``
+   * - S3
+     - high
+     - An asynchronously asserted reset reaches the synchronous resets of
+       thousands of flops at different times around an edge, so a waiting
+       weight beat can be corrupted while ``wgt_tvalid`` stays high, and
+       ``chan_tready`` still accepts a beat in the first edge of reset.
+     - Reset assertion is synchronous too, and the port handshake registers
+       enter reset one cycle before the rest of the core and leave it with it.
+     - bench ``reset_core`` (reset during a held weight beat and during a
+       report), ``reset_both``
+   * - S4
+     - medium
+     - Rounded covariances need not be positive semidefinite, so a quadratic
+       form can be negative, and a signless 32-bit gain word turns it into a
+       huge gain.
+     - Gains are unsigned, and a negative quadratic form is clamped to zero.
+     - model ``negative_quadratic_form``; bench ``arithmetic`` (nearly orthogonal groups)
