@@ -220,13 +220,21 @@ module ingest (
         end
     end
 
-    always @(posedge group_clk) begin
-        if (finish_pass) begin
-            exponent[5 * group +: 5] <= pass_exp_new;
-            big_flag[group]          <= upd_big;
-            small_flag[group]        <= upd_small;
+    // one register set per group, written at the end of its pass
+    genvar g;
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : group_state
+            wire write = finish_pass & (group == g);
+
+            always @(posedge group_clk) begin
+                if (write) begin
+                    exponent[5 * g +: 5] <= pass_exp_new;
+                    big_flag[g]          <= upd_big;
+                    small_flag[g]        <= upd_small;
+                end
+            end
         end
-    end
+    endgenerate
 
     assign pending     = full;
     assign active      = (state != IDLE);

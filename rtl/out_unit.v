@@ -38,7 +38,9 @@ module out_unit (
     reg [1:0] ready;
     reg       scaling;
     wire      scale_finish;
-    reg       last_transfer;
+    reg       took_beat;
+    reg       took_last;
+    reg       took_half;
     reg       out_valid;
     reg       out_last;
     reg       out_half;
@@ -53,7 +55,7 @@ module out_unit (
     wire scale_read;
     wire scale_write;
     wire stream_read;
-    wire unit_enable = rst | rst_port | cmd_start | bal_done | scaling | (|ready) | out_valid | done;
+    wire unit_enable = rst | rst_port | cmd_start | bal_done | scaling | (|ready) | out_valid | took_beat | done;
     wire timer_enable = rst | cmd_start | (|pending);
     wire memory_enable = rst | vec_req | scale_read | scale_write | stream_read;
 
@@ -99,9 +101,9 @@ module out_unit (
             if (scale_finish) begin
                 ready[scale_half] <= 1'b1;
             end
-            if (last_transfer) begin
-                pending[out_half] <= 1'b0;
-                ready[out_half] <= 1'b0;
+            if (took_last) begin
+                pending[took_half] <= 1'b0;
+                ready[took_half] <= 1'b0;
             end
         end
     end
@@ -389,7 +391,7 @@ module out_unit (
     wire [4:0] fetch_count = count_half[fetch_half];
     wire       fetch_active = ready[fetch_half];
     wire       fetch_final = fetch_word == {fetch_count[3:0] - 4'd1, 3'd7};
-    wire       credit = (beats_owned < 2'd2) | transfer;
+    wire       credit = (beats_owned < 2'd2) | took_beat;
     wire       port_free = ~vec_req & ~scale_read & ~scale_write;
 
     assign stream_read = fetch_active & port_free & (fetch_word[0] | credit);
@@ -406,7 +408,7 @@ module out_unit (
             end else if (stream_read) begin
                 fetch_word <= fetch_word + 7'd1;
             end
-            beats_owned <= beats_owned + {1'b0, stream_read & ~fetch_word[0]} - {1'b0, transfer};
+            beats_owned <= beats_owned + {1'b0, stream_read & ~fetch_word[0]} - {1'b0, took_beat};
         end
     end
 
@@ -479,8 +481,18 @@ module out_unit (
         end
     end
 
-    always @(*) begin
-        last_transfer = transfer & out_last;
+    // wgt_tready reaches only the port registers; the rest sees the transfer a cycle later
+    always @(posedge unit_clk) begin
+        if (rst) begin
+            took_beat <= 1'b0;
+            took_last <= 1'b0;
+        end else begin
+            took_beat <= transfer;
+            took_last <= transfer & out_last;
+        end
+        if (transfer) begin
+            took_half <= out_half;
+        end
     end
 
     assign wgt_tvalid = out_valid;
@@ -495,10 +507,10 @@ module out_unit (
         if (rst) begin
             done <= 1'b0;
         end else begin
-            done <= last_transfer;
+            done <= took_last;
         end
-        if (last_transfer) begin
-            cycles <= now - stamp[out_half];
+        if (took_last) begin
+            cycles <= now - stamp[took_half] - 32'd1;
         end
     end
 
