@@ -1,3 +1,11 @@
+# setup repair before the tree
+# The scan swap leaves weak flops on wide fan-outs, such as the gain register
+# of the scalar unit, so sizing is done here rather than left for after CTS.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+detailed_placement
+check_placement -verbose
+
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # Setup is worst at the slow corner, so the figures over both corners are

@@ -121,8 +121,9 @@ module out_unit (
         end else begin
             now <= now + 32'd1;
         end
+        // stamped one ahead, because the end of a set is seen a cycle after its last beat
         if (cmd_start) begin
-            stamp[fill] <= now;
+            stamp[fill] <= now + 32'd1;
         end
     end
 
@@ -510,7 +511,7 @@ module out_unit (
             done <= took_last;
         end
         if (took_last) begin
-            cycles <= now - stamp[took_half] - 32'd1;
+            cycles <= now - stamp[took_half];
         end
     end
 
