@@ -102,7 +102,8 @@ tests by their name in ``model/test_model.py``.
        at about 70% density against 21% elsewhere.
      - The sequencer moves to the east end, the bank pairs spread over the
        width, and the floorplan check holds the band's density.
-     - floorplan check (lane band density), placed density map
+     - floorplan check (lane band density, 62.3% against 58.8% over all
+       rows at run 5)
    * - S1
      - high
      - Two groups with G11 = G22 = 1, G12 = 0.5, G21 = 0.05, P = 1 and noise

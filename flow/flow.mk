@@ -53,6 +53,7 @@ place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 layout-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) PICTURE=$(abspath $(LAYOUT_PICTURE)) \
 		$(OPENROAD) -no_init -exit flow/picture.tcl
+	convert $(abspath $(LAYOUT_PICTURE)) -colors 32 -define png:compression-level=9 $(abspath $(LAYOUT_PICTURE))
 
 check-floorplan: $(PLACED_DEF)
 	LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(FLOW_CONFIG) \

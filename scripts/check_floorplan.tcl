@@ -343,7 +343,7 @@ proc driven_source {net} {
   return ""
 }
 
-# the next scan flop, also behind buffers that repair added
+# the next scan flop, also behind buffers and inverters that repair added
 proc next_in_chain {net} {
   if {$net eq "NULL"} {
     return ""
@@ -355,7 +355,8 @@ proc next_in_chain {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
       set next [next_in_chain [[lindex [signal_pins $inst out] 0] getNet]]
       if {$next ne ""} {
         return $next

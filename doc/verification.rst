@@ -1,0 +1,107 @@
+Verification
+============
+
+The design is verified against the reference model (``model/plumbline.py``),
+which implements the arithmetic of :doc:`plan` with integers and the
+transaction-level behaviour of :doc:`interface`. The top-level testbench was
+written from the specification by an engineer who did not write the RTL.
+
+Reference model
+---------------
+
+``python3 model/test_model.py`` runs 27 tests. Rounding is checked against
+exact fractions, the reciprocal and reciprocal square root against their
+error bounds (at most 2.22 x 2^-16 and 6.0 x 2^-16 relative), and the
+balancing against the review's two-group cases and the oscillation case.
+
+Testbench
+---------
+
+``tb/plumbline_tb.sv`` instantiates the design once and selects one of
+twelve runs by ``+test``. Stimulus and expected results come from
+``tests/cases/*.mem``, which ``tests/cases/gen_cases.py`` generates from the
+model (``--check`` compares the committed files with a fresh generation).
+Every weight beat (data, destination, last) and every APB response is
+compared in order. Assertions check that no control output is unknown after
+reset, that ``chan_tready``, ``sched_ready`` and ``wgt_tvalid`` are low while
+the core is in reset, that a stalled weight beat holds, and that no command
+is accepted before the buffer half it needs has drained.
+
+==================  =========================================================
+Run                 Content
+==================  =========================================================
+``reports_sets``    reports to 22 groups, back-to-back sets, a one-group set
+                    after a full one, a never-reported group, void groups
+``backpressure``    random stalls on every stream, the sink held for about
+                    6,000 cycles across two following commands
+``malformed``       short, long and destination-changing packets, rejected
+                    commands, exactly 16 groups, zero power
+``config_midpass``  writes of k during passes, N_pm and N_s during sets
+``apb``             every register, strobes, clamps, PSLVERR cases
+``reset_core``      core resets in every phase of traffic and of an APB
+                    transfer, with an access in the first cycle after
+``reset_apb``       bridge resets in every phase of an APB transfer
+``reset_both``      both resets at their minimum length, from a random start
+``workload``        three 16-group sets at N_pm = N_s = 8, prints
+                    ``FIGURE weightset_cycles``
+``idle``            20,000 cycles without traffic
+``balance``         two-group balancing cases, nearly orthogonal groups,
+                    zero own gain, the start vector case
+``arithmetic``      exponent extremes, k = 0 and 15, rounding ties
+==================  =========================================================
+
+``make bench`` runs them in the simulator (about 5 s of simulation, plus
+the build). The sign-off command runs them in its own harness.
+
+Unit tests
+----------
+
+``tests/unit/`` holds unit testbenches that compare each unit with the
+model: the Booth multiplier, counter trees, accumulator, update adders and
+whole MAC array at 4 and 8 lanes (``mac_array``), the sequencer with a
+behavioural array and with the real one (``pm_seq``), the reciprocal units,
+balancing and output unit (``scalar``), and ingest framing, command check,
+APB bridge and an end-to-end test (``top``). They are not part of CI.
+
+Mutants
+-------
+
+The sign-off mutant check passes its bars. These survivors remain and need
+better tests:
+
+=====  ==========================================================  ==============================================
+No.    Mutant                                                      Why the bench misses it
+=====  ==========================================================  ==============================================
+10     a low bit of the reciprocal square root's Newton product     no case exercises that bit at the output
+       stuck at 0
+14     the APB bridge's held write flag inverted when a transfer   no test yet
+       starts
+20     bit 31 of the output rounding mask inverted                 needs a shift u + 9 of 32 or more
+29     a bank clock gate enable stuck at 1 in reset                 changes no output (power only)
+91,    MAC array clock gate enables stuck at 1                      change no output (power only)
+95,
+98,
+101
+104    the coupling memory write flag's reset value inverted        no test yet
+109    the first-step flag of the power method never cleared        needs a zero result in a later step
+=====  ==========================================================  ==============================================
+
+Not yet run
+-----------
+
+Gate-level simulation, coverage, the four-state simulation after reset, the
+scan shift simulation through every chain, and every layout check after
+placement.
+
+Known weaknesses
+----------------
+
+* sat16 is asymmetric, so a covariance driven to full scale is Hermitian only
+  to one LSB (:doc:`plan`, rank-1 update).
+* The noise term of the balancing saturates for sets whose strongest group
+  has an exponent of 3 or less and a noise far above its gains.
+* The reciprocal can lie above 1/x by up to 2.8e-5 when x has more than 16
+  significant bits; the powers still never sum to more than P (model test
+  ``balance_random_sets``).
+* A total power of 1.0 cannot be expressed in Q0.16; 65535 is the largest.
+* The control units are about three times their planned size.
