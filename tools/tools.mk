@@ -17,3 +17,4 @@ SIM_FOURSTATE ?= $(SIM) sim
 # equivalence of a netlist with the RTL
 EQUIV         ?= eqcheck
 EQUIV_RUN      = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh
+SIM_FOURSTATE_RUN = $(abspath tools/sim_fourstate.sh)
