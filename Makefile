@@ -66,4 +66,17 @@ equiv-placed: placed-netlist
 early: place
 	signoff run signoff/plumbline.toml --early build/flow/placed.def -j 4
 
-ci: model-test signoff-function synth place check-floorplan equiv-placed early
+ci: model-test four-state signoff-function synth place check-floorplan equiv-placed scan-shift early
+
+# simulations that the sign-off command does not run
+.PHONY: four-state scan-shift
+
+four-state:
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' scripts/four_state/run.sh
+
+# The placed netlist is not rebuilt here, so that a check never restarts the
+# layout. make placed-netlist writes it.
+PLACED_NETLIST ?= build/flow/placed.v
+
+scan-shift:
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' scripts/scan_shift/run.sh --netlist $(PLACED_NETLIST)

@@ -86,12 +86,37 @@ No.    Mutant                                                      Why the bench
 109    the first-step flag of the power method never cleared        needs a zero result in a later step
 =====  ==========================================================  ==============================================
 
+Own simulations
+---------------
+
+``make four-state`` simulates the RTL in four states from an unknown start.
+Both resets are held for their minimum length together (40 ns), and from the
+16th ``clk`` edge and the 4th ``apb_clk`` edge on, every control output
+(``chan_tready``, ``sched_ready``, ``wgt_tvalid``, ``wgt_tlast``,
+``wgt_tdest``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) is checked in
+every cycle, through 2,000 idle cycles, an APB read, a report and a
+command. With the reset of ``out_dest`` removed from a copy of the output
+unit it fails (``--replace``).
+
+``make scan-shift`` traces the 16 chains of the placed netlist from each
+``scan_out`` gate back to its ``scan_in`` through buffers and inverters,
+then shifts a marker, the chain number and an alternating pattern through
+all chains in shift mode at 10 ns with zero delays, and checks every
+``scan_out`` bit, including the inversion of each chain. It fails when two
+``scan_in`` bits are swapped (``--swap 3 5``). It does not check capture.
+
+============  ========  ======  ===============
+Chains        Clock     Flops   Net polarity
+============  ========  ======  ===============
+0 to 14       clk       1,158   inverting in 9
+              or 1,159          chains
+15            apb_clk   70      non-inverting
+============  ========  ======  ===============
+
 Not yet run
 -----------
 
-Gate-level simulation, coverage, the four-state simulation after reset, the
-scan shift simulation through every chain, and every layout check after
-placement.
+Gate-level simulation, coverage, and every layout check after placement.
 
 Known weaknesses
 ----------------
