@@ -1022,6 +1022,43 @@ def balance():
     run.settle()
     run.read(VOID)
 
+    # a live first step followed by a zero second step makes the group void, with no restart
+    pair = zero_vector()
+    pair[1] = (-32768, -32768)
+    pair[2] = (-32768, 32767)
+    run.write(CONFIG, 0x1, strobe=0x1)
+    run.report(13, pair)
+    run.settle()
+
+    # these k values shrink the pair until only R[2][1] = -j is left, the one LSB by which saturation
+    # broke the symmetry
+    k = 1
+    for step_k in [15, 2, 3, 4, 10] + [1] * 24 + [2, 1, 1, 2, 1, 1, 1]:
+        if step_k != k:
+            run.write(CONFIG, step_k, strobe=0x1)
+            k = step_k
+        run.report(13, zero_vector())
+        run.settle()
+    decayed = run.block.cov[13]
+    assert [(r, c) for r in range(16) for c in range(16) if decayed[r][c] != (0, 0)] == [(2, 1)]
+
+    # a block on elements 0 and 4 gives a nonzero diagonal that the start vector does not excite
+    run.write(CONFIG, 0xF, strobe=0x1)
+    block = zero_vector()
+    block[0] = (16384, 0)
+    block[4] = (16384, 0)
+    run.report(13, block)
+    run.settle()
+    cov = run.block.cov[13]
+    first = model.rescale(model.matvec(cov, model.START_VECTOR))
+    assert first is not None and model.rescale(model.matvec(cov, first)) is None
+    late = run.command([13], 0xC000, 0x0100)
+    assert late.details["void"] == [True] and late.details["restarts"] == [False]
+    late = run.command([13, 4], 0xC000, 0x0100)
+    assert late.details["void"] == [False, True]
+    run.settle()
+    run.read(VOID)
+
     # power and noise extremes
     run.write(CONFIG, 0x00080804)
     run.command([0, 4, 8], 0, 0x0100)
@@ -1078,6 +1115,20 @@ def arithmetic():
     run.command([1, 3, 4, 6], 0x8000, 0x8000)
     run.write(CONFIG, 0x00080804)
     run.command([0, 8], 0xFFFF, 0xFFFF)
+
+    # a report of one element at 2^14 and these powers make v x c an exact tie in the output rounding, with
+    # bit 31 of the product set, on an I word (element 0) and on a Q word (element 1)
+    for group, element, part, powers in ((13, 0, 0, (8449, 16385, 65534)), (14, 1, 1, (257,))):
+        lone = zero_vector()
+        lone[element] = (16384, 0)
+        run.report(group, lone)
+        for power in powers:
+            tie = run.command([group], power, 0x0100)
+            p = tie.details["p"][0]
+            y, u = model.rsqrt(p * tie.details["norms"][0])
+            word = tie.details["vectors"][0][element][part]
+            product = word * p * y
+            assert product % (1 << (u + 9)) == 1 << (u + 8) and product >> 31 & 1 and u + 9 <= 32
     run.settle()
     run.read_all()
     return run.finish()
