@@ -54,3 +54,21 @@ export SCAN_CHAINS_CLK = 15
 export SCAN_CHAINS_APB_CLK = 1
 export SYNC_FIRST_STAGES = *_sync?stage\[0\]*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(FLOW_SDC)
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ADJUSTMENT = 0.15
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
