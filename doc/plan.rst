@@ -490,6 +490,17 @@ east end, with the sequencer, scalar unit and output unit between them, next
 to the ``wgt_*`` pins. APB, resets and scan pins are at the west end of the
 south edge, and ``clk`` enters through a gap in bank 1 near its middle.
 
+Clock tree
+----------
+
+``clk`` enters through the gap in covariance bank 1 and feeds one tree with
+a balanced trunk to the lane band, the west end and the east end.
+Registers on port paths are balanced to the mean register arrival, within
+the sign-off window (5% of the period or 30 ps). The memories' clock pins
+are driven by the bank clock gates, which drive nothing else, so they are
+balanced to the mean register arrival through their gates rather than
+hung on a register branch. ``apb_clk`` has its own small tree.
+
 Power grid
 ----------
 

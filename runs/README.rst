@@ -7,20 +7,22 @@ parasitics are estimated from placement, so hold is not yet meaningful.
 The records below give the paths, the cause and the fix of each run that
 decided something.
 
-===  ===========  =====  =============  ======  ======  ====  ========  ===  ==========  ========================
-Run  Commit       LANES  Stage reached  WNS ps  TNS ns  Hold  Overflow  DRC  Cell area   Record
-===  ===========  =====  =============  ======  ======  ====  ========  ===  ==========  ========================
-1    uncommitted  8      synthesis      n/a     n/a     n/a   n/a       n/a  15,705 um2  :doc:`first-synthesis`
-2    uncommitted  8      placement      -75     -3.89   n/a   0.0995    n/a  n/a         :doc:`first-synthesis`
-3    c06c42c      4      placement      -35.6   -1.22   n/a   0.0998    n/a  14,130 um2  :doc:`placement-4-lanes`
-4    c2c1cba      4      placement      -89.3   -1.50   n/a   0.0998    n/a  14,180 um2  :doc:`placement-4-lanes`
-5    482c11c      4      placement      +21.1   0       n/a   0.0998    n/a  13,914 um2  :doc:`placement-4-lanes`
-===  ===========  =====  =============  ======  ======  ====  ========  ===  ==========  ========================
+===  ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
+Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Cell area   Record
+===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
+1    uncommitted  8      synthesis       n/a     n/a     n/a   n/a       n/a  15,705 um2  :doc:`first-synthesis`
+2    uncommitted  8      placement       -75     -3.89   n/a   0.0995    n/a  n/a         :doc:`first-synthesis`
+3    c06c42c      4      placement       -35.6   -1.22   n/a   0.0998    n/a  14,130 um2  :doc:`placement-4-lanes`
+4    c2c1cba      4      placement       -89.3   -1.50   n/a   0.0998    n/a  14,180 um2  :doc:`placement-4-lanes`
+5    482c11c      4      placement       +21.1   0       n/a   0.0998    n/a  13,914 um2  :doc:`placement-4-lanes`
+6    eeb7ea2      4      detailed route  +17.2   0       +7.9  0         0    14,569 um2  :doc:`first-route`
+===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
 the synthesis report for run 1 and from the placed design area for the
 others.
 Runs 1 and 2 were made from the RTL as it stood before its units were
 committed, and are kept for the choice of LANES that they decided.
-Overflow is the global placer's final overflow. No run has reached global
-routing, so no routing overflow or DRC count exists yet.
+Overflow is the global placer's final overflow up to placement and the
+global router's after it. Run 6 is timed with propagated clocks and
+extracted parasitics, setup at SS and hold at FF.
