@@ -94,8 +94,9 @@ tests by their name in ``model/test_model.py``.
        370 ps output budget.
      - ``clk`` enters through a gap in bank 1 near its middle, and port
        registers are balanced to the mean arrival.
-     - pin placement in the floorplan check; port-path slack and insertion
-       delay at the clock tree stage (not yet run)
+     - pin placement in the floorplan check; clock report after routing
+       (run 6: port registers within 8.3 ps of the register mean at SS,
+       setup +17.2 ps); the sign-off clocks check is not yet run
    * - R10
      - medium
      - The lane band would hold the lanes, the centre unit and the sequencer
