@@ -54,7 +54,7 @@ bench:
 	VERILATE='$(SIM_VERILATE)' tb/run.sh
 
 signoff-function:
-	signoff run signoff/plumbline.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run signoff/plumbline.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
 
 placed-netlist: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(abspath build/flow/placed.v) \

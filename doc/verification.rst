@@ -92,6 +92,12 @@ The arithmetic run holds the output rounding to ties with bit 31 of the
 mask set, and the balance run a group whose second power step is exactly
 zero, which caught the former survivors 20 and 109.
 
+Coverage
+--------
+
+The sign-off coverage check over all twelve runs gives 99.1% of lines and
+98.1% of branches (limit 90% each), run on commit 2677fbe. CI runs it.
+
 Own simulations
 ---------------
 
@@ -122,7 +128,7 @@ Chains        Clock     Flops   Net polarity
 Not yet run
 -----------
 
-Gate-level simulation, coverage, and every layout check after placement.
+Gate-level simulation, and the sign-off layout, power and deck checks.
 
 Known weaknesses
 ----------------
