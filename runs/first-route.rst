@@ -53,13 +53,21 @@ utilization with macros              68%
 Unchecked and failing
 ---------------------
 
-A sign-off run of the timing and electrical groups on an earlier routed
-layout of the same flow passed func mode at SS, TT and FF (setup +24.0 ps at
-SS, hold +8.9 ps at FF) and failed on two counts. Shift-mode hold missed by
-up to 222 ps at SS (1,412 endpoints), mainly because the shift constraints
-time ``scan_en`` and ``apb_rst_n`` against both clocks with a minimum delay
-of 0, and because the flow repairs func mode only. 24 ports had no buffer,
-which the tree stage now adds; that fix has not been through a sign-off run.
+A sign-off run of the timing and electrical groups on the layout of run 6
+(``signoff --only slack,electrical``, 8 minutes) gave::
+
+  fail slew/func/SS: 12 pins over; worst u_scalar_unit/u_unit_gate/rebuffer1803/A 0.3478 ns (at most 0.32)
+  fail hold/shift/SS: -0.22 ns (at least 0), apb_rst_n to u_apb_bridge/u_bridge_reset_sync/stage[0]$_DFF_P_/D; 808 of 52909 endpoints miss
+  fail hold/shift/FF: -0.14095 ns (at least 0), apb_rst_n to u_apb_bridge/u_bridge_reset_sync/stage[0]$_DFF_P_/D; 2237 of 52909 endpoints miss
+  figures: period_ns=0.7407 setup_slack_ns=0.02427 hold_slack_ns=-0.22
+
+Func mode passes setup and hold at every corner (setup +24.3 ps). The
+shift-mode hold misses come mainly from the shift constraints, which time
+``scan_en`` and ``apb_rst_n`` against both clocks with a minimum delay of 0,
+and from the flow repairing hold in func mode only. The slew misses are on
+buffers behind the scalar unit's clock gate. Both stand in signoff/pending.
+An earlier routed layout of the same flow had 24 ports without a buffer;
+the tree stage now adds them, and this run found none missing.
 The flow's own static IR estimate read 124 mV of worst drop on VDD at SS,
 against 3% (about 19 mV); sign-off's drop check has not been run. The SRAMs'
 GDS is empty in the merge, and hold repair added about 5,500 buffers.
