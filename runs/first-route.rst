@@ -68,6 +68,7 @@ and from the flow repairing hold in func mode only. The slew misses are on
 buffers behind the scalar unit's clock gate. Both stand in signoff/pending.
 An earlier routed layout of the same flow had 24 ports without a buffer;
 the tree stage now adds them, and this run found none missing.
+
 The flow's own static IR estimate read 124 mV of worst drop on VDD at SS,
 against 3% (about 19 mV); sign-off's drop check has not been run. The SRAMs'
 GDS is empty in the merge, and hold repair added about 5,500 buffers.
