@@ -479,7 +479,9 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle at 62% starting utilization, counting cells
-and macros over the core. The covariance banks lie flush with the north and
+and macros over the core. With 12,305 um2 of cells in the netlist at 4 lanes
+and 12,289 um2 of macros, this gives a core of 243.97 x 162.54 um and a die of
+247.22 x 164.81 um (run 5). The outline is fixed at RTL freeze. The covariance banks lie flush with the north and
 south core edges, macro l of bank 0 above lane l and macro l of bank 1 below
 it, as four mirrored pairs per bank whose pin edges face a shared channel.
 The lanes lie between their macros, and the lane-sum tree, accumulator and
