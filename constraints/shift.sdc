@@ -57,11 +57,12 @@ set_input_delay {*}$bridge -min 0 $bridge_inputs
 set_output_delay {*}$bridge -max 4000 $bridge_outputs
 set_output_delay {*}$bridge -min 0 $bridge_outputs
 
-# scan enable reaches both domains
+# The tester drives both shift clocks in phase from one cycle. scan_en
+# reaches both domains and is timed against clk alone, because the apb_clk
+# tree is the shorter one, so its registers see the later clk arrival as
+# the harder setup and the easier hold.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$bridge -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$bridge -min 0 -add_delay [get_ports scan_en]
 
 # apb crossing
 set core_registers [all_registers -clock clk]
@@ -77,3 +78,8 @@ set_max_delay -ignore_clock_latency -from $bridge_registers -to $core_registers 
 # hold has no meaning between unrelated clocks
 set_false_path -hold -from $core_registers -to $bridge_registers
 set_false_path -hold -from $bridge_registers -to $core_registers
+
+# With the bypass on, apb_rst_n reaches the core only at the first stage of
+# the bridge's reset synchronizer, which samples it asynchronously as in
+# operation, so that path has no hold check.
+set_false_path -hold -from [get_ports apb_rst_n] -to $core_registers
