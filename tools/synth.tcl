@@ -21,11 +21,12 @@ read_liberty [list \
     $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz]
 
-# RVT only for the clock gate that the RTL instantiates and the port driver
+# RVT only for the clock gate and reset select that the RTL instantiates and the port driver
 # that the constraints name
 read_liberty [list \
     $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz]
+    $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz]
 
 # macros last, their units are ns and pF
 read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib]
@@ -73,6 +74,7 @@ set_false_path -from [get_ports {rst_n apb_rst_n}]
 
 # every gate that the RTL places stays, also one that is always enabled
 set_dont_touch [get_cells -hierarchical u_icg]
+set_dont_touch [get_cells -hierarchical u_select]
 
 # aim 5% beyond the sign-off derate, as room for the layout
 set_timing_derate -late -cell_delay 1.10
