@@ -26,6 +26,7 @@
     "rtl/recip_unit.v",
     "rtl/regfile.v",
     "rtl/rescale.v",
+    "rtl/reset_bypass.v",
     "rtl/reset_sync.v",
     "rtl/row_acc.v",
     "rtl/rsqrt_table.v",

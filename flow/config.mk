@@ -27,7 +27,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.666667
 export CORE_MARGIN = 1.08 1.08 1.62 1.62
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export SCAN_PLAIN_REGISTERS = u_core_reset?* u_apb_reset?*
 
 # macros and pins

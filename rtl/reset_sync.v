@@ -7,6 +7,7 @@ module reset_sync (
 );
 
     reg [2:0] run;
+    wire      port_run;
 
     // both edges of the reset are taken on the clock
     always @(posedge clk) begin
@@ -14,8 +15,20 @@ module reset_sync (
     end
 
     // port handshakes enter reset one cycle ahead of the core and leave with it
-    // written as and-or so that no redundant consensus term keeps rst_n live in func mode
-    assign rst      = (test_mode & ~rst_n) | (~test_mode & ~run[2]);
-    assign rst_port = (test_mode & ~rst_n) | (~test_mode & ~(run[1] & run[2]));
+    assign port_run = run[1] & run[2];
+
+    reset_bypass u_core_bypass (
+        .test_mode (test_mode),
+        .port_n    (rst_n),
+        .synced_n  (run[2]),
+        .rst       (rst)
+    );
+
+    reset_bypass u_port_bypass (
+        .test_mode (test_mode),
+        .port_n    (rst_n),
+        .synced_n  (port_run),
+        .rst       (rst_port)
+    );
 
 endmodule
