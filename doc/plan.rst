@@ -449,7 +449,11 @@ Clock      Port      Period   Domain
 In mode ``func`` the clocks run at the periods above with ``scan_en`` and
 ``test_mode`` at 0. In mode ``shift`` both clocks run at 10 ns, ``test_mode``
 is 1 and ``scan_en`` is timed as an input, so that both the shift and the
-capture paths are timed.
+capture paths are timed. The tester drives both clocks in phase in this
+mode, and ``scan_en`` is timed against ``clk``, whose tree is the longer.
+The layout is timed with one set of constraints in which ``scan_en`` and
+``test_mode`` are free (constraints/flow.sdc), so that repair covers the
+operating paths at 740.7 ps and the shift paths' hold at once.
 
 Each reset port passes through three plain flops of its own clock, so that
 both its assertion and its release are synchronous and timed. The port
@@ -458,7 +462,9 @@ until the third flop releases, so they enter reset one cycle before the rest
 of the domain and leave it together with it. Every other register has a
 synchronous reset, so that it can be a scan flop. The synchronized reset
 forces every clock gate's enable on. In ``test_mode`` the synchronized resets
-are replaced by their ports. The APB bridge is the only clock crossing; its
+are replaced by their ports. Each reset is selected by one and-or-invert
+cell that synthesis and layout keep, because a merged select can hold a
+consensus term that leaves the port on the reset net in operation. The APB bridge is the only clock crossing; its
 protocol and the reset rules are in :doc:`interface`.
 
 Clock gating, scan and Vt
@@ -479,10 +485,21 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle at 62% starting utilization, counting cells
-and macros over the core. With 12,305 um2 of cells in the netlist at 4 lanes
-and 12,289 um2 of macros, this gives a core of 243.97 x 162.54 um and a die of
-247.22 x 164.81 um (run 5). The outline is fixed at RTL freeze. The covariance banks lie flush with the north and
-south core edges, macro l of bank 0 above lane l and macro l of bank 1 below
+and macros over the core. The netlist of the RTL freeze has 12,264 um2 of
+cells, and with 12,289 um2 of macros this gives the outline below, which is
+fixed from the freeze on (flow/config.mk).
+
+======  ==========  ===========  ==========
+Area    Width um    Height um    Area um2
+======  ==========  ===========  ==========
+die     246.964     164.643      40,661
+core    243.702     162.270      39,546
+======  ==========  ===========  ==========
+
+The core runs from (1.620, 1.080) to (245.322, 163.350) um in die
+coordinates.
+
+The covariance banks lie flush with the north and south core edges, macro l of bank 0 above lane l and macro l of bank 1 below
 it, as four mirrored pairs per bank whose pin edges face a shared channel.
 The lanes lie between their macros, and the lane-sum tree, accumulator and
 rescale sit at the centre of the lane span. The ingest unit and the report
@@ -511,3 +528,11 @@ reach the macros' M4 pins, M6 and M7 straps are sparse, and M8 and M9 carry
 the supply as the block's power pins. Signals route on M2 to M7. The static
 drop is at most 3% per rail at the workload's power, with 2 mW for each SRAM
 macro.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The
+outline above stays fixed from then on. A later change to the RTL needs a
+reason from a report, a review or a failing test, and the run record that
+follows it names that reason.

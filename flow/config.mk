@@ -24,9 +24,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # floorplan
-export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.666667
-export CORE_MARGIN = 1.08 1.08 1.62 1.62
+# The outline is frozen with the RTL. It is the one that 62% starting
+# utilization at 3:2 gave the netlist of the freeze.
+export DIE_AREA = 0 0 246.964 164.643
+export CORE_AREA = 1.620 1.080 245.322 163.350
+export START_UTILIZATION = 62
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export SCAN_PLAIN_REGISTERS = u_core_reset?* u_apb_reset?*
 

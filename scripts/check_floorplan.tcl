@@ -58,7 +58,7 @@ foreach line [split [read $netlist] \n] {
   }
 }
 close $netlist
-set target [dict get $settings CORE_UTILIZATION]
+set target [dict get $settings START_UTILIZATION]
 set utilization [expr {100.0 * $start_area / $core_area}]
 result [expr {abs($utilization - $target) <= 1.0}] utilization \
   [format "%.2f%% of the core at the start (%d instances, %.0f um2), target %s +- 1" \
