@@ -45,7 +45,7 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 # checks that every landing runs, in the order of their cost
-.PHONY: model-test bench signoff-function early placed-netlist equiv-placed ci
+.PHONY: model-test bench signoff-function early placed-netlist equiv-placed equiv-final layout-check ci
 
 model-test:
 	python3 model/test_model.py
@@ -63,10 +63,22 @@ placed-netlist: place
 equiv-placed: placed-netlist
 	$(MAKE) equiv NETLIST=build/flow/placed.v
 
-early: place
-	signoff run signoff/plumbline.toml --early build/flow/placed.def -j 4
+equiv-final: final
+	$(MAKE) equiv NETLIST=build/flow/final/6_final.v
 
-ci: model-test four-state signoff-function synth place check-floorplan equiv-placed scan-shift early
+early: place
+	signoff run signoff/plumbline.toml --early build/flow/placed.def -j 4 --out build/signoff/early
+
+# The routed layout fails here on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro, an unconnected supply, an unrouted
+# net, a router DRC marker or negative slack that signoff/pending does not
+# list.
+LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,sdc,slack,electrical,clocks
+
+layout-check: final
+	signoff run signoff/plumbline.toml --only $(LAYOUT_CHECKS) -j 4 --out build/signoff/layout
+
+ci: model-test four-state signoff-function synth final layout-check equiv-final early check-floorplan scan-shift
 
 # simulations that the sign-off command does not run
 .PHONY: four-state scan-shift
@@ -74,9 +86,9 @@ ci: model-test four-state signoff-function synth place check-floorplan equiv-pla
 four-state:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' scripts/four_state/run.sh
 
-# The placed netlist is not rebuilt here, so that a check never restarts the
-# layout. make placed-netlist writes it.
-PLACED_NETLIST ?= build/flow/placed.v
+# The routed netlist is not rebuilt here, so that a check never restarts the
+# layout. make final writes it.
+SCAN_NETLIST ?= build/flow/final/6_final.v
 
 scan-shift:
-	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' scripts/scan_shift/run.sh --netlist $(PLACED_NETLIST)
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' scripts/scan_shift/run.sh --netlist $(SCAN_NETLIST)

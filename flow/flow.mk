@@ -63,12 +63,12 @@ check-floorplan: $(PLACED_DEF)
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(PLACED_DEF)
 
-# Stages after placement. CI stops at placement, so these run only by hand.
+# stages after placement
 FINAL_DIR := $(FLOW_BUILD)/final
 
 .PHONY: cts route final
 
-cts: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+cts: place
 	$(ORFS) cts
 
 route: cts
