@@ -11,9 +11,13 @@ NETLIST   ?= $(SYNTH_DIR)/plumbline.v
 .PHONY: help synth cells equiv clean-synth
 
 help:
+	@echo "make ci       the test command of CI"
 	@echo "make synth    netlist, cell counts and timing at SS in $(SYNTH_DIR)"
 	@echo "make cells    cell counts by unit of NETLIST"
 	@echo "make equiv    prove NETLIST (default $(NETLIST)) equal to the RTL"
+	@echo "make final    routed layout and GDS in build/flow/final"
+	@echo "make views    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block in build/views"
+	@echo "make signoff  layout, views, own checks and the whole sign-off run"
 
 # Synthesis reruns only when the content of its inputs or the tool's version
 # changes, since file dates move with every checkout.
@@ -92,3 +96,25 @@ SCAN_NETLIST ?= build/flow/final/6_final.v
 
 scan-shift:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' scripts/scan_shift/run.sh --netlist $(SCAN_NETLIST)
+
+# hand-off views of the routed block
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_DIR := build/views
+
+.PHONY: views views-check
+
+views: final
+	PNR_EXE=$(PNR_EXE) FLOW_HOME=$(FLOW_HOME) scripts/views/build.sh \
+		$(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)
+
+views-check: views
+	FLOW_HOME=$(FLOW_HOME) scripts/views/check.sh $(VIEWS_DIR)
+
+# The whole sign-off run, after the layout, the views and the checks of our
+# own. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+
+signoff: final views-check four-state scan-shift
+	signoff run signoff/plumbline.toml -j 8 $(SIGNOFF_FLAGS)
