@@ -8,6 +8,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups $::env(REPORTS_DIR)/4_clock_tree.rpt
 
+# Repair before the tree moves most flops to RVT for power, and flops stay
+# LVT by plan, so they are set back here and held from later repair.
+set restored 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((SDFH|DFFHQN)x[0-9]+_ASAP7_75t_)([A-Z]+)$} $master -> base kind flavor]} {
+    continue
+  }
+  if {$flavor ne "L"} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}L]
+    incr restored
+  }
+  $inst setDoNotTouch 1
+}
+utl::info FLW 924 "$restored flops set back to LVT"
+
 # setup and hold repair
 repair_timing_helper
 detailed_placement
