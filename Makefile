@@ -18,6 +18,8 @@ help:
 	@echo "make final    routed layout and GDS in build/flow/final"
 	@echo "make views    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block in build/views"
 	@echo "make signoff  layout, views, own checks and the whole sign-off run"
+	@echo "make power    idle and workload power at TT of the routed layout, and their ratio"
+	@echo "make vt-share cells of the routed netlist by threshold voltage"
 
 # Synthesis reruns only when the content of its inputs or the tool's version
 # changes, since file dates move with every checkout.
@@ -80,9 +82,9 @@ early: place
 LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,sdc,slack,electrical,clocks
 
 layout-check: final
-	signoff run signoff/plumbline.toml --only $(LAYOUT_CHECKS) -j 4 --out build/signoff/layout
+	signoff run signoff/plumbline.toml --only $(LAYOUT_CHECKS) -j 8 --out build/signoff/layout
 
-ci: model-test four-state signoff-function synth final layout-check equiv-final early check-floorplan scan-shift
+ci: model-test four-state signoff-function synth final layout-check equiv-final early check-floorplan scan-shift vt-share
 
 # simulations that the sign-off command does not run
 .PHONY: four-state scan-shift
@@ -110,11 +112,33 @@ views: final
 views-check: views
 	FLOW_HOME=$(FLOW_HOME) scripts/views/check.sh $(VIEWS_DIR)
 
+# targets that the sign-off command does not measure, on the routed layout
+LAYOUT_RESULTS ?= $(FLOW_RESULTS)
+IDLE_MAX_PCT   := 15
+SLVT_MAX_PCT   := 32
+STA            ?= sta
+
+.PHONY: power vt-share utilization
+
+power: final
+	SIM_VERILATE='$(SIM_VERILATE)' FLOW_HOME='$(FLOW_HOME)' STA='$(STA)' IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
+		scripts/power/run.sh --results $(LAYOUT_RESULTS)
+
+vt-share: final
+	@mkdir -p build/power
+	LEFS='$(PLATFORM_LEFS)' NETLIST=$(LAYOUT_RESULTS)/6_final.v SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+		REPORT=build/power/vt_share.txt $(OPENROAD) -no_init -exit scripts/power/vt_share.tcl
+
+utilization: final
+	@mkdir -p build/power
+	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/power/utilization.txt \
+		$(OPENROAD) -no_init -exit scripts/power/utilization.tcl
+
 # The whole sign-off run, after the layout, the views and the checks of our
 # own. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-signoff: final views-check four-state scan-shift
+signoff: final views-check four-state scan-shift power vt-share utilization
 	signoff run signoff/plumbline.toml -j 8 $(SIGNOFF_FLAGS)

@@ -110,7 +110,7 @@ every cycle, through 2,000 idle cycles, an APB read, a report and a
 command. With the reset of ``out_dest`` removed from a copy of the output
 unit it fails (``--replace``).
 
-``make scan-shift`` traces the 16 chains of the placed netlist from each
+``make scan-shift`` traces the 16 chains of the routed netlist from each
 ``scan_out`` gate back to its ``scan_in`` through buffers and inverters,
 then shifts a marker, the chain number and an alternating pattern through
 all chains in shift mode at 10 ns with zero delays, and checks every
@@ -125,10 +125,16 @@ Chains        Clock     Flops   Net polarity
 15            apb_clk   70      non-inverting
 ============  ========  ======  ===============
 
-Not yet run
------------
+Netlists and power
+------------------
 
-Gate-level simulation, and the sign-off layout, power and deck checks.
+The sign-off command runs every bench run on the synthesized and the routed
+netlists from three random start states and from all ones, and the workload
+run on the routed netlist for power. ``make power`` runs the idle and
+workload runs on the routed netlist in the simulator, with the clock at the
+signed-off period, and reports standard-cell power at TT from the activity of
+each run's window. The activity comes from zero-delay simulation, so glitch
+power is left out.
 
 Known weaknesses
 ----------------
