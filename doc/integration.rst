@@ -30,8 +30,8 @@ because a session with both corners gives the fast model the slow
 clock-to-output. The constraints for the models are those of ``func``
 without the ``set_driving_cell`` lines, since a driving cell on the clock
 ports would count into every arc. The models were compared with flat timing
-of the routed netlist and its parasitics at 804 port checks of run 9: they
-are at most 0.24 ps optimistic at SS and 0.10 ps at FF, and at most 16 ps
+of the routed netlist and its parasitics at 804 port checks of run 10: they
+are at most 0.25 ps optimistic at SS and 0.08 ps at FF, and at most 16 ps
 pessimistic, apart from the reset ports below.
 
 Use at the top
@@ -45,8 +45,8 @@ Use at the top
   the block's own.
 * The reset ports are bounded inside the block by a maximum delay that
   ignores clock latency, which a model cannot hold. Their arcs include the
-  insertion delay, so the model is 244 ps optimistic on ``rst_n`` and 28 ps
-  on ``apb_rst_n`` at SS (run 9). The top must bound both resets itself.
+  insertion delay, so the model is 245 ps optimistic on ``rst_n`` and 29 ps
+  on ``apb_rst_n`` at SS (run 10). The top must bound both resets itself.
 * The models cover mode ``func``. The scan and test ports have no arcs.
 * The block's SDC names its own ports and registers and sources the
   sign-off command's clock arrival helper, so it serves to time the block

@@ -11,10 +11,10 @@ Ports
 =================  =====  =====  ========  ====================================
 Port               Dir    Width  Clock     Function
 =================  =====  =====  ========  ====================================
-``clk``            in     1              core clock, 740.7 ps
-``rst_n``          in     1              core reset, asynchronous, active low
-``apb_clk``        in     1              APB clock, 10 ns
-``apb_rst_n``      in     1              APB reset, asynchronous, active low
+``clk``            in     1                core clock, 740.7 ps
+``rst_n``          in     1                core reset, asynchronous, active low
+``apb_clk``        in     1                APB clock, 10 ns
+``apb_rst_n``      in     1                APB reset, asynchronous, active low
 ``chan_tvalid``    in     1      clk       channel report beat valid
 ``chan_tready``    out    1      clk       channel report beat accepted
 ``chan_tdata``     in     128    clk       four complex elements
@@ -37,10 +37,10 @@ Port               Dir    Width  Clock     Function
 ``apb_prdata``     out    32     apb_clk   read data
 ``apb_pready``     out    1      apb_clk   transfer complete
 ``apb_pslverr``    out    1      apb_clk   transfer error
-``scan_en``        in     1              scan shift enable
-``test_mode``      in     1              test mode, 0 in operation
-``scan_in``        in     16             scan chain inputs
-``scan_out``       out    16             scan chain outputs, 0 unless test_mode
+``scan_en``        in     1                scan shift enable
+``test_mode``      in     1                test mode, 0 in operation
+``scan_in``        in     16               scan chain inputs
+``scan_out``       out    16               scan chain outputs, 0 unless test_mode
 =================  =====  =====  ========  ====================================
 
 Every output is driven from a register, ``apb_prdata`` and ``scan_out``
@@ -144,20 +144,20 @@ A write to ``CONFIG`` with no strobe set completes normally and changes
 nothing. Every register is in the core domain and is reset by
 the core reset.
 
-=======  ===============  ====  =========================================
-Offset   Name             Type  Contents
-=======  ===============  ====  =========================================
-0x000    ``ID``           RO    0x504C4D42
-0x004    ``CONFIG``       RW    see below
-0x008    ``STATUS``       RO    see below
-0x00C    ``REPORTS``      RO    reports applied
-0x010    ``REPORT_ERRORS`` RO   packets discarded
-0x014    ``COMMANDS``     RO    valid commands accepted
-0x018    ``COMMAND_ERRORS`` RO  commands rejected
-0x01C    ``SET_CYCLES``   RO    cycles of the last completed set
-0x020    ``EMPTY``        RO    bit g: group g has no report since reset
-0x024    ``VOID``         RO    bit g: group g was void in the last set
-=======  ===============  ====  =========================================
+=======  ====================  ====  =========================================
+Offset   Name                  Type  Contents
+=======  ====================  ====  =========================================
+0x000    ``ID``                RO    0x504C4D42
+0x004    ``CONFIG``            RW    see below
+0x008    ``STATUS``            RO    see below
+0x00C    ``REPORTS``           RO    reports applied
+0x010    ``REPORT_ERRORS``     RO    packets discarded
+0x014    ``COMMANDS``          RO    valid commands accepted
+0x018    ``COMMAND_ERRORS``    RO    commands rejected
+0x01C    ``SET_CYCLES``        RO    cycles of the last completed set
+0x020    ``EMPTY``             RO    bit g: group g has no report since reset
+0x024    ``VOID``              RO    bit g: group g was void in the last set
+=======  ====================  ====  =========================================
 
 Counters are 32 bits, start at 0 after a core reset and wrap.
 ``SET_CYCLES`` counts ``clk`` cycles from a valid command's handshake to the

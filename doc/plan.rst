@@ -153,7 +153,7 @@ n    I       Q       n    I       Q
 2    11585   -11585  10   11585   -11585
 3    -3196   -16069  11   3196    16069
 4    -16384  0       12   -16384  0
-5    3196    16069   13  -3196    -16069
+5    3196    16069   13   -3196   -16069
 6    11585   -11585  14   11585   -11585
 7    -16069  3196    15   16069   -3196
 ===  ======  ======  ===  ======  ======
@@ -387,18 +387,18 @@ The first synthesis of the full RTL, at the SS corner with registers kept,
 gave these counts. LANES is set to the accepted value that comes nearest
 85,000 placed instances, which is 4.
 
-==========================================  ===========  ===========
-Unit                                        8 lanes      4 lanes
-==========================================  ===========  ===========
-MAC lanes                                   51,700       about 27,000
-update adders                               18,700       about 9,400
-lane-sum tree and accumulators              3,600        about 2,600
-sequencer with its reciprocal unit          16,600       16,600
-scalar unit with its reciprocal unit        18,200       18,200
-output unit with its reciprocal square root 12,600       12,600
-ingest, register file, bridge, control      3,900        3,900
-total                                       108,019      83,478
-==========================================  ===========  ===========
+============================================  ===========  ===========
+Unit                                          8 lanes      4 lanes
+============================================  ===========  ===========
+MAC lanes                                     51,700       about 27,000
+update adders                                 18,700       about 9,400
+lane-sum tree and accumulators                3,600        about 2,600
+sequencer with its reciprocal unit            16,600       16,600
+scalar unit with its reciprocal unit          18,200       18,200
+output unit with its reciprocal square root   12,600       12,600
+ingest, register file, bridge, control        3,900        3,900
+total                                         108,019      83,478
+============================================  ===========  ===========
 
 The control units are about three times the first estimate (15,000 cells),
 mainly because of the wide multipliers of the quadratic forms, the power
@@ -439,12 +439,12 @@ output), so every figure that rests on them is an estimate.
 Clocks, resets and modes
 ------------------------
 
-=========  ========  =======  ==========================================
-Clock      Port      Period   Domain
-=========  ========  =======  ==========================================
-``clk``    ``clk``   740.7 ps datapath, memories, register file
-``apb_clk``          10 ns    APB bridge, asynchronous to ``clk``
-=========  ========  =======  ==========================================
+===========  ===========  ========  ==========================================
+Clock        Port         Period    Domain
+===========  ===========  ========  ==========================================
+``clk``      ``clk``      740.7 ps  datapath, memories, register file
+``apb_clk``  ``apb_clk``  10 ns     APB bridge, asynchronous to ``clk``
+===========  ===========  ========  ==========================================
 
 In mode ``func`` the clocks run at the periods above with ``scan_en`` and
 ``test_mode`` at 0. In mode ``shift`` both clocks run at 10 ns, ``test_mode``
@@ -479,7 +479,10 @@ the interface handshakes, the APB bridge and the gate enables are clocked.
 Every register except the reset synchronizers becomes a scan flop after the
 floorplan, and 16 chains (15 on ``clk``, one on ``apb_clk``) are stitched by
 location after global placement. Flops and the clock tree use LVT, and SLVT
-is used only where timing needs it, for at most 32% of cells.
+is used only where timing needs it, for at most 32% of cells. Logic with
+slack moves to RVT in repair. Repair before the tree moves flops too, so the
+clock tree stage sets every flop back to LVT and keeps it from later
+repair.
 
 Floorplan
 ---------

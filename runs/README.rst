@@ -7,7 +7,7 @@ parasitics are estimated from placement, so hold is not yet meaningful.
 The records below give the paths, the cause and the fix of each run that
 decided something.
 
-===  ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
+===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Cell area   Record
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 1    uncommitted  8      synthesis       n/a     n/a     n/a   n/a       n/a  15,705 um2  :doc:`first-synthesis`
@@ -16,6 +16,10 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 4    c2c1cba      4      placement       -89.3   -1.50   n/a   0.0998    n/a  14,180 um2  :doc:`placement-4-lanes`
 5    482c11c      4      placement       +21.1   0       n/a   0.0998    n/a  13,914 um2  :doc:`placement-4-lanes`
 6    eeb7ea2      4      detailed route  +17.2   0       +7.9  0         0    14,569 um2  :doc:`first-route`
+7    eb1d229      4      detailed route  +14.0   0       +9.7  0         0    n/a         :doc:`full-pass`
+8    c335de6      4      detailed route  +8.2    0       +7.5  0         0    14,523 um2  :doc:`full-pass`
+9    49ac393      4      detailed route  +8.2    0       +7.5  0         0    14,523 um2  :doc:`full-pass`
+10   bf5ca58      4      detailed route  +5.4    0       +9.1  0         0    14,681 um2  :doc:`full-pass`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -26,3 +30,5 @@ committed, and are kept for the choice of LANES that they decided.
 Overflow is the global placer's final overflow up to placement and the
 global router's after it. Run 6 is timed with propagated clocks and
 extracted parasitics, setup at SS and hold at FF.
+Run 9 is the layout of the RTL freeze and of the first whole sign-off run,
+and run 10 the layout of the second.
