@@ -96,7 +96,12 @@ The whole run on run 10 (commit bf5ca58) ended::
   pass all: 90 % (at least 85), 27 of 30 caught
   pass control: 75 % (at least 70), 15 of 20 caught
 
-The whole run on run 9 (commit 49ac393) had ended the same way. The figures
+The whole run on run 9 (commit 49ac393) had ended the same way. ``make
+signoff`` on a fresh clone of commit 1b75a76, with an empty home folder,
+rebuilt the layout of run 10 from the RTL, passed the views check, the
+four-state and scan shift simulations, ``make power`` and ``make vt-share``,
+and ended the same way too, with ``record`` passing 20 of 20 figures against
+runs/signoff.csv (62 minutes in all). The figures
 of run 10 are in runs/signoff.csv. The only open item is the weight set
 limit, which is the requirements' figure for 8 lanes. The flow's own IR
 estimate of 124 mV on run 6 did not hold up: sign-off's drop check reads
