@@ -101,7 +101,7 @@ signoff`` on a fresh clone of commit 1b75a76, with an empty home folder,
 rebuilt the layout of run 10 from the RTL, passed the views check, the
 four-state and scan shift simulations, ``make power`` and ``make vt-share``,
 and ended the same way too, with ``record`` passing 20 of 20 figures against
-runs/signoff.csv (62 minutes in all). The figures
+runs/signoff.csv (49 minutes in all). The figures
 of run 10 are in runs/signoff.csv. The only open item is the weight set
 limit, which is the requirements' figure for 8 lanes. The flow's own IR
 estimate of 124 mV on run 6 did not hold up: sign-off's drop check reads
