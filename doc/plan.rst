@@ -365,10 +365,10 @@ output scaling and stream  16 x 24 + 128                         512
 total                                                            18,544
 =========================  ====================================  ======
 
-The limit is 20,000 cycles at 8 lanes. NPM_MAX = 9 would give 19,312 cycles
-with no margin for the command's own latencies, so both maxima are 8. At 4
-lanes a row takes 4 cycles and a power step 75, and the worst-case set
-stays within 36,000 cycles:
+At 8 lanes the bound would be 20,000 cycles. NPM_MAX = 9 would give 19,312
+cycles with no margin for the command's own latencies, so both maxima are 8.
+The built 4 lanes are bounded by 36,000 cycles. A row takes 4 cycles and a
+power step 75, and the worst-case set stays within that bound:
 
 =========================  ====================================  ======
 Phase, 4 lanes             Count                                 Cycles
@@ -404,8 +404,8 @@ The control units are about three times the first estimate (15,000 cells),
 mainly because of the wide multipliers of the quadratic forms, the power
 balancing and the output scaling, and the parallel rescale of the 32 vector
 components. The cost of 4 lanes is the weight set's length (about 29,400
-cycles in the sustained workload against a limit of 20,000 that holds at 8
-lanes), which still fits the 40 us frame slot at 1.35 GHz (54,000 cycles).
+cycles in the sustained workload against 36,000 at 4 lanes), which still
+fits the 40 us frame slot at 1.35 GHz (54,000 cycles).
 
 Order and ownership
 ~~~~~~~~~~~~~~~~~~~

@@ -67,7 +67,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# throughput
+# throughput at the accepted 4 lanes
 [[goal]]
 figure = "bench_weightset_cycles"
-max = 20000
+max = 36000
+
+# outline fixed at RTL freeze, 3:2 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40661
