@@ -134,6 +134,27 @@ utilization: final
 	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/power/utilization.txt \
 		$(OPENROAD) -no_init -exit scripts/power/utilization.tcl
 
+# worst paths by unit, setup at SS and hold at FF, with the FF parasitics
+# from the folder of the SS ones
+PATHS_SPEF ?= build/signoff/plumbline/parasitics/SS.spef
+
+.PHONY: worst-paths
+
+worst-paths:
+	FLOW_HOME='$(FLOW_HOME)' LEFS='$(PLATFORM_LEFS)' OPENROAD='$(OPENROAD)' \
+		scripts/paths/run.sh --results $(LAYOUT_RESULTS) --setup-spef $(PATHS_SPEF) --out build/paths
+
+# Chains are stitched along the clock tree so that shift needs few hold
+# buffers of its own.
+SCAN_HOLD_MAX := 1000
+
+.PHONY: scan-hold
+
+scan-hold: final
+	@mkdir -p build/scan
+	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/scan/hold_buffers.txt SCAN_HOLD_MAX=$(SCAN_HOLD_MAX) \
+		$(OPENROAD) -no_init -exit scripts/scan/hold_buffers.tcl
+
 # The whole sign-off run, after the layout, the views and the checks of our
 # own. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -10,12 +10,15 @@ FLOW_SDC ?= $(abspath constraints/flow.sdc)
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 LAYOUT_PICTURE ?= doc/layout.png
 FLOORPLAN_EDIT ?=
+CHAIN_DEF ?= $(FLOW_BUILD)/final/6_final.def
+CHAIN_EDIT ?=
 
 # DFFHQx4 has no scan twin. The platform sets its own list, so the whole list
 # goes on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The flow's own stages run one at a time, also under make -j.
+ORFS := $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_BUILD) \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -55,10 +58,12 @@ layout-picture: $(PLACED_DEF)
 		$(OPENROAD) -no_init -exit flow/picture.tcl
 	convert $(abspath $(LAYOUT_PICTURE)) -colors 32 -define png:compression-level=9 $(abspath $(LAYOUT_PICTURE))
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(PLACED_DEF) final
 	LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(FLOW_CONFIG) \
 		FLOORPLAN_EDIT=$(FLOORPLAN_EDIT) \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEFS='$(PLATFORM_LEFS)' DEF=$(CHAIN_DEF) FLOW_CONFIG=$(FLOW_CONFIG) CHAIN_EDIT=$(CHAIN_EDIT) \
+		$(OPENROAD) -no_init -exit scripts/check_chains.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(PLACED_DEF)

@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups $::env(REPORTS_DIR)/4_clock_tree.rpt
 
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair before the tree moves most flops to RVT for power, and flops stay
 # LVT by plan, so they are set back here and held from later repair.
 set restored 0

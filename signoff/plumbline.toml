@@ -25,7 +25,7 @@ name = "fakeram7_256x32"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again along the clock tree before repair"
 
 [[allow]]
 what = "unread_input"
