@@ -20,6 +20,7 @@ help:
 	@echo "make signoff  layout, views, own checks and the whole sign-off run"
 	@echo "make power    idle and workload power at TT of the routed layout, and their ratio"
 	@echo "make vt-share cells of the routed netlist by threshold voltage"
+	@echo "make worst-paths  worst setup (SS) and hold (FF) paths by unit of LAYOUT_RESULTS, with PATHS_SPEF"
 
 # Synthesis reruns only when the content of its inputs or the tool's version
 # changes, since file dates move with every checkout.
