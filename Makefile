@@ -52,13 +52,18 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 # checks that every landing runs, in the order of their cost
-.PHONY: model-test bench signoff-function early placed-netlist equiv-placed equiv-final layout-check ci
+.PHONY: model-test bench bench-fault signoff-function early placed-netlist equiv-placed equiv-final layout-check ci
 
 model-test:
 	python3 model/test_model.py
 
 bench:
 	VERILATE='$(SIM_VERILATE)' tb/run.sh
+
+# the idle clock gate checks, seen to fail on a gate that is always on
+bench-fault:
+	BENCH_DIR=build/bench_fault VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/gate_enable_stuck.patch \
+		"clock gate u_mac_array.u_control_gate" idle
 
 signoff-function:
 	signoff run signoff/plumbline.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
@@ -85,7 +90,20 @@ LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,
 layout-check: final
 	signoff run signoff/plumbline.toml --only $(LAYOUT_CHECKS) -j 8 --out build/signoff/layout
 
-ci: model-test four-state signoff-function synth final layout-check equiv-final early check-floorplan scan-shift vt-share
+# CI runs the checks side by side: the function checks beside the layout,
+# and the early run beside the clock tree and routing. Output is kept whole
+# for each check. The thread counts stay pinned, so the layout repeats.
+CI_JOBS := 6
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
+
+.PHONY: ci-checks ci-scan-shift
+
+ci-checks: model-test bench bench-fault four-state signoff-function layout-check equiv-final early check-floorplan ci-scan-shift vt-share scan-hold
+
+ci-scan-shift: final
+	$(MAKE) scan-shift
 
 # simulations that the sign-off command does not run
 .PHONY: four-state scan-shift

@@ -475,14 +475,134 @@ with the test enable from ``scan_en``. There is a gate for each lane, the
 lane-sum tree and accumulator, the report buffer, the sequencer, the scalar
 unit, the output unit, the register file and each memory bank. At idle only
 the interface handshakes, the APB bridge and the gate enables are clocked.
+The enables and the cycle from which each is low are given under
+`Clock gates at idle`_.
 
 Every register except the reset synchronizers becomes a scan flop after the
 floorplan, and 16 chains (15 on ``clk``, one on ``apb_clk``) are stitched by
-location after global placement. Flops and the clock tree use LVT, and SLVT
+location after global placement, so that placement and the early checks see
+whole chains. Once the clock tree is built, and before repair, every chain
+is stitched again along the tree. The flops of each clock are cut into
+strips across the die of equal count (the ``clk`` chains differ by one flop
+at most), a chain climbs the west half of its strip and comes down the east
+half, so that it starts and ends near the scan ports, and it visits every
+leaf net of the tree in its strip once. Within a leaf the chain runs from
+the flop with the latest clock arrival at the fast corner to the earliest,
+so that the shift path from one neighbour to the next has the clock skew on
+its side. Between leaves the order is by place only. A synchronizer's first
+stage is always followed by its second stage, so no chain ends on it, and
+each scan output passes an AND gate with ``test_mode``. Flops and the clock tree use LVT, and SLVT
 is used only where timing needs it, for at most 32% of cells. Logic with
 slack moves to RVT in repair. Repair before the tree moves flops too, so the
 clock tree stage sets every flop back to LVT and keeps it from later
 repair.
+
+Clock gates at idle
+~~~~~~~~~~~~~~~~~~~
+
+The idle power limit (standard-cell power at idle, clock tree included, at
+most 15% of the workload's) rests on the clock gates, so their enables at
+idle are a requirement on the design. The block is idle in a ``clk`` cycle
+when both resets are released, ``chan_tready`` and ``sched_ready`` are high,
+``wgt_tvalid``, ``chan_tvalid``, ``sched_valid`` and ``apb_psel`` are low,
+and every valid command's set has sent its last beat. The cycles of each
+idle stretch are numbered from 1, and from the cycle in the table below on,
+every enable must stay low until the stretch ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Clocks
+     - Low from idle cycle
+   * - ``u_ingest.beat_slot[b].u_gate``
+     - 4
+     - report buffer, beat b
+     - 1
+   * - ``u_ingest.u_group_gate``
+     - 1
+     - empty flags, exponents, pass parameters
+     - 1
+   * - ``u_core_ctrl.u_command_gate``, ``u_check_gate``
+     - 2
+     - command register, command check
+     - 1
+   * - ``u_mac_array.u_control_gate``
+     - 1
+     - issue, token pipeline, lane-sum tree, accumulators
+     - 1
+   * - ``u_mac_array.u_store.u_bank0_gate``, ``u_bank1_gate``
+     - 2
+     - covariance macros of banks 0 and 1
+     - 1
+   * - ``u_mac_array.g_lane[l].u_lane.u_lane_gate``
+     - LANES
+     - lane pipeline
+     - 1
+   * - ``u_mac_array.g_lane[l].u_lane.u_operand_gate``, ``u_digit_gate``
+     - 2 x LANES
+     - operand registers, their Booth digits
+     - 1
+   * - ``u_mac_array.g_lane[l].u_lane.u_bank0_gate``, ``u_bank1_gate``
+     - 2 x LANES
+     - memory data registers
+     - 1
+   * - ``u_pm_seq.u_gate``
+     - 1
+     - sequencer
+     - 1
+   * - ``u_scalar_unit.u_unit_gate``, ``u_memory_gate``
+     - 2
+     - scalar unit, coupling memory
+     - 1
+   * - ``u_out_unit.u_memory_gate``
+     - 1
+     - output buffer
+     - 1
+   * - ``u_out_unit.u_unit_gate``, ``u_timer_gate``
+     - 2
+     - output unit, set cycle timers
+     - 3
+   * - ``u_regfile.u_gate``
+     - 1
+     - register file
+     - 3
+
+That is 17 + 5 x LANES gates, 37 at the built 4 lanes. The ports show the
+datapath's work until it ends. ``chan_tready`` rises one cycle after an
+update pass ends, ``sched_ready`` once the output unit has finished scaling,
+and ``wgt_tvalid`` falls after the last beat. The gates of the datapath, the
+memories and the command logic must therefore be low from the first idle
+cycle. The output unit closes a set, and the register file takes
+``SET_CYCLES`` and the counts, in the two cycles after the last beat, which
+is why three gates may stay enabled through the second idle cycle.
+
+The first idle cycle follows the last activity as below. A register access
+starts no work, because ``CONFIG`` is read only when a pass or a command
+starts.
+
+================================  ==========================================
+Last activity                     First idle cycle
+================================  ==========================================
+last beat of a report             after the update pass: 16 rows of
+                                  16/LANES cycles, the update pipeline and
+                                  the buffer's load (about 80 cycles after
+                                  the beat at 4 lanes)
+valid command                     after its set's last beat
+last beat of a set                the cycle after the transfer, unless an
+                                  update pass is still running
+rejected command                  once ``sched_ready`` is high again, at
+                                  least three cycles after the handshake
+APB access                        the cycle after ``apb_psel`` falls; the
+                                  register access in the core lies inside
+                                  the transfer
+================================  ==========================================
+
+The end of a weight set with nothing queued starts an idle stretch like any
+other, so the rule holds there from the cycle after the last beat, or after
+a later update pass. A core reset ends an idle stretch, because the
+synchronized reset forces every enable on.
 
 Floorplan
 ---------

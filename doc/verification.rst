@@ -27,6 +27,22 @@ reset, that ``chan_tready``, ``sched_ready`` and ``wgt_tvalid`` are low while
 the core is in reset, that a stalled weight beat holds, and that no command
 is accepted before the buffer half it needs has drained.
 
+In the idle and workload runs the testbench also checks the clock gate
+enables of :doc:`plan` (Clock gates at idle). In every idle stretch, each of
+the 37 enables must be low from its idle cycle on, and a failure names the
+gate and the idle cycle. These checks read the enables inside the design,
+which the sign-off command does not allow in its bench, because it runs the
+bench on mutated and synthesized netlists as well. They are therefore
+compiled only when ``CLOCK_GATE_CHECKS`` is defined, which ``tb/run.sh``
+does and the sign-off command and ``make power`` do not.
+
+The settle cycles of the plan were checked over the idle stretches of all
+twelve runs on the working tree after 2e963e5: the output unit's unit gate
+was last enabled in idle cycle 2, its timer gate in cycle 1 and the register
+file's gate in cycle 2, each after a set's last beat, and no other gate was
+enabled in any idle cycle. Each of the 172 stretches that followed a
+report's last beat began 79 cycles after it, at the end of its update pass.
+
 ==================  =========================================================
 Run                 Content
 ==================  =========================================================
@@ -43,15 +59,30 @@ Run                 Content
 ``reset_apb``       bridge resets in every phase of an APB transfer
 ``reset_both``      both resets at their minimum length, from a random start
 ``workload``        three 16-group sets at N_pm = N_s = 8, prints
-                    ``FIGURE weightset_cycles``
-``idle``            20,000 cycles without traffic
+                    ``FIGURE weightset_cycles``, clock gates idle after
+                    the last set
+``idle``            20,000 cycles without traffic, clock gates idle
 ``balance``         two-group balancing cases, nearly orthogonal groups,
                     zero own gain, the start vector case
 ``arithmetic``      exponent extremes, k = 0 and 15, rounding ties
 ==================  =========================================================
 
-``make bench`` runs them in the simulator (about 5 s of simulation, plus
-the build). The sign-off command runs them in its own harness.
+``make bench`` runs them in the simulator (19.5 s of simulation on the
+shared machine for the working tree after 2e963e5, plus the build). The
+sign-off command runs them in its own harness. ``BENCH_DIR`` and
+``RTL_DIR`` give ``tb/run.sh`` another build folder and another copy of the
+RTL.
+
+``tb/expect_fail.sh`` applies a patch to a copy of the RTL and passes only
+when the bench then fails with a given message. With
+``tests/cases/gate_enable_stuck.patch``, which ties the enable of
+``u_mac_array.u_control_gate`` to 1, the idle run fails in its first idle
+stretch::
+
+  tb/expect_fail.sh tests/cases/gate_enable_stuck.patch \
+      "clock gate u_mac_array.u_control_gate" idle
+
+  ERROR 172.236 ns, cycle 233, op 4: clock gate u_mac_array.u_control_gate enabled (1) in idle cycle 1, must be low from idle cycle 1 on
 
 Unit tests
 ----------
@@ -66,9 +97,10 @@ APB bridge and an end-to-end test (``top``). They are not part of CI.
 Mutants
 -------
 
-The sign-off mutant check passes its bars, catching 27 of 30 mutants over
-all modules (bar 26) and 15 of 20 in control logic (bar 14). These survivors
-remain, and none of them changes an output at the ports:
+The sign-off mutant check passes its bars on the working tree after
+2e963e5, catching 27 of 30 mutants over all modules (bar 26) and 15 of 20 in
+control logic (bar 14). These survivors remain, and none of them changes an
+output at the ports:
 
 =====  ========================================================  ===============================================
 No.    Mutant                                                    Why no port check can see it
@@ -79,14 +111,42 @@ No.    Mutant                                                    Why no port che
                                                                  starts, before the next ``apb_clk`` edge; only
                                                                  a core clock below a quarter of ``apb_clk``
                                                                  could see it
-29     a bank clock gate enable stuck at 1 in reset              power only, the memory is not enabled
-91,    MAC array clock gate enables stuck at 1                   power only, the gated registers are pipeline
-95,                                                              stages that their valid bits qualify
-98,
-101
+29     the reset term of covariance bank 1's clock gate          power only; the idle check of ``tb/run.sh``
+       enable stuck at 1, so the gate is always on               catches it (see below)
+91     the stage term of the lanes' enable stuck at 1, so        power only; caught by the idle check
+       every lane gate is always on
+95     the stage term of the MAC array's activity stuck at 1,    power only; caught by the idle check
+       so its control gate is always on
+98     lane 0's lane gate enable stuck at 1                      power only; caught by the idle check
+101    the activity term of the MAC array's control gate         power only; caught by the idle check
+       enable stuck at 1
 104    the coupling memory write flag comes out of reset high    every set rewrites every gain that it reads
                                                                  before the scalar unit reads it
 =====  ========================================================  ===============================================
+
+The five clock gate survivors change only which registers are clocked at
+idle, so no port shows them, and the sign-off command builds its bench
+without the idle checks, which read the enables inside the design. Each of
+the five changes is kept as a patch in tests/cases (``gate_bank_stuck``,
+``gate_lanes_stuck``, ``gate_activity_stuck``, ``gate_lane0_stuck`` and
+``gate_enable_stuck``) and listed as a fault in the sign-off configuration.
+The sign-off faults check plants each in a copy of the project and passes
+only when the idle run of ``tb/run.sh`` then fails with the gate's name. It
+passed 5 of 5 on commit c990183 with the bench of this section. The first
+errors were:
+
+=====  ===================================================================
+No.    First error of the idle run
+=====  ===================================================================
+29     clock gate u_mac_array.u_store.u_bank1_gate enabled (1) in idle
+       cycle 1
+91     clock gate u_mac_array.g_lane[0].u_lane.u_lane_gate enabled (1) in
+       idle cycle 1, and the same for lanes 1 to 3
+95     clock gate u_mac_array.u_control_gate enabled (1) in idle cycle 1
+98     clock gate u_mac_array.g_lane[0].u_lane.u_lane_gate enabled (1) in
+       idle cycle 1
+101    clock gate u_mac_array.u_control_gate enabled (1) in idle cycle 1
+=====  ===================================================================
 
 The arithmetic run holds the output rounding to ties with bit 31 of the
 mask set, and the balance run a group whose second power step is exactly
@@ -96,7 +156,9 @@ Coverage
 --------
 
 The sign-off coverage check over all twelve runs gives 99.1% of lines and
-98.1% of branches (limit 90% each), run on commit 2677fbe. CI runs it.
+98.1% of branches (limit 90% each), run on commit 2677fbe and again, with
+the same figures (1556 of 1570 lines, 819 of 835 branches), on the working
+tree after 2e963e5. CI runs it.
 
 Own simulations
 ---------------

@@ -75,3 +75,36 @@ reason = "with the bypass on, the apb reset port reaches the core only through i
 
 [power]
 workload = "test=workload"
+
+# Clock gate enables stuck at 1 change no port output, so the sign-off
+# mutants can't catch them. The bench's own idle checks read the enables
+# and must fail on each.
+[[fault]]
+name = "bank_gate_stuck"
+patch = "tests/cases/gate_bank_stuck.patch"
+command = "tb/run.sh idle"
+says = "clock gate u_mac_array.u_store.u_bank1_gate"
+
+[[fault]]
+name = "lane_gates_stuck"
+patch = "tests/cases/gate_lanes_stuck.patch"
+command = "tb/run.sh idle"
+says = "u_lane.u_lane_gate enabled"
+
+[[fault]]
+name = "lane0_gate_stuck"
+patch = "tests/cases/gate_lane0_stuck.patch"
+command = "tb/run.sh idle"
+says = "clock gate u_mac_array.g_lane[0].u_lane.u_lane_gate"
+
+[[fault]]
+name = "activity_stuck"
+patch = "tests/cases/gate_activity_stuck.patch"
+command = "tb/run.sh idle"
+says = "clock gate u_mac_array.u_control_gate"
+
+[[fault]]
+name = "control_gate_stuck"
+patch = "tests/cases/gate_enable_stuck.patch"
+command = "tb/run.sh idle"
+says = "clock gate u_mac_array.u_control_gate"

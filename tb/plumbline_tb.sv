@@ -315,6 +315,9 @@ module plumbline_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     check_core_ports();
+`ifdef CLOCK_GATE_CHECKS
+    check_gates();
+`endif
     drive_channel();
     drive_command();
     take_weight();
@@ -522,6 +525,128 @@ module plumbline_tb;
     endcase
     wgt_tready <= ready;
   endtask
+
+`ifdef CLOCK_GATE_CHECKS
+  // clock gate enables at idle
+  localparam integer LANES = 4;
+  localparam integer GATES = 17 + 5 * LANES;
+
+  logic [GATES-1:0] gate_enable;
+  string gate_name [0:GATES-1];
+  integer gate_settle [0:GATES-1];
+  bit gate_reported [0:GATES-1];
+  bit gate_checks_on;
+  longint idle_cycles;
+  longint idle_stretches;
+  longint idle_checked;
+
+  assign gate_enable[0] = dut.u_ingest.beat_slot[0].u_gate.enable;
+  assign gate_enable[1] = dut.u_ingest.beat_slot[1].u_gate.enable;
+  assign gate_enable[2] = dut.u_ingest.beat_slot[2].u_gate.enable;
+  assign gate_enable[3] = dut.u_ingest.beat_slot[3].u_gate.enable;
+  assign gate_enable[4] = dut.u_ingest.u_group_gate.enable;
+  assign gate_enable[5] = dut.u_core_ctrl.u_command_gate.enable;
+  assign gate_enable[6] = dut.u_core_ctrl.u_check_gate.enable;
+  assign gate_enable[7] = dut.u_mac_array.u_control_gate.enable;
+  assign gate_enable[8] = dut.u_mac_array.u_store.u_bank0_gate.enable;
+  assign gate_enable[9] = dut.u_mac_array.u_store.u_bank1_gate.enable;
+  assign gate_enable[10] = dut.u_pm_seq.u_gate.enable;
+  assign gate_enable[11] = dut.u_scalar_unit.u_unit_gate.enable;
+  assign gate_enable[12] = dut.u_scalar_unit.u_memory_gate.enable;
+  assign gate_enable[13] = dut.u_out_unit.u_memory_gate.enable;
+  assign gate_enable[14] = dut.u_out_unit.u_unit_gate.enable;
+  assign gate_enable[15] = dut.u_out_unit.u_timer_gate.enable;
+  assign gate_enable[16] = dut.u_regfile.u_gate.enable;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gates
+    assign gate_enable[17 + 5 * lane] = dut.u_mac_array.g_lane[lane].u_lane.u_lane_gate.enable;
+    assign gate_enable[18 + 5 * lane] = dut.u_mac_array.g_lane[lane].u_lane.u_operand_gate.enable;
+    assign gate_enable[19 + 5 * lane] = dut.u_mac_array.g_lane[lane].u_lane.u_digit_gate.enable;
+    assign gate_enable[20 + 5 * lane] = dut.u_mac_array.g_lane[lane].u_lane.u_bank0_gate.enable;
+    assign gate_enable[21 + 5 * lane] = dut.u_mac_array.g_lane[lane].u_lane.u_bank1_gate.enable;
+  end
+
+  initial begin : gate_table
+    gate_name[0] = "u_ingest.beat_slot[0].u_gate";
+    gate_name[1] = "u_ingest.beat_slot[1].u_gate";
+    gate_name[2] = "u_ingest.beat_slot[2].u_gate";
+    gate_name[3] = "u_ingest.beat_slot[3].u_gate";
+    gate_name[4] = "u_ingest.u_group_gate";
+    gate_name[5] = "u_core_ctrl.u_command_gate";
+    gate_name[6] = "u_core_ctrl.u_check_gate";
+    gate_name[7] = "u_mac_array.u_control_gate";
+    gate_name[8] = "u_mac_array.u_store.u_bank0_gate";
+    gate_name[9] = "u_mac_array.u_store.u_bank1_gate";
+    gate_name[10] = "u_pm_seq.u_gate";
+    gate_name[11] = "u_scalar_unit.u_unit_gate";
+    gate_name[12] = "u_scalar_unit.u_memory_gate";
+    gate_name[13] = "u_out_unit.u_memory_gate";
+    gate_name[14] = "u_out_unit.u_unit_gate";
+    gate_name[15] = "u_out_unit.u_timer_gate";
+    gate_name[16] = "u_regfile.u_gate";
+    for (int lane = 0; lane < LANES; lane++) begin
+      gate_name[17 + 5 * lane] = $sformatf("u_mac_array.g_lane[%0d].u_lane.u_lane_gate", lane);
+      gate_name[18 + 5 * lane] = $sformatf("u_mac_array.g_lane[%0d].u_lane.u_operand_gate", lane);
+      gate_name[19 + 5 * lane] = $sformatf("u_mac_array.g_lane[%0d].u_lane.u_digit_gate", lane);
+      gate_name[20 + 5 * lane] = $sformatf("u_mac_array.g_lane[%0d].u_lane.u_bank0_gate", lane);
+      gate_name[21 + 5 * lane] = $sformatf("u_mac_array.g_lane[%0d].u_lane.u_bank1_gate", lane);
+    end
+
+    // the output unit closes a set and the register file takes its counts in the two cycles after the last beat
+    for (int g = 0; g < GATES; g++) begin
+      gate_settle[g] = (g >= 14 && g <= 16) ? 3 : 1;
+      gate_reported[g] = 1'b0;
+    end
+    idle_cycles = 0;
+    idle_stretches = 0;
+    idle_checked = 0;
+  end
+
+  task automatic check_gates;
+    bit idle;
+    if (!gate_checks_on) begin
+      return;
+    end
+    idle = rst_n === 1'b1 && apb_rst_n === 1'b1 && core_seen_out_of_reset && beat_index == armed
+           && chan_tready === 1'b1 && sched_ready === 1'b1 && wgt_tvalid === 1'b0
+           && chan_tvalid === 1'b0 && sched_valid === 1'b0 && apb_psel === 1'b0;
+    if (!idle) begin
+      idle_cycles = 0;
+      return;
+    end
+
+    idle_cycles = idle_cycles + 1;
+    if (idle_cycles == 1) begin
+      idle_stretches = idle_stretches + 1;
+      for (int g = 0; g < GATES; g++) begin
+        gate_reported[g] = 1'b0;
+      end
+    end
+    if (idle_cycles >= 3) begin
+      idle_checked = idle_checked + 1;
+    end
+    for (int g = 0; g < GATES; g++) begin
+      if (idle_cycles >= gate_settle[g] && gate_enable[g] !== 1'b0 && !gate_reported[g]) begin
+        gate_reported[g] = 1'b1;
+        fail($sformatf("clock gate %s enabled (%b) in idle cycle %0d, must be low from idle cycle %0d on",
+                       gate_name[g], gate_enable[g], idle_cycles, gate_settle[g]));
+      end
+    end
+  endtask
+
+  task automatic finish_gates;
+    if (!gate_checks_on) begin
+      return;
+    end
+    $display("summary: clock gate enables checked in %0d idle cycles of %0d idle stretches", idle_checked, idle_stretches);
+    if (dut.LANES != LANES) begin
+      fail($sformatf("the clock gate checks cover %0d lanes, the design has %0d", LANES, dut.LANES));
+    end
+    if (idle_checked == 0) begin
+      fail("the clock gate enables were never checked: no idle stretch reached the third cycle");
+    end
+  endtask
+`endif
 
   // apb clock domain: master and checks
   always @(posedge apb_clk) begin
@@ -940,6 +1065,9 @@ module plumbline_tb;
     test_name = "reports_sets";
     void'($value$plusargs("test=%s", test_name));
     $display("run %s", test_name);
+`ifdef CLOCK_GATE_CHECKS
+    gate_checks_on = test_name == "idle" || test_name == "workload";
+`endif
     for (int i = 0; i < OPS_DEPTH; i++) begin
       ops[i] = '0;
     end
@@ -961,6 +1089,9 @@ module plumbline_tb;
     if (beat_index != expected_total || armed != expected_total) begin
       fail($sformatf("%0d weight beats taken and %0d armed, %0d expected", beat_index, armed, expected_total));
     end
+`ifdef CLOCK_GATE_CHECKS
+    finish_gates();
+`endif
     finish_run();
   end
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # usage: tb/run.sh [run ...]   (all runs when none is named)
+# BENCH_DIR and RTL_DIR replace the build folder and the RTL folder
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_DIR:-build/bench}
+rtl=${RTL_DIR:-rtl}
 runs=(reports_sets backpressure malformed config_midpass apb reset_core reset_apb reset_both workload idle balance arithmetic)
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -17,10 +19,11 @@ python3 tests/cases/gen_cases.py --check > "$build/gen_check.log" || {
 }
 
 # the random start state needs --x-initial unique at build time and +verilator+rand+reset+2 at run time
+# the clock gate checks reach inside the RTL, so only this build defines CLOCK_GATE_CHECKS
 ${VERILATE:-verilator} --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  --timescale 1ns/1ps --x-initial unique --x-assign unique -DCLOCK_GATE_CHECKS \
   --top-module plumbline_tb --Mdir "$build/obj" -o plumbline_tb \
-  tb/plumbline_tb.sv rtl/*.v sim/models/*.v > "$build/build.log" 2>&1 || {
+  tb/plumbline_tb.sv "$rtl"/*.v sim/models/*.v > "$build/build.log" 2>&1 || {
   grep -E "^%Error" "$build/build.log" | head -20
   echo "bench build failed, see $build/build.log"
   exit 1
