@@ -37,7 +37,7 @@ compiled only when ``CLOCK_GATE_CHECKS`` is defined, which ``tb/run.sh``
 does and the sign-off command and ``make power`` do not.
 
 The settle cycles of the plan were checked over the idle stretches of all
-twelve runs on the working tree after 2e963e5: the output unit's unit gate
+twelve runs on commit f4aa3d4: the output unit's unit gate
 was last enabled in idle cycle 2, its timer gate in cycle 1 and the register
 file's gate in cycle 2, each after a set's last beat, and no other gate was
 enabled in any idle cycle. Each of the 172 stretches that followed a
@@ -68,7 +68,7 @@ Run                 Content
 ==================  =========================================================
 
 ``make bench`` runs them in the simulator (19.5 s of simulation on the
-shared machine for the working tree after 2e963e5, plus the build). The
+shared machine for commit f4aa3d4, plus the build). The
 sign-off command runs them in its own harness. ``BENCH_DIR`` and
 ``RTL_DIR`` give ``tb/run.sh`` another build folder and another copy of the
 RTL.
@@ -97,9 +97,9 @@ APB bridge and an end-to-end test (``top``). They are not part of CI.
 Mutants
 -------
 
-The sign-off mutant check passes its bars on the working tree after
-2e963e5, catching 27 of 30 mutants over all modules (bar 26) and 15 of 20 in
-control logic (bar 14). These survivors remain, and none of them changes an
+The sign-off mutant check passes its bars on commit f4aa3d4, catching 27
+of 30 mutants over all modules (bar 26) and 15 of 20 in control logic (bar
+14). These survivors remain, and none of them changes an
 output at the ports:
 
 =====  ========================================================  ===============================================
@@ -132,7 +132,7 @@ the five changes is kept as a patch in tests/cases (``gate_bank_stuck``,
 ``gate_enable_stuck``) and listed as a fault in the sign-off configuration.
 The sign-off faults check plants each in a copy of the project and passes
 only when the idle run of ``tb/run.sh`` then fails with the gate's name. It
-passed 5 of 5 on commit c990183 with the bench of this section. The first
+passed 5 of 5 on commit f4aa3d4. The first
 errors were:
 
 =====  ===================================================================
@@ -157,8 +157,8 @@ Coverage
 
 The sign-off coverage check over all twelve runs gives 99.1% of lines and
 98.1% of branches (limit 90% each), run on commit 2677fbe and again, with
-the same figures (1556 of 1570 lines, 819 of 835 branches), on the working
-tree after 2e963e5. CI runs it.
+the same figures (1556 of 1570 lines, 819 of 835 branches), on commit
+f4aa3d4. CI runs it.
 
 Own simulations
 ---------------
