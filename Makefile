@@ -136,12 +136,14 @@ LAYOUT_RESULTS ?= $(FLOW_RESULTS)
 IDLE_MAX_PCT   := 15
 SLVT_MAX_PCT   := 32
 STA            ?= sta
+POWER_FLAGS    ?=
 
 .PHONY: power vt-share utilization
 
+# POWER_FLAGS takes the script's options, such as --spef FILE or --out DIR
 power: final
 	SIM_VERILATE='$(SIM_VERILATE)' FLOW_HOME='$(FLOW_HOME)' STA='$(STA)' IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
-		scripts/power/run.sh --results $(LAYOUT_RESULTS)
+		scripts/power/run.sh --results $(LAYOUT_RESULTS) $(POWER_FLAGS)
 
 vt-share: final
 	@mkdir -p build/power

@@ -48,8 +48,9 @@ def main():
     with open(spef) as source, open(out_spef, "w") as out:
         for line in source:
             if line.startswith("*DIVIDER"):
-                if line.split()[1:] != ["/"]:
-                    fail(f"{spef} has the divider {line.strip()}, expected /")
+                # With another divider a slash is part of a flat name as well.
+                if len(line.split()) != 2 or len(line.split()[1]) != 1:
+                    fail(f"{spef} has no single-character divider: {line.strip()}")
                 divider = True
             elif line.startswith("*NAME_MAP"):
                 names = True

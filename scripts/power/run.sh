@@ -43,7 +43,8 @@ kit=$flow_home/platforms/asap7/verilog/stdcell
 liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_2*.lib.gz \
   "$lib_dir"/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_TT_nldm_2*.lib 2>/dev/null)
 [ "$(echo "$liberty" | wc -w)" -eq 15 ] || fail "expected 15 TT Liberty files in $lib_dir"
-liberty="$liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib"
+macros="$lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib"
+liberty="$liberty $macros"
 for file in $netlist $spef $sdc $liberty sim/models/*.v "$kit"/asap7sc7p5t_*.v; do
   [ -s "$file" ] || fail "missing input $file"
 done
@@ -178,10 +179,10 @@ for run in "${runs[@]}"; do
   [ $status -eq 0 ] && [ -s "$build/${run}_summary.txt" ] || fail "the power analysis of $run failed"
 done
 
-# idle against workload
-python3 scripts/power/compare.py "$build/workload_summary.txt" "$build/idle_summary.txt" "$limit" \
-  | tee "$build/power.txt"
-status=${PIPESTATUS[0]}
-echo "run time $(( $(date +%s) - start )) s, results in $build/power.txt"
-[ $status -eq 0 ] || fail "see $build/power.txt"
+# figures, and idle against workload
+rm -f "$build/figures.txt" "$build/figures.csv"
+python3 scripts/power/figures.py "$build" "$limit" --netlist "$netlist" --spef "$spef" --macro-liberty $macros
+status=$?
+echo "run time $(( $(date +%s) - start )) s, figures in $build/figures.txt and $build/figures.csv"
+[ $status -eq 0 ] || fail "see $build/figures.txt"
 echo "POWER PASS"
