@@ -46,10 +46,14 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.v
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	cp $< $@
 
-floorplan: synth $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+# The netlist is copied in only once synthesis has finished, also under
+# make -j.
+floorplan: synth
+	$(MAKE) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
-place: synth $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+place: synth
+	$(MAKE) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) place
 	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DEF)
 
@@ -58,7 +62,7 @@ layout-picture: $(PLACED_DEF)
 		$(OPENROAD) -no_init -exit flow/picture.tcl
 	convert $(abspath $(LAYOUT_PICTURE)) -colors 32 -define png:compression-level=9 $(abspath $(LAYOUT_PICTURE))
 
-check-floorplan: $(PLACED_DEF) final
+check-floorplan: final
 	LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(FLOW_CONFIG) \
 		FLOORPLAN_EDIT=$(FLOORPLAN_EDIT) \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
