@@ -9,30 +9,81 @@ layout into ``build/views``, and ``make views-check`` reads each of them back.
 Views
 -----
 
-========================  ==================================================
-File                      Contents
-========================  ==================================================
-``plumbline.gds``         the merged layout; the SRAM macros' cells are empty,
-                          as the kit ships them
-``plumbline.lef``         abstract: signal pins on M4 and M5, VDD and VSS on
-                          M8 and M9, M1 to M7 blocked over the outline
-``plumbline.v``           routed netlist without fill, taps and decaps
-``plumbline_SS.lib``      timing model at SS, mode ``func``
-``plumbline_FF.lib``      timing model at FF, mode ``func``
-``plumbline_SS.spef``     parasitics from the layout tool's extraction
-``plumbline_FF.spef``     the same extraction, since ASAP7 has one RC model
-``plumbline.sdc``         the constraints of mode ``func``
-``plumbline_shift.sdc``   the constraints of mode ``shift``
-========================  ==================================================
+============================  ==============================================
+File                          Contents
+============================  ==============================================
+``plumbline.gds``             the merged layout; the SRAM macros' cells are
+                              empty, as the kit ships them
+``plumbline.lef``             abstract: signal pins on M4 and M5, VDD and
+                              VSS on M8 and M9, M1 to M7 blocked over the
+                              outline
+``plumbline.v``               routed netlist without fill, taps and decaps
+``plumbline_SS.spef``         parasitics from the layout tool's extraction
+``plumbline_FF.spef``         the same extraction, since ASAP7 has one RC
+                              model
+``plumbline_func_SS.lib``     timing model of mode ``func`` at SS
+``plumbline_func_FF.lib``     timing model of mode ``func`` at FF
+``plumbline_shift_SS.lib``    timing model of mode ``shift`` at SS
+``plumbline_shift_FF.lib``    timing model of mode ``shift`` at FF
+``plumbline_func_SS.sdc``     constraints of mode ``func`` at SS
+``plumbline_func_FF.sdc``     constraints of mode ``func`` at FF
+``plumbline_shift_SS.sdc``    constraints of mode ``shift`` at SS
+``plumbline_shift_FF.sdc``    constraints of mode ``shift`` at FF
+============================  ==============================================
 
-Each timing model is written in a session that holds only its own corner,
-because a session with both corners gives the fast model the slow
-clock-to-output. The constraints for the models are those of ``func``
-without the ``set_driving_cell`` lines, since a driving cell on the clock
-ports would count into every arc. The models were compared with flat timing
-of the routed netlist and its parasitics at 804 port checks of run 10: they
-are at most 0.25 ps optimistic at SS and 0.08 ps at FF, and at most 16 ps
-pessimistic, apart from the reset ports below.
+Each model and each constraint file is written by the layout tool in a
+session of its own, one for every mode and corner. A session with both
+corners gives the fast model the slow clock-to-output, and the constraints of
+one mode cannot be taken back for the other. The models are written from the
+constraints of their mode without the ``set_driving_cell`` lines, since a
+driving cell on the clock ports would count into every arc.
+
+The hand-off constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc`` with the port budgets resolved to numbers for the
+routed layout, so they read in any timer without the sign-off command's
+helper. A budget counts from the mean clock arrival of the routed tree, taken
+at the register nearest it. Its rising clock arrival is added to the input
+delays and taken from the output delays, the late arrival under ``-max`` and
+the early one under ``-min``, as the sign-off timer reads a reference pin.
+These arrivals differ between the corners, so there is one file for each
+corner, and each file names its register and arrivals in a comment. Clocks,
+uncertainties, drive and load, derates, case analysis and the exceptions with
+their reasons are those of the project. The files set propagated clocks,
+since the numbers hold only with the routed tree.
+
+``make views-check`` reads every view back. Each hand-off constraint file is
+read in OpenSTA with the views' netlist and SPEF and the kit's Liberty, beside
+the project's own constraints on the same files, and the two must agree to
+2 ps in the worst setup and hold slack and in the worst slack through every
+port. The layout tool picks the reference register by its own delays, and
+many registers lie within a few hundredths of a picosecond of the mean, so
+the two timers can pick different ones, whose arrivals differ by up to
+1.5 ps. A constraint file that sources another file fails the check. The
+results of run 10 (bf5ca58) are:
+
+=====  ======  ===================  ===================  ===============
+Mode   Corner  Setup, ps            Hold, ps             Largest port
+               project / hand-off   project / hand-off   gap, ps
+=====  ======  ===================  ===================  ===============
+func   SS      5.86 / 5.86          15.53 / 16.83        1.40
+func   FF      175.41 / 175.58      9.12 / 9.12          0.22
+shift  SS      90.15 / 90.15        15.53 / 16.83        1.40
+shift  FF      415.78 / 415.78      9.12 / 9.12          0.22
+=====  ======  ===================  ===================  ===============
+
+Each model is compared with flat timing of the routed netlist and its
+parasitics under the same constraints, at every port and for setup and hold.
+A model may be at most 2 ps more optimistic and 20 ps more pessimistic than
+flat timing. The results of run 10 (bf5ca58) are:
+
+=====  ======  ========  ===============  ===============
+Mode   Corner  Checks    Optimistic, ps   Pessimistic, ps
+=====  ======  ========  ===============  ===============
+func   SS      806       0.25             15.97
+func   FF      806       0.08             9.32
+shift  SS      874       0.66             15.97
+shift  FF      874       0.43             9.32
+=====  ======  ========  ===============  ===============
 
 Use at the top
 --------------
@@ -43,18 +94,42 @@ Use at the top
 * Apply the top's 5% cell derate to the block instance. The model's
   clock-to-output arcs carry no derate, while its setup and hold arcs carry
   the block's own.
-* The reset ports are bounded inside the block by a maximum delay that
-  ignores clock latency, which a model cannot hold. Their arcs include the
-  insertion delay, so the model is 245 ps optimistic on ``rst_n`` and 29 ps
-  on ``apb_rst_n`` at SS (run 10). The top must bound both resets itself.
-* The models cover mode ``func``. The scan and test ports have no arcs.
-* The block's SDC names its own ports and registers and sources the
-  sign-off command's clock arrival helper, so it serves to time the block
-  alone. For flat timing at the top, read ``plumbline.v`` with
-  ``read_spef -path`` and restate the crossing bounds, the hold false paths
-  between the clocks and the reset bound on the instance's registers.
-* The LEF has no antenna data, and ``clk`` and ``apb_clk`` are marked as
-  signal pins.
+* Use the ``func`` models in operation and the ``shift`` models for scan
+  shift. One model cannot serve both modes, because case analysis removes
+  the scan paths in operation, while in shift the resets bypass their
+  synchronizers and reach every register. In ``func`` the scan ports have no
+  arcs. In ``shift`` (both clocks at 10 ns) ``scan_in``, ``scan_out``,
+  ``scan_en`` and the resets have arcs. ``test_mode`` has none in either
+  model, since each mode holds it constant, and the top must hold it at 0
+  in operation and at 1 in shift.
+* Inside the block the reset ports are bounded by a maximum delay of
+  740.7 ps that ignores clock latency. The ``func`` models are written with
+  the first stage of each reset synchronizer clocked as ideal, so the setup
+  arcs of ``rst_n`` and ``apb_rst_n`` hold the whole delay from the port to
+  that stage, without the insertion delay. Because ``apb_clk`` runs at
+  10 ns, the top must still apply the bound from its own reset sources to
+  both pins, as below for a top whose ports drive them. ``make views-check``
+  applies exactly these lines at a top that wires the block through, and
+  the model then gives the block's own slack: 573.79 ps on ``rst_n`` against
+  573.79 ps flat, and 651.39 ps on ``apb_rst_n`` against 651.40 ps, at SS
+  of run 10 (bf5ca58).
+
+  .. code-block:: tcl
+
+     set_max_delay -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] 740.7
+     set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+
+* In ``shift`` the block has no hold check from ``apb_rst_n`` to the core
+  registers. The layout tool leaves exceptions with ``-to`` out of its
+  models, so the ``shift`` models keep a hold arc from ``apb_rst_n`` to
+  ``clk``, which the top removes with
+  ``set_false_path -hold -from [get_ports apb_rst_n] -to [get_clocks clk]``.
+* The hand-off SDC names the block's own ports and registers, so it serves
+  to time the block alone. For flat timing at the top, read ``plumbline.v``
+  with ``read_spef -path`` and restate the crossing bounds, the hold false
+  paths between the clocks and the reset bound on the instance's registers.
+* The LEF has no antenna data. ``clk`` and ``apb_clk`` are marked
+  ``USE CLOCK``, ``VDD`` is ``USE POWER`` and ``VSS`` is ``USE GROUND``.
 
 Outline and pins
 ----------------
@@ -64,13 +139,114 @@ Item                Value
 ==================  ==========================================
 die                 246.964 x 164.643 um
 core                243.702 x 162.270 um, 62% starting utilization
-west edge           ``chan_*``, ``sched_*``
-east edge           ``wgt_*``
-south edge          APB, resets, scan (west end), ``clk`` (gap in
-                    covariance bank 1, near the middle)
-signal layers       M2 to M7
+signal pins         M4 on the west and east edges, M5 on the south edge
+signal routing      M2 to M7
 power               M8 and M9 straps as the block's power pins
 ==================  ==========================================
+
+The signal pins of run 10 (commit bf5ca58) are listed below, as
+``scripts/power/pin_table.py`` prints them from the routed DEF. A position
+is the pin's centre along its edge, counted from the south-west corner of
+the die. The north edge has no pins. ``clk`` enters through a gap in
+covariance bank 1, near the middle of the south edge.
+
+=====  =====================  =========  =====  =====  ==================
+Edge   Pins                   Direction  Layer  Count  Along the edge, um
+=====  =====================  =========  =====  =====  ==================
+west   ``sched_data[63:0]``   input      M4     64     5.004 to 53.484
+west   ``sched_ready``        output     M4     1      54.252
+west   ``sched_valid``        input      M4     1      55.020
+west   ``chan_tdata[127:0]``  input      M4     128    55.788 to 153.468
+west   ``chan_tdest[4:0]``    input      M4     5      154.236 to 157.356
+west   ``chan_tlast``         input      M4     1      158.124
+west   ``chan_tready``        output     M4     1      158.892
+west   ``chan_tvalid``        input      M4     1      159.660
+south  ``rst_n``              input      M5     1      5.004
+south  ``apb_rst_n``          input      M5     1      5.388
+south  ``apb_clk``            input      M5     1      5.772
+south  ``test_mode``          input      M5     1      6.156
+south  ``scan_en``            input      M5     1      6.540
+south  ``scan_in[15:0]``      input      M5     16     6.924 to 12.684
+south  ``scan_out[15:0]``     output     M5     16     13.068 to 18.828
+south  ``apb_psel``           input      M5     1      19.212
+south  ``apb_penable``        input      M5     1      19.596
+south  ``apb_pwrite``         input      M5     1      19.980
+south  ``apb_paddr[11:0]``    input      M5     12     20.364 to 24.588
+south  ``apb_pwdata[31:0]``   input      M5     32     24.972 to 36.876
+south  ``apb_pstrb[3:0]``     input      M5     4      37.260 to 38.412
+south  ``apb_prdata[31:0]``   output     M5     32     38.796 to 50.700
+south  ``apb_pready``         output     M5     1      51.084
+south  ``apb_pslverr``        output     M5     1      51.468
+south  ``clk``                input      M5     1      122.460
+east   ``wgt_tdata[127:0]``   output     M4     128    45.084 to 114.924
+east   ``wgt_tdest[4:0]``     output     M4     5      115.452 to 117.660
+east   ``wgt_tlast``          output     M4     1      118.236
+east   ``wgt_tready``         input      M4     1      118.764
+east   ``wgt_tvalid``         output     M4     1      119.340
+=====  =====================  =========  =====  =====  ==================
+
+The supply pins are the full-length straps of the two upper grid layers.
+VDD and VSS alternate on each layer, 3.6 um apart at their centres, and the
+top's grid must connect to the M9 straps, which are the supply points of the
+drop analysis (see Static IR drop).
+
+=======  =====  ==========  =====  ========  ========  =================  ==================
+Net      Layer  Straps      Count  Width um  Pitch um  Centres um         Extent um
+=======  =====  ==========  =====  ========  ========  =================  ==================
+``VDD``  M8     horizontal  8      1.600     21.600    8.680 to 159.880   x 1.620 to 245.322
+``VDD``  M9     vertical    11     1.600     21.600    11.220 to 227.220  y 1.071 to 163.359
+``VSS``  M8     horizontal  8      1.600     21.600    5.080 to 156.280   x 1.620 to 246.020
+``VSS``  M9     vertical    12     1.600     21.600    7.620 to 245.220   y 1.071 to 163.359
+=======  =====  ==========  =====  ========  ========  =================  ==================
+
+Clocks and modes
+----------------
+
+=====  ===========  ========  ===================  ===========================
+Mode   Clock        Period    Uncertainty          Inputs held
+                              (setup, hold)
+=====  ===========  ========  ===================  ===========================
+func   ``clk``      740.7 ps  22 ps, 8 ps          ``test_mode`` = 0,
+                                                   ``scan_en`` = 0
+func   ``apb_clk``  10 ns     250 ps, 8 ps
+shift  both         10 ns     250 ps, 8 ps         ``test_mode`` = 1
+=====  ===========  ========  ===================  ===========================
+
+``clk`` and ``apb_clk`` are asynchronous in both modes, and the APB bridge
+is the only crossing between them. Every clock gate takes its test enable
+from ``scan_en``, so all flops are clocked while ``scan_en`` is 1.
+
+In mode ``shift`` the tester must:
+
+* hold ``test_mode`` at 1, which routes the reset ports past their
+  synchronizers and enables the ``scan_out`` gates,
+* drive ``clk`` and ``apb_clk`` in phase from one 10 ns tester cycle,
+* drive ``scan_en`` against ``clk`` within the 4.0 ns budget below,
+* hold ``rst_n`` and ``apb_rst_n`` high while shifting, as the shift
+  simulation does,
+* shift at least 1,159 cycles to load or unload the longest chain, and
+  expect each chain to invert its data end to end when its length is odd,
+  because the scan flops have only an inverting output.
+
+The chain lengths below are traced from the routed netlist of run 10 by the
+scan shift check, which shifted through every chain without a mismatch. The
+17,449 scan flops are every register except the six flops of the two reset
+synchronizers.
+
+===========  ===========  =====  =============  ==========================
+Chains       Clock        Flops  End to end     Ports
+===========  ===========  =====  =============  ==========================
+0, 1, 3, 5,  ``clk``      1159   inverted       ``scan_in[n]`` to
+6, 8, 10,                                       ``scan_out[n]``
+11, 13
+2, 4, 7, 9,  ``clk``      1158   not inverted   ``scan_in[n]`` to
+12, 14                                          ``scan_out[n]``
+15           ``apb_clk``  70     not inverted   ``scan_in[15]`` to
+                                                ``scan_out[15]``
+===========  ===========  =====  =============  ==========================
+
+Capture cycles and test patterns are not part of the hand-off. The shift
+simulation covers shifting only.
 
 Timing budgets
 --------------
@@ -90,23 +266,130 @@ all, shift     4.0 ns      both clocks at 10 ns
 
 ``wgt_tready`` reaches only the weight port registers.
 
-Resets and test
----------------
+The top holds these budgets with propagated clocks and the 5% derate on
+the block instance, either through the timing models or flat, with
+``plumbline.v`` and its parasitics read by ``read_spef -path`` on the
+instance. Use at the top gives the rules for each.
 
-``rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must
-last at least four ``apb_clk`` periods and 16 ``clk`` periods. An APB access
-during a core reset ends with PSLVERR. ``test_mode`` and ``scan_en`` must be
-held at 0 in operation. In test mode the resets bypass their synchronizers.
-In shift mode the tester must drive ``clk`` and ``apb_clk`` in phase, and
-``scan_en`` is timed against ``clk``. There are 16 scan chains,
-``scan_in[0..14]`` to ``scan_out[0..14]`` on ``clk`` and ``scan_in[15]`` to
-``scan_out[15]`` on ``apb_clk``. The scan flops have only an inverting
-output, so each chain inverts at every stage, and ``scan_out`` is 0 unless
-``test_mode`` is 1.
+Resets
+------
 
-Memories
---------
+Both resets are asynchronous and active low, and each can be asserted
+alone, in any order, at any time. Each passes three flops of its own clock,
+so both its assertion and its release are synchronous inside the block. :doc:`interface` gives what
+each reset clears and what the ports show during it, in short:
 
-The 18 SRAM macros have typical Liberty views only, so every timing figure
-that involves them is an estimate, and the constraints derate them by 10%.
-Their power is taken as 2 mW each for the IR drop.
+=============  ========================  ================================
+Reset          Domain                    Ports during reset
+=============  ========================  ================================
+``rst_n``      datapath, empty flags,    ``chan_tready``, ``sched_ready``
+               register file, counters,  and ``wgt_tvalid`` low, APB
+               core side of the bridge   accesses end with PSLVERR
+``apb_rst_n``  APB side of the bridge    ``apb_pready`` low
+=============  ========================  ================================
+
+Each reset must stay low for at least 4 ``apb_clk`` periods and 16 ``clk``
+periods, whichever is longer. At the operating periods this is 40 ns, set
+by ``apb_clk``, and in mode ``shift`` it is 160 ns. ``test_mode`` and
+``scan_en`` must be held at 0 in operation.
+
+Power
+-----
+
+The figures below are at TT (0.7 V, 25 C) for the routed netlist of run 10
+(commit bf5ca58) with its sign-off parasitics. The activity comes from the
+testbench's runs ``idle`` and ``workload`` on that netlist, with ``clk`` at
+the constraints' period, over the windows that the testbench marks. The
+idle window is 20,000 cycles without traffic (14.8 us), and the load window
+(65.2 us) holds three back-to-back weight sets of 16 groups with channel
+reports between them. ``make power`` prints the table and writes it to
+``build/power/figures.txt`` and ``build/power/figures.csv``.
+
+=======================================  ========  ========
+Power at TT, mW                          Idle      Load
+=======================================  ========  ========
+standard cells, clock tree included      0.744     41.946
+clock tree alone                         0.430     6.690
+SRAM macros, estimate                    2.320     9.177
+total                                    3.065     51.124
+leakage, standard cells                  0.198     0.147
+leakage, SRAM macros, estimate           2.320     2.320
+leakage, total                           2.519     2.468
+=======================================  ========  ========
+
+The idle standard-cell power, clock tree included, is 1.77% of the load's,
+against the specification's limit of 15%. The SRAM figures come from the
+kit's fakeram Liberty views (``fakeram_256x64.lib`` and
+``fakeram7_256x32.lib``), which are typical only and model no real memory,
+so they are estimates. Their leakage of 0.129 mW a macro is most of the
+idle power. Glitches are not counted, because the simulation has no cell
+delays.
+
+The sign-off run's own power check on the same layout gives 86.5 mW for
+the workload. It takes the activity over the whole run and adds 2 mW to
+each of the 18 macros (36 mW), and the drop analysis below rests on it. A
+chip supply budget should use that figure until real memory views exist.
+
+Static IR drop
+--------------
+
+The specification's limit of 3% per rail covers the block's own drop and
+the drop of the chip's grid above it together, because the two add. The
+block's share comes from the drop check of the whole sign-off run on run 10
+(commit bf5ca58).
+
+======  ================  ==============  =========================
+Rail    Block drop        Limit           Left for the chip's grid
+======  ================  ==============  =========================
+VDD     2.12% (14.8 mV)   3% (21.0 mV)    0.88% (6.2 mV)
+VSS     1.98% (13.8 mV)   3% (21.0 mV)    1.02% (7.2 mV)
+======  ================  ==============  =========================
+
+The analysis is static and ran at a supply of 0.70 V, the TT supply of the
+power figures, so the millivolts above are of 0.70 V. At the SS timing
+corner's 0.63 V the limit is 18.9 mV. The drop at 0.63 V was not computed.
+Switching current scales with the supply, so its part of the drop keeps its
+percentage, and if the block's whole percentage held, about 5.6 mV would be
+left on VDD and 6.4 mV on VSS. Leakage at SS and 100 C was not analyzed, so
+these two figures are estimates.
+
+The drop was measured under these conditions:
+
+* 86.5 mW in all, each instance at its own power in the workload, and each
+  SRAM macro at its Liberty power plus 2 mW.
+* Ideal supplies on the block's M9 pins, VDD on its 11 straps and VSS on
+  its 12, each held at the supply over its whole length. The sign-off
+  configuration names no supply points of its own, so the check feeds
+  each net over its block pins on their highest layer, and flow/pdn.tcl
+  makes the M8 and M9 straps the pins. The M8 straps are not supply points.
+* The kit's resistance of each layer and via.
+
+The worst VDD drop is in lane 2 of the MAC array at (124.9, 127.2) um, and
+the worst VSS drop next to it. The chip's grid must therefore bring each
+rail to every M9 strap of the block along its length, and may lose at most
+0.88% of the supply on VDD and 1.02% on VSS on the way. A grid that meets
+only some straps, or meets them at a few points, adds drop inside the block
+that this analysis does not include. Dynamic drop and current density were
+not checked.
+
+Estimates
+---------
+
+* The 18 SRAM macros have typical Liberty views only, so every timing figure
+  at SS and FF that involves them is an estimate, and the constraints derate
+  them by 10%, twice the cells' derate.
+* Their power comes from the same views, and the drop analysis adds 2 mW
+  for each.
+* Their cells in the GDS are empty, as the kit ships them, so DRC and LVS do
+  not see inside them, and the chip's layout must supply their contents
+  within the LEF's outline and pins.
+
+Open items
+----------
+
+* The block is not signed off (README).
+* Real memory views for timing at SS and FF, power and layout.
+* The drop at 0.63 V, the dynamic drop and the current density.
+* Capture cycles and test patterns for the scan chains.
+* The figures in this document are of run 10 and are renewed with the
+  final layout.

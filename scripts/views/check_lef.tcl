@@ -71,6 +71,19 @@ foreach mterm [$master getMTerms] {
 }
 puts "signal pins: $ports"
 
+# use of the clock and supply pins
+set uses {}
+foreach mterm [$master getMTerms] {
+  dict lappend uses [$mterm getSigType] [$mterm getName]
+}
+foreach {use expected} [list CLOCK $::env(CHECK_CLOCK_PORTS) POWER VDD GROUND VSS] {
+  set found [expr {[dict exists $uses $use] ? [lsort [dict get $uses $use]] : {}}]
+  puts "use $use: $found"
+  if {$found ne [lsort $expected]} {
+    fault "pins of use $use are [expr {[llength $found] ? $found : "none"}], not [lsort $expected]"
+  }
+}
+
 # the same ports as the netlist
 set netlist_in [open $views/$design.v]
 set netlist_ports {}

@@ -1,6 +1,7 @@
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set sdc_file $::env(CHECK_SDC)
+set table_file $::env(CHECK_TABLE)
 set design plumbline
 
 source [file join [file dirname [info script]] libraries.tcl]
@@ -32,7 +33,7 @@ foreach line [split $text \n] {
 }
 puts "unannotated drivers: $unannotated, of which $dangling drive nothing"
 
-# the hand-off constraints as sign-off reads them after the tree
+# the constraints as sign-off reads them after the tree
 set ::clock_tree_built 1
 read_sdc -echo $sdc_file
 set_propagated_clock [all_clocks]
@@ -89,8 +90,22 @@ foreach line [split $text \n] {
 puts "unconstrained chain heads: $chain_heads"
 report_checks -path_delay max -group_path_count 2 -format end
 report_checks -path_delay min -group_path_count 2 -format end
-puts [format "worst setup slack %.2f ps, worst hold slack %.2f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "worst setup slack %.3f ps, worst hold slack %.3f ps" $setup $hold]
+
+# worst slack through each port, for the comparison of constraint files
+set table [open $table_file w]
+puts $table [format "worst %.3f %.3f" $setup $hold]
+foreach port [get_ports *] {
+  set slacks {}
+  foreach side {max min} {
+    set slack [get_property $port slack_$side]
+    lappend slacks [expr {$slack eq "" || abs($slack) > 1e20 ? "none" : [format %.3f $slack]}]
+  }
+  puts $table "port [get_full_name $port] [join $slacks { }]"
+}
+close $table
 
 if {$faults} {
   puts "NETLIST FAIL: $faults faults"

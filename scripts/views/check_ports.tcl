@@ -1,5 +1,6 @@
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set part $::env(CHECK_PART)
 set check_dir $views/check
 set design plumbline
@@ -13,11 +14,35 @@ if {$part eq "flat"} {
   link_design $design
   read_spef $views/${design}_$corner.spef
 } else {
-  read_liberty $views/${design}_$corner.lib
+  read_liberty $views/${design}_${mode}_$corner.lib
   read_verilog $check_dir/top.v
   link_design views_top
 }
-read_sdc $views/work/views.sdc
+if {$part eq "flat"} {
+  read_sdc $views/work/$mode.sdc
+} else {
+  # The model has no inner paths, so at the top an exception between the
+  # block's registers would match the whole instance. Those lines stay out.
+  # An exception from a port to the registers of one clock becomes one to
+  # that clock, which is how the top restates the hold false path from
+  # apb_rst_n to the core registers of mode shift.
+  set sdc_in [open $views/work/$mode.sdc]
+  set kept {}
+  foreach line [split [read $sdc_in] \n] {
+    if {[regexp {^(\s*set_false_path -hold -from \[get_ports [^]]+\] -to )\$(core|bridge)_registers\s*$} \
+           $line -> head group]} {
+      lappend kept "$head\[get_clocks [dict get {core clk bridge apb_clk} $group]\]"
+    } elseif {![regexp {all_registers|\$\w*registers} $line]} {
+      lappend kept $line
+    }
+  }
+  close $sdc_in
+  set top_sdc $check_dir/top_$mode.sdc
+  set sdc_out [open $top_sdc w]
+  puts $sdc_out [join $kept \n]
+  close $sdc_out
+  read_sdc $top_sdc
+}
 set_propagated_clock [all_clocks]
 
 proc worst {side args} {
@@ -43,7 +68,7 @@ foreach port [get_ports *] {
   }
 }
 
-set out [open $check_dir/ports_${part}_$corner.txt w]
+set out [open $check_dir/ports_${mode}_${part}_$corner.txt w]
 dict for {name slacks} $table {
   puts $out "$name $slacks"
 }
@@ -53,7 +78,7 @@ if {$part eq "flat"} {
 }
 
 # model against flat timing
-set flat_in [open $check_dir/ports_flat_$corner.txt]
+set flat_in [open $check_dir/ports_${mode}_flat_$corner.txt]
 set flat {}
 foreach line [split [read $flat_in] \n] {
   if {[llength $line] == 3} {
@@ -63,10 +88,9 @@ foreach line [split [read $flat_in] \n] {
 close $flat_in
 
 # The model must never be more than the tolerance more optimistic than
-# flat timing, and no more than the allowance more pessimistic. The reset
-# ports are bounded by set_max_delay -ignore_clock_latency, which a model
-# cannot hold, so their arcs include the clock insertion delay and are
-# listed apart.
+# flat timing, and no more than the allowance more pessimistic. The top
+# applies the reset bound of the operating mode to its own reset ports here,
+# as the block does, and the reset ports are listed as well.
 set tolerance 2.0
 set allowance 20.0
 set reset_ports {rst_n apb_rst_n}
@@ -91,7 +115,6 @@ foreach name [lsort -dictionary [dict keys $table]] {
     set line [format "%s %s slack %.2f in the model, %.2f flat" $name $side $model $reference]
     if {$name in $reset_ports} {
       puts "reset port: $line"
-      continue
     }
     incr compared
     set optimism [expr {max($optimism, $gap)}]
@@ -104,8 +127,8 @@ foreach name [lsort -dictionary [dict keys $table]] {
     }
   }
 }
-puts [format "%d port slacks compared at %s, model at most %.2f ps optimistic and %.2f ps pessimistic" \
-  $compared $corner $optimism $pessimism]
+puts [format "%d port slacks compared in mode %s at %s, model at most %.2f ps optimistic and %.2f ps pessimistic" \
+  $compared $mode $corner $optimism $pessimism]
 if {$faults} {
   puts "MODEL FAIL: $faults faults"
   exit 1

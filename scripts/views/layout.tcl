@@ -126,6 +126,16 @@ dict for {name master} $masters {
 }
 puts "layers left open over the block: $open_layers"
 
+# The router leaves the clock ports as signals, and the abstract takes the
+# use of each pin from its port, so the clock ports are marked here.
+foreach name $::env(VIEWS_CLOCK_PORTS) {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no clock port $name in $odb_file"
+  }
+  $bterm setSigType CLOCK
+}
+
 # abstract
 set raw_lef $out_dir/work/$design.raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_lef
@@ -162,6 +172,11 @@ if {![regexp "MACRO $design\\s" $text]} {
 foreach bterm [$block getBTerms] {
   if {[string first "\n  PIN [$bterm getName]\n" $text] < 0} {
     error "$lef lacks pin [$bterm getName]"
+  }
+}
+foreach name $::env(VIEWS_CLOCK_PORTS) {
+  if {![regexp "\n  PIN $name\n\[^\n\]*\n    USE CLOCK ;" $text]} {
+    error "$lef does not mark $name as a clock"
   }
 }
 if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
