@@ -98,11 +98,11 @@ CI_JOBS := 6
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 
-.PHONY: ci-checks ci-scan-shift
+.PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault four-state signoff-function layout-check equiv-final early check-floorplan ci-scan-shift vt-share scan-hold
+ci-checks: model-test bench bench-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
 
-ci-scan-shift: final
+routed-scan-shift: final
 	$(MAKE) scan-shift
 
 # simulations that the sign-off command does not run
@@ -182,5 +182,11 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-signoff: final views-check four-state scan-shift power vt-share utilization
+.PHONY: signoff-checks
+
+signoff:
+	$(MAKE) -j 4 --output-sync=target signoff-checks
 	signoff run signoff/plumbline.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) worst-paths
+
+signoff-checks: final views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold

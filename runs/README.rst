@@ -20,6 +20,7 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 8    c335de6      4      detailed route  +8.2    0       +7.5  0         0    14,523 um2  :doc:`full-pass`
 9    49ac393      4      detailed route  +8.2    0       +7.5  0         0    14,523 um2  :doc:`full-pass`
 10   bf5ca58      4      detailed route  +5.4    0       +9.1  0         0    14,681 um2  :doc:`full-pass`
+11   0f0e311      4      detailed route  +11.9   0       +9.4  0         0    14,323 um2  :doc:`closure`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -31,4 +32,5 @@ Overflow is the global placer's final overflow up to placement and the
 global router's after it. Run 6 is timed with propagated clocks and
 extracted parasitics, setup at SS and hold at FF.
 Run 9 is the layout of the RTL freeze and of the first whole sign-off run,
-and run 10 the layout of the second.
+and run 10 the layout of the second. Run 11 stitches the scan chains again
+along the clock tree and is the layout of the release.

@@ -1,0 +1,95 @@
+Closure
+=======
+
+Run 11 took the layout of run 10 to the limits of the 4-lane block and to
+the release. The RTL did not change. Run 11 is ``make final`` on commit
+0f0e311, which stitches the scan chains again once the clock tree is built,
+and every later commit leaves the layout as it is.
+
+Scan chains along the clock tree
+--------------------------------
+
+In run 10 the chains were stitched by location after global placement,
+before the clock tree existed. Neighbours in a chain then often sat on
+different leaves of the tree, whose arrivals at the fast corner differ by
+more than the short wire between them, and hold repair padded the scan data
+inputs. Tracing every scan data input of run 10 back to the flop that drives
+it showed the cause:
+
+=====================================  ======  ==============  ============
+Link between chain neighbours          Links   Links buffered  Hold buffers
+=====================================  ======  ==============  ============
+same leaf net                          8,646   176             251
+different leaf nets                    8,787   3,975           5,087
+=====================================  ======  ==============  ============
+
+flow/scan_restitch.tcl now runs after the tree and before repair. It keeps
+the strips and the climb and descent of each chain, but moves a chain into
+each leaf net once and through the leaf from the latest clock arrival to the
+earliest. A synchronizer's first stage stays in front of its second stage.
+The chains visit 695 leaf runs in all, against 978 leaf runs with 7,825
+returns to a leaf in run 10 (``make check-floorplan``).
+
+``make scan-hold`` counts the hold buffers of the routed DEF that reach only
+scan data inputs and scan output gates, through other buffers. Run 10 and
+run 11 against each other, power at TT with the testbench's activity and
+sign-off's TT parasitics:
+
+===============================================  ==========  ==========
+Figure                                           Run 10      Run 11
+===============================================  ==========  ==========
+hold buffers inserted by repair (flow log)       7,101       2,591
+hold buffers in the routed netlist               5,748       1,209
+of them only on scan paths                       4,922       343
+standard cells (without taps)                    95,709      91,258
+standard-cell area                               14,456 um2  14,099 um2
+SLVT share of cells                              10.43%      11.16%
+standard-cell leakage, idle                      0.198 mW    0.204 mW
+idle standard-cell power, clock tree included    0.744 mW    0.748 mW
+workload standard-cell power                     41.946 mW   41.462 mW
+idle ratio                                       1.77%       1.80%
+flow setup slack at SS                           +5.4 ps     +11.9 ps
+flow hold slack at FF                            +9.1 ps     +9.4 ps
+===============================================  ==========  ==========
+
+The hold buffers serving only scan paths fell below the aim of 1,000. The
+343 that remain sit where a chain moves from one leaf to the next and the
+next leaf is clocked later, because the order between leaves follows the
+place only. The leakage rose slightly although 4,451 cells went, because
+repair now used 201 more SLVT cells on the functional paths that it had
+room to speed up. The power figures come from ``make power`` with
+``--spef`` set to sign-off's TT parasitics of each run.
+
+The scan shift simulation passes on run 11 (16 chains, 1,223 shift cycles,
+0 mismatches), the routed netlist is equivalent to the RTL (``make
+equiv``), and sign-off's slack and electrical checks pass with setup
++18.2 ps at SS and hold +8.9 ps at FF, against +12.8 and +8.7 ps on run 10.
+The floorplan and scan check now reads the chains from the routed DEF. It
+passes on run 11, fails on run 10 (7,825 returns to a leaf), and fails on
+tests/cases/scan_chain_leaf_revisit.tcl, which moves one flop of chain 0 to
+the clock leaf of a later flop.
+
+Worst setup paths
+-----------------
+
+``make worst-paths`` lists the 20 worst setup paths at SS and hold paths at
+FF of a routed layout with sign-off's parasitics, by start and end unit. Its
+worst slacks equal sign-off's within 0.01 ps on run 10. On run 11, mode
+``func``:
+
+=================================  =============  =====================
+Class (start unit to end unit)     Paths of 20    Worst setup slack ps
+=================================  =============  =====================
+u_out_unit to u_out_unit           12             18.20
+u_scalar_unit to u_scalar_unit     5              21.55
+u_pm_seq to u_pm_seq               3              23.20
+=================================  =============  =====================
+
+The worst paths are the output unit's coefficient products and reciprocal
+square root, and the reciprocal units of the scalar unit and the sequencer.
+None of the 20 runs through an SRAM macro. The worst path that starts or
+ends at a memory, from a lane register into the write data of a covariance
+macro (lane 2 into ``g_macro[4].u_bank1``), has +46.9 ps, so the typical-only SRAM views, whose paths are
+derated by 10%, do not bind. If a memory path came to bind, the next fix
+would be a register stage at the memory's data pins in the lane, placed in
+the channel beside the bank, rather than a wider margin on the estimate.
