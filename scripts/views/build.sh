@@ -59,6 +59,15 @@ run_layout_tool() {
     "$layout_tool" -threads 1 -exit "$script" > "$out/logs/$log.log" 2>&1
 }
 
+# The port budgets are resolved in the timer that the check uses, on the
+# views' netlist and SPEF (see handoff_sdc.tcl).
+run_timer() {
+  local log=$1 script=$2
+  shift 2
+  env "$@" VIEWS_DIR="$out" PLATFORM_DIR="$platform" \
+    sta -no_splash -no_init -threads 1 -exit "$script" > "$out/logs/$log.log" 2>&1
+}
+
 declare -A jobs
 finish() {
   local status=0 name
@@ -82,20 +91,19 @@ for corner in $corners; do
 done
 finish
 
-for corner in $corners; do
-  run_layout_tool model_shift_$corner scripts/views/corner.tcl VIEWS_CORNER=$corner VIEWS_MODE=shift \
-    VIEWS_SDC="$out/work/shift.sdc" VIEWS_EXTRACT=0 VIEWS_RESET_PORTS="" &
-  jobs[model_shift_$corner]=$!
-  run_layout_tool sdc_func_$corner scripts/views/handoff_sdc.tcl VIEWS_CORNER=$corner VIEWS_MODE=func \
-    VIEWS_SDC=constraints/func.sdc &
-  jobs[sdc_func_$corner]=$!
+for mode in $modes; do
+  for corner in $corners; do
+    run_timer sdc_${mode}_$corner scripts/views/handoff_sdc.tcl VIEWS_CORNER=$corner VIEWS_MODE=$mode \
+      VIEWS_SDC=constraints/$mode.sdc &
+    jobs[sdc_${mode}_$corner]=$!
+  done
 done
 finish
 
 for corner in $corners; do
-  run_layout_tool sdc_shift_$corner scripts/views/handoff_sdc.tcl VIEWS_CORNER=$corner VIEWS_MODE=shift \
-    VIEWS_SDC=constraints/shift.sdc &
-  jobs[sdc_shift_$corner]=$!
+  run_layout_tool model_shift_$corner scripts/views/corner.tcl VIEWS_CORNER=$corner VIEWS_MODE=shift \
+    VIEWS_SDC="$out/work/shift.sdc" VIEWS_EXTRACT=0 VIEWS_RESET_PORTS="" &
+  jobs[model_shift_$corner]=$!
 done
 finish
 

@@ -22,12 +22,10 @@ proc read_table {file_name} {
 set project [read_table $project_file]
 set handoff [read_table $handoff_file]
 
-# Both files are read by the same timer on the same netlist and parasitics.
-# The layout tool resolves the budgets at the register nearest the mean
-# clock arrival by its own delays. Many registers lie within a few
-# hundredths of a picosecond of the mean, so it can pick another one than
-# this timer does, whose early and late arrivals differ by up to 1.5 ps.
-set tolerance 2.0
+# Both files are read by the same timer on the same netlist and parasitics,
+# and the hand-off's budgets were resolved in that timer too, so they differ
+# only by the rounding of the printed delays.
+set tolerance 0.5
 set faults 0
 set shown 10
 

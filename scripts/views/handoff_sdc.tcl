@@ -1,13 +1,17 @@
-set odb_file $::env(VIEWS_ODB)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set sdc_file $::env(VIEWS_SDC)
 set out_dir $::env(VIEWS_DIR)
 set design plumbline
 
+# The budgets are resolved in the timer that reads the project's constraints
+# in the check, on the views' netlist and SPEF. The layout tool's clock
+# arrivals differ from this timer's by about 0.1 ps on the same files, enough
+# to make it pick another register nearest the mean, and the early arrivals
+# of the registers near the mean spread over 2 ps.
 source [file join [file dirname [info script]] libraries.tcl]
-
-read_db $odb_file
+read_verilog $out_dir/$design.v
+link_design $design
 read_spef $out_dir/${design}_$corner.spef
 
 # the project's constraints as sign-off reads them after the tree
@@ -19,19 +23,22 @@ set sdc_in [open $sdc_file]
 set lines [split [string trimright [read $sdc_in] \n] \n]
 close $sdc_in
 
-# The reference register of each port budget and its early and late arrival
-# of the rising clock edge.
+# The reference register that the constraints gave each port budget, and
+# its early and late arrival of the rising clock edge.
 set references {}
 foreach line $lines {
   if {![regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} continue
-  set words [at_mean_arrival $clock]
+  if {![info exists ::$name]} {
+    error "$sdc_file left no \$$name"
+  }
+  set words [set ::$name]
   set at [lsearch -exact $words -reference_pin]
   if {$at < 0} {
     error "$clock has no reference register, so the clock tree is not propagated"
   }
   set pin [lindex $words $at+1]
   set label [get_full_name $pin]
-  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  sta::with_output_to_variable text [list report_arrival -digits 4 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no rising arrival of $clock at $label in: $text"
   }
@@ -93,7 +100,7 @@ foreach line $text {
 
 set out_file $out_dir/${design}_${mode}_$corner.sdc
 set sdc_out [open $out_file w]
-puts $sdc_out "# $sdc_file resolved for [file tail $odb_file] at $corner by scripts/views/handoff_sdc.tcl"
+puts $sdc_out "# $sdc_file resolved for $design.v and ${design}_$corner.spef by scripts/views/handoff_sdc.tcl"
 puts $sdc_out [join $text \n]
 close $sdc_out
 puts "wrote $out_file"
