@@ -31,12 +31,12 @@ File                          Contents
 ``plumbline_shift_FF.sdc``    constraints of mode ``shift`` at FF
 ============================  ==============================================
 
-Each model and each constraint file is written by the layout tool in a
-session of its own, one for every mode and corner. A session with both
-corners gives the fast model the slow clock-to-output, and the constraints of
-one mode cannot be taken back for the other. The models are written from the
-constraints of their mode without the ``set_driving_cell`` lines, since a
-driving cell on the clock ports would count into every arc.
+Each model is written by the layout tool and each constraint file by
+OpenSTA, in a session of its own for every mode and corner. A session with
+both corners gives the fast model the slow clock-to-output, and the
+constraints of one mode cannot be taken back for the other. The models are
+written from the constraints of their mode without the ``set_driving_cell``
+lines, since a driving cell on the clock ports would count into every arc.
 
 The hand-off constraints are ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` with the port budgets resolved to numbers for the
@@ -51,38 +51,47 @@ uncertainties, drive and load, derates, case analysis and the exceptions with
 their reasons are those of the project. The files set propagated clocks,
 since the numbers hold only with the routed tree.
 
+The budgets are resolved in OpenSTA on the views' netlist and SPEF, set up
+as the session in which ``make views-check`` reads the project's
+constraints, because the layout tool cannot find the same register. On the
+same netlist, SPEF and Liberty its clock arrivals at the registers are up
+to 0.12 ps earlier than OpenSTA's, while 214 registers lie within 0.05 ps
+of the mean and their early arrivals span 2.2 ps. Budgets resolved in the
+layout tool missed the project's by up to 0.85 ps (run 11, commit 0f0e311).
+Note that sign-off times the layout with its own extraction and leaves the
+SRAM macros out of the mean. Its mean arrival of ``clk`` at SS is 281.69 ps,
+against 277.99 ps with the views' SPEF (run 11, commit 0f0e311), so the
+hand-off budgets belong with the views' SPEF.
+
 ``make views-check`` reads every view back. Each hand-off constraint file is
 read in OpenSTA with the views' netlist and SPEF and the kit's Liberty, beside
 the project's own constraints on the same files, and the two must agree to
-2 ps in the worst setup and hold slack and in the worst slack through every
-port. The layout tool picks the reference register by its own delays, and
-many registers lie within a few hundredths of a picosecond of the mean, so
-the two timers can pick different ones, whose arrivals differ by up to
-1.5 ps. A constraint file that sources another file fails the check. The
-results of run 10 (bf5ca58) are:
+0.5 ps in the worst setup and hold slack and in the worst slack through every
+port. A constraint file that sources another file fails the check. The
+results of run 11 (commit 0f0e311) are:
 
 =====  ======  ===================  ===================  ===============
 Mode   Corner  Setup, ps            Hold, ps             Largest port
                project / hand-off   project / hand-off   gap, ps
 =====  ======  ===================  ===================  ===============
-func   SS      5.86 / 5.86          15.53 / 16.83        1.40
-func   FF      175.41 / 175.58      9.12 / 9.12          0.22
-shift  SS      90.15 / 90.15        15.53 / 16.83        1.40
-shift  FF      415.78 / 415.78      9.12 / 9.12          0.22
+func   SS      12.79 / 12.79        22.65 / 22.65        0.001
+func   FF      169.35 / 169.35      9.44 / 9.44          0.001
+shift  SS      122.87 / 122.87      22.65 / 22.65        0.001
+shift  FF      424.71 / 424.71      9.44 / 9.44          0.001
 =====  ======  ===================  ===================  ===============
 
 Each model is compared with flat timing of the routed netlist and its
 parasitics under the same constraints, at every port and for setup and hold.
 A model may be at most 2 ps more optimistic and 20 ps more pessimistic than
-flat timing. The results of run 10 (bf5ca58) are:
+flat timing. The results of run 11 (commit 0f0e311) are:
 
 =====  ======  ========  ===============  ===============
 Mode   Corner  Checks    Optimistic, ps   Pessimistic, ps
 =====  ======  ========  ===============  ===============
-func   SS      806       0.25             15.97
-func   FF      806       0.08             9.32
-shift  SS      874       0.66             15.97
-shift  FF      874       0.43             9.32
+func   SS      806       0.25             16.97
+func   FF      806       0.10             9.27
+shift  SS      874       1.22             16.97
+shift  FF      874       0.64             9.27
 =====  ======  ========  ===============  ===============
 
 Use at the top
@@ -110,9 +119,9 @@ Use at the top
   10 ns, the top must still apply the bound from its own reset sources to
   both pins, as below for a top whose ports drive them. ``make views-check``
   applies exactly these lines at a top that wires the block through, and
-  the model then gives the block's own slack: 573.79 ps on ``rst_n`` against
-  573.79 ps flat, and 651.39 ps on ``apb_rst_n`` against 651.40 ps, at SS
-  of run 10 (bf5ca58).
+  the model then gives the block's own slack: 559.77 ps on ``rst_n`` against
+  559.76 ps flat, and 651.26 ps on ``apb_rst_n`` against 651.27 ps, at SS
+  of run 11 (commit 0f0e311).
 
   .. code-block:: tcl
 
@@ -144,7 +153,7 @@ signal routing      M2 to M7
 power               M8 and M9 straps as the block's power pins
 ==================  ==========================================
 
-The signal pins of run 10 (commit bf5ca58) are listed below, as
+The signal pins of run 11 (commit 0f0e311, the same as run 10) are listed below, as
 ``scripts/power/pin_table.py`` prints them from the routed DEF. A position
 is the pin's centre along its edge, counted from the south-west corner of
 the die. The north edge has no pins. ``clk`` enters through a gap in
@@ -228,19 +237,18 @@ In mode ``shift`` the tester must:
   expect each chain to invert its data end to end when its length is odd,
   because the scan flops have only an inverting output.
 
-The chain lengths below are traced from the routed netlist of run 10 by the
-scan shift check, which shifted through every chain without a mismatch. The
-17,449 scan flops are every register except the six flops of the two reset
-synchronizers.
+The chain lengths below are traced from the routed netlist of run 11
+(commit 0f0e311) by the scan shift check, which shifted through every chain
+without a mismatch. The 17,449 scan flops are every register except the six
+flops of the two reset synchronizers.
 
 ===========  ===========  =====  =============  ==========================
 Chains       Clock        Flops  End to end     Ports
 ===========  ===========  =====  =============  ==========================
-0, 1, 3, 5,  ``clk``      1159   inverted       ``scan_in[n]`` to
-6, 8, 10,                                       ``scan_out[n]``
-11, 13
-2, 4, 7, 9,  ``clk``      1158   not inverted   ``scan_in[n]`` to
-12, 14                                          ``scan_out[n]``
+0 to 8       ``clk``      1159   inverted       ``scan_in[n]`` to
+                                                ``scan_out[n]``
+9 to 14      ``clk``      1158   not inverted   ``scan_in[n]`` to
+                                                ``scan_out[n]``
 15           ``apb_clk``  70     not inverted   ``scan_in[15]`` to
                                                 ``scan_out[15]``
 ===========  ===========  =====  =============  ==========================
@@ -296,8 +304,8 @@ by ``apb_clk``, and in mode ``shift`` it is 160 ns. ``test_mode`` and
 Power
 -----
 
-The figures below are at TT (0.7 V, 25 C) for the routed netlist of run 10
-(commit bf5ca58) with its sign-off parasitics. The activity comes from the
+The figures below are at TT (0.7 V, 25 C) for the routed netlist of run 11
+(commit 0f0e311) with its sign-off parasitics. The activity comes from the
 testbench's runs ``idle`` and ``workload`` on that netlist, with ``clk`` at
 the constraints' period, over the windows that the testbench marks. The
 idle window is 20,000 cycles without traffic (14.8 us), and the load window
@@ -308,16 +316,16 @@ reports between them. ``make power`` prints the table and writes it to
 =======================================  ========  ========
 Power at TT, mW                          Idle      Load
 =======================================  ========  ========
-standard cells, clock tree included      0.744     41.946
-clock tree alone                         0.430     6.690
+standard cells, clock tree included      0.748     41.462
+clock tree alone                         0.429     6.702
 SRAM macros, estimate                    2.320     9.177
-total                                    3.065     51.124
-leakage, standard cells                  0.198     0.147
+total                                    3.068     50.640
+leakage, standard cells                  0.204     0.150
 leakage, SRAM macros, estimate           2.320     2.320
-leakage, total                           2.519     2.468
+leakage, total                           2.524     2.470
 =======================================  ========  ========
 
-The idle standard-cell power, clock tree included, is 1.77% of the load's,
+The idle standard-cell power, clock tree included, is 1.80% of the load's,
 against the specification's limit of 15%. The SRAM figures come from the
 kit's fakeram Liberty views (``fakeram_256x64.lib`` and
 ``fakeram7_256x32.lib``), which are typical only and model no real memory,
@@ -325,7 +333,7 @@ so they are estimates. Their leakage of 0.129 mW a macro is most of the
 idle power. Glitches are not counted, because the simulation has no cell
 delays.
 
-The sign-off run's own power check on the same layout gives 86.5 mW for
+The sign-off run's own power check on the same layout gives 86.0 mW for
 the workload. It takes the activity over the whole run and adds 2 mW to
 each of the 18 macros (36 mW), and the drop analysis below rests on it. A
 chip supply budget should use that figure until real memory views exist.
@@ -335,13 +343,13 @@ Static IR drop
 
 The specification's limit of 3% per rail covers the block's own drop and
 the drop of the chip's grid above it together, because the two add. The
-block's share comes from the drop check of the whole sign-off run on run 10
-(commit bf5ca58).
+block's share comes from the drop check of the whole sign-off run on run 11
+(commit 0f0e311).
 
 ======  ================  ==============  =========================
 Rail    Block drop        Limit           Left for the chip's grid
 ======  ================  ==============  =========================
-VDD     2.12% (14.8 mV)   3% (21.0 mV)    0.88% (6.2 mV)
+VDD     2.12% (14.9 mV)   3% (21.0 mV)    0.88% (6.1 mV)
 VSS     1.98% (13.8 mV)   3% (21.0 mV)    1.02% (7.2 mV)
 ======  ================  ==============  =========================
 
@@ -349,13 +357,13 @@ The analysis is static and ran at a supply of 0.70 V, the TT supply of the
 power figures, so the millivolts above are of 0.70 V. At the SS timing
 corner's 0.63 V the limit is 18.9 mV. The drop at 0.63 V was not computed.
 Switching current scales with the supply, so its part of the drop keeps its
-percentage, and if the block's whole percentage held, about 5.6 mV would be
+percentage, and if the block's whole percentage held, about 5.5 mV would be
 left on VDD and 6.4 mV on VSS. Leakage at SS and 100 C was not analyzed, so
 these two figures are estimates.
 
 The drop was measured under these conditions:
 
-* 86.5 mW in all, each instance at its own power in the workload, and each
+* 86.0 mW in all, each instance at its own power in the workload, and each
   SRAM macro at its Liberty power plus 2 mW.
 * Ideal supplies on the block's M9 pins, VDD on its 11 straps and VSS on
   its 12, each held at the supply over its whole length. The sign-off
@@ -387,9 +395,6 @@ Estimates
 Open items
 ----------
 
-* The block is not signed off (README).
 * Real memory views for timing at SS and FF, power and layout.
 * The drop at 0.63 V, the dynamic drop and the current density.
 * Capture cycles and test patterns for the scan chains.
-* The figures in this document are of run 10 and are renewed with the
-  final layout.

@@ -194,8 +194,8 @@ The sign-off command runs every bench run on the synthesized and the routed
 netlists from three random start states and from all ones, and the workload
 run on the routed netlist for power. ``make power`` runs the idle and
 workload runs on the routed netlist in the simulator, with the clock at the
-signed-off period, and reports standard-cell power at TT from the activity of
-each run's window. The activity comes from zero-delay simulation, so glitch
+signed-off period, and reports the power figures of :doc:`integration` at
+TT from the activity of each run's window. The activity comes from zero-delay simulation, so glitch
 power is left out.
 
 Known weaknesses

@@ -93,3 +93,54 @@ macro (lane 2 into ``g_macro[4].u_bank1``), has +46.9 ps, so the typical-only SR
 derated by 10%, do not bind. If a memory path came to bind, the next fix
 would be a register stage at the memory's data pins in the lane, placed in
 the channel beside the bank, rather than a wider margin on the estimate.
+
+Whole sign-off run
+------------------
+
+The whole sign-off run on run 11 (``signoff run signoff/plumbline.toml -j 8
+--record``, 24 minutes, on commit d09ef99, whose layout is that of 0f0e311)
+ended::
+
+  PASS  slack        36 of 36 items passed, 274 s
+  PASS  ir           2 of 2 items passed, 934 s
+  PASS  drc          3 of 3 items passed, 1242 s
+  PASS  mutants      2 of 2 items passed, 1382 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       5 of 5 items passed, 76 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS plumbline: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+signoff/pending is gone, since the limits now bound the weight set at
+36,000 cycles for 4 lanes (29,420 measured) and add the frozen outline's die
+area (40,661 um2, met exactly). No round of repair or ECO was needed.
+
+=====================================  ============  ============
+Figure                                 Run 10        Run 11
+=====================================  ============  ============
+setup, func, SS                        +12.8 ps      +18.2 ps
+hold, func and shift, FF               +8.7 ps       +8.9 ps
+shift setup, SS                        +97.3 ps      +130.7 ps
+port registers off the mean, SS        9.1 ps        10.6 ps
+IR drop VDD / VSS                      2.12 / 1.98%  2.12 / 1.98%
+power of the workload, TT              86.5 mW       86.0 mW
+cell area                              14,456 um2    14,099 um2
+wire length                            670,100 um    676,706 um
+verdict                                OPEN          PASS
+=====================================  ============  ============
+
+The five clock gate mutants still survive the sign-off mutant check (27 of
+30 and 15 of 20 caught), because its bench may not read inside the design.
+The faults check plants each of them from tests/cases and sees the bench's
+own idle check fail, 5 of 5.
+
+CI time
+-------
+
+CI now runs its checks under ``make -j 6`` with the thread counts pinned:
+the function checks beside synthesis and the layout, the early run beside
+the clock tree and routing, and the layout's sign-off groups beside
+equivalence, the scan checks and the Vt share. The flow's own stages stay
+sequential. ``.ci/run`` on a fresh clone of commit 244b1e5 with an empty
+HOME passed in 23 min 9 s, against 32 minutes before, while another
+engineer's view builds ran beside it. Its layout gave the same setup slack,
++18.203 ps, as run 11.
