@@ -304,8 +304,9 @@ by ``apb_clk``, and in mode ``shift`` it is 160 ns. ``test_mode`` and
 Power
 -----
 
-The figures below are at TT (0.7 V, 25 C) for the routed netlist of run 11
-(commit 0f0e311) with its sign-off parasitics. The activity comes from the
+The figures below are at TT (0.7 V, 25 C) for the routed netlist of the
+release run (``make signoff`` on a fresh clone of commit 9aa615a, layout of
+run 11) with the layout's own extraction. The activity comes from the
 testbench's runs ``idle`` and ``workload`` on that netlist, with ``clk`` at
 the constraints' period, over the windows that the testbench marks. The
 idle window is 20,000 cycles without traffic (14.8 us), and the load window
@@ -316,17 +317,19 @@ reports between them. ``make power`` prints the table and writes it to
 =======================================  ========  ========
 Power at TT, mW                          Idle      Load
 =======================================  ========  ========
-standard cells, clock tree included      0.748     41.462
-clock tree alone                         0.429     6.702
+standard cells, clock tree included      0.746     41.987
+clock tree alone                         0.427     6.863
 SRAM macros, estimate                    2.320     9.177
-total                                    3.068     50.640
+total                                    3.066     51.164
 leakage, standard cells                  0.204     0.150
 leakage, SRAM macros, estimate           2.320     2.320
 leakage, total                           2.524     2.470
 =======================================  ========  ========
 
-The idle standard-cell power, clock tree included, is 1.80% of the load's,
-against the specification's limit of 15%. The SRAM figures come from the
+The idle standard-cell power, clock tree included, is 1.78% of the load's,
+against the specification's limit of 15%. With sign-off's TT parasitics in place of
+the layout's extraction the same layout gives 0.748 mW against 41.462 mW,
+1.80% (runs/closure.rst). The SRAM figures come from the
 kit's fakeram Liberty views (``fakeram_256x64.lib`` and
 ``fakeram7_256x32.lib``), which are typical only and model no real memory,
 so they are estimates. Their leakage of 0.129 mW a macro is most of the
