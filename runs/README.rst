@@ -33,4 +33,5 @@ global router's after it. Run 6 is timed with propagated clocks and
 extracted parasitics, setup at SS and hold at FF.
 Run 9 is the layout of the RTL freeze and of the first whole sign-off run,
 and run 10 the layout of the second. Run 11 stitches the scan chains again
-along the clock tree and is the layout of the release.
+along the clock tree and is the layout of the release. The release run rebuilt it
+from a fresh clone of 9aa615a with the same figures (:doc:`release-1.0`).

@@ -113,6 +113,9 @@ ended::
 signoff/pending is gone, since the limits now bound the weight set at
 36,000 cycles for 4 lanes (29,420 measured) and add the frozen outline's die
 area (40,661 um2, met exactly). No round of repair or ECO was needed.
+The run with the release bars followed in ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of 9aa615a and also passed
+(:doc:`release-1.0`).
 
 =====================================  ============  ============
 Figure                                 Run 10        Run 11
