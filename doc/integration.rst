@@ -153,11 +153,11 @@ signal routing      M2 to M7
 power               M8 and M9 straps as the block's power pins
 ==================  ==========================================
 
-The signal pins of run 11 (commit 0f0e311, the same as run 10) are listed below, as
-``scripts/power/pin_table.py`` prints them from the routed DEF. A position
-is the pin's centre along its edge, counted from the south-west corner of
-the die. The north edge has no pins. ``clk`` enters through a gap in
-covariance bank 1, near the middle of the south edge.
+The signal pins of run 11 (commit 0f0e311, the same as run 10) are listed
+below, as ``scripts/power/pin_table.py`` prints them from the routed DEF. A
+position is the pin's centre along its edge, counted from the south-west
+corner of the die. The north edge has no pins. ``clk`` enters through a gap
+in covariance bank 1, near the middle of the south edge.
 
 =====  =====================  =========  =====  =====  ==================
 Edge   Pins                   Direction  Layer  Count  Along the edge, um

@@ -491,11 +491,11 @@ the flop with the latest clock arrival at the fast corner to the earliest,
 so that the shift path from one neighbour to the next has the clock skew on
 its side. Between leaves the order is by place only. A synchronizer's first
 stage is always followed by its second stage, so no chain ends on it, and
-each scan output passes an AND gate with ``test_mode``. Flops and the clock tree use LVT, and SLVT
-is used only where timing needs it, for at most 32% of cells. Logic with
-slack moves to RVT in repair. Repair before the tree moves flops too, so the
-clock tree stage sets every flop back to LVT and keeps it from later
-repair.
+each scan output passes an AND gate with ``test_mode``. Flops and the clock
+tree use LVT, and SLVT is used only where timing needs it, for at most 32%
+of cells. Logic with slack moves to RVT in repair. Repair before the tree
+moves flops too, so the clock tree stage sets every flop back to LVT and
+keeps it from later repair.
 
 Clock gates at idle
 ~~~~~~~~~~~~~~~~~~~
