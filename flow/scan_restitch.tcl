@@ -9,10 +9,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(FLOW_DIR)/scan_procs.tcl
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -31,48 +28,6 @@ proc sinks_of {net} {
     }
   }
   return $count
-}
-
-# the clock port behind a clock pin, through buffers and clock gates
-proc clock_source {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
-      return [[lindex $bterms 0] getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-      continue
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
-# the net after the port's own input buffer, if it has one
-proc port_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  return $net
 }
 
 # clock arrival of every register at the fast corner, where hold binds

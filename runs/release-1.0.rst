@@ -36,6 +36,11 @@ An earlier run of the same command on another fresh clone of the same
 commit took 50 minutes and ended with the same figures, to the last digit,
 with the lock check not applicable in that folder.
 
+Later commits change documents, and move the three procedures that both
+scan stitching scripts use into flow/scan_procs.tcl. The layout they build
+is the same to the byte: the routed DEF and netlist of a clean ``make
+final`` after that move have the same checksums as run 11's.
+
 The record check compared the run's figures with runs/signoff.csv, written
 by the whole sign-off run on run 11 in the working repository, and all 20
 lay within their bounds.
