@@ -147,3 +147,5 @@ sequential. ``.ci/run`` on a fresh clone of commit 244b1e5 with an empty
 HOME passed in 23 min 9 s, against 32 minutes before, while another
 engineer's view builds ran beside it. Its layout gave the same setup slack,
 +18.203 ps, as run 11.
+A second fresh clone, of 33f112d, passed in 24 min 8 s on an otherwise
+idle machine.
