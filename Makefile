@@ -21,6 +21,7 @@ help:
 	@echo "make power    idle and workload power at TT of the routed layout, and their ratio"
 	@echo "make vt-share cells of the routed netlist by threshold voltage"
 	@echo "make worst-paths  worst setup (SS) and hold (FF) paths by unit of LAYOUT_RESULTS, with PATHS_SPEF"
+	@echo "make update-slack slack at the update adders' result registers, after worst-paths"
 
 # Synthesis reruns only when the content of its inputs or the tool's version
 # changes, since file dates move with every checkout.
@@ -164,6 +165,13 @@ PATHS_SPEF ?= build/signoff/plumbline/parasitics/SS.spef
 worst-paths:
 	FLOW_HOME='$(FLOW_HOME)' LEFS='$(PLATFORM_LEFS)' OPENROAD='$(OPENROAD)' \
 		scripts/paths/run.sh --results $(LAYOUT_RESULTS) --setup-spef $(PATHS_SPEF) --out build/paths
+
+# setup and hold at the D pins of the update adders' result registers, where
+# the saturation fix of release 1.2 adds logic
+.PHONY: update-slack
+
+update-slack: worst-paths
+	tclsh scripts/paths/update_slack.tcl build/paths/func_setup.tsv build/paths/func_hold.tsv build/paths/update_slack.txt
 
 # Chains are stitched along the clock tree so that shift needs few hold
 # buffers of its own.
