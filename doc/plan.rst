@@ -652,6 +652,84 @@ the supply as the block's power pins. Signals route on M2 to M7. The static
 drop is at most 3% per rail at the workload's power, with 2 mW for each SRAM
 macro.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix after tape-out change only metal and via
+masks. They are placed in groups, each a complete set for a small fix, and
+each group holds the cells below, all at LVT.
+
+=====  ====================  =====  =========================================
+Kind   Cell                  Count  Use
+=====  ====================  =====  =========================================
+tie    TIELOx1_ASAP7_75t_L   1      ties every input of the group low
+inv    INVx1_ASAP7_75t_L     2      inversion, multiplexer select
+nand2  NAND2x1_ASAP7_75t_L   2
+nor2   NOR2x1_ASAP7_75t_L    2
+ao21   AO21x1_ASAP7_75t_L    1      AND-OR of three inputs
+oa21   OA21x2_ASAP7_75t_L    1      OR-AND of three inputs
+nor4   NOR4xp75_ASAP7_75t_L  2      zero detection
+and4   AND4x1_ASAP7_75t_L    1
+xor2   XOR2x1_ASAP7_75t_L    1
+mux2   AO22x1_ASAP7_75t_L    1      two-input multiplexer with an inverter
+dff    DFFHQNx1_ASAP7_75t_L  1      plain flip-flop on ``clk``
+=====  ====================  =====  =========================================
+
+The library has no two-input multiplexer, so an AO22 with one of the
+group's inverters on the select stands in. Outputs are left open. The
+flip-flop's clock pin hangs on ``clk``, so that a fix can use it without
+changing the clock tree, and its data input is tied low like the gates.
+
+The groups are sized from the fixes the block is likely to need. The
+largest one known is symmetric saturation in the update adders, a listed
+weakness of the rank-1 update (:doc:`verification`), which needs six gates
+for each of the eight adders: three NOR4, a NOR2, an AND4 and an AO21. A control fix in the
+sequencer, scalar unit or output unit, such as a missing qualifier or a
+wrong count, typically needs two to eight gates and sometimes a flip-flop.
+A fix elsewhere must find a group within about 15 um, where one gate delay
+of wire at SS still leaves the lane paths inside their margin. This gives
+three regions.
+
+=========  ======  ============================================================
+Region     Groups  Placement
+=========  ======  ============================================================
+grid       58      one group every 20 um over the core, outside the macros, their
+                   halos and the channel blockages
+lane       24      three groups beside the result registers of each update adder
+east       10      a second group in each 20 um bin east of the lanes where most
+                   cells belong to the sequencer, scalar unit or output unit
+=========  ======  ============================================================
+
+The 92 groups hold 1,380 cells with their tie cells, 1.5% of the block's
+cells. The three lane groups of an adder hold six NOR4 cells and three of
+each other gate, so the saturation fix leaves two groups' worth at each
+adder for a later one.
+
+The groups are inserted after global placement (flow/spares.tcl). The
+script finds the core, the macros, the blockages, the update adders'
+result registers and the control units' cells by query, so it follows the
+placement of the netlist it is given. Supplies are connected first,
+because global_connect passes over dont-touch instances, and then the
+gates and tie cells are made dont-touch so that repair keeps them. The
+flip-flops stay free until the clock tree is built, because the tree
+builder reconnects their clock pins, and are then held at LVT with every
+other flop. Detailed placement legalizes the groups with the rest of the
+cells.
+
+Spares stay out of the scan chains. The chains are stitched over scan
+flops only, and a spare flop in a chain would change the chain's length
+and order as soon as a fix used it, so the test patterns and the chain
+wiring would change with a metal fix. An unused spare flop holds a
+constant and needs no test.
+
+An ECO finds spares by name, ``spare_REGION_GROUP_KIND_COPY``. A spare is
+free while its output is open. The ECO takes the nearest free spare of
+each kind that its patch names, measured from the register that the fix
+edits, and lifts dont-touch on that spare alone. The floorplan check
+(``make check-floorplan``) counts the groups by region and the cells by
+type, and fails on an incomplete group, a missing lane group at an adder
+or a spare input that is open.
+
 RTL freeze
 ----------
 

@@ -51,10 +51,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.05
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS_CLK = 15
 export SCAN_CHAINS_APB_CLK = 1
 export SYNC_FIRST_STAGES = *_sync?stage\[0\]*
+export SPARE_LANE_UNIT = u_mac_array/
+export SPARE_EAST_UNITS = u_pm_seq/ u_scalar_unit/ u_out_unit/
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # clock tree

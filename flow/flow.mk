@@ -12,6 +12,7 @@ LAYOUT_PICTURE ?= doc/layout.png
 FLOORPLAN_EDIT ?=
 CHAIN_DEF ?= $(FLOW_BUILD)/final/6_final.def
 CHAIN_EDIT ?=
+SPARE_EDIT ?=
 
 # DFFHQx4 has no scan twin. The platform sets its own list, so the whole list
 # goes on the command line.
@@ -68,6 +69,8 @@ check-floorplan: final
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	LEFS='$(PLATFORM_LEFS)' DEF=$(CHAIN_DEF) FLOW_CONFIG=$(FLOW_CONFIG) CHAIN_EDIT=$(CHAIN_EDIT) \
 		$(OPENROAD) -no_init -exit scripts/check_chains.tcl
+	LEFS='$(PLATFORM_LEFS)' DEF=$(CHAIN_DEF) FLOW_CONFIG=$(FLOW_CONFIG) SPARE_EDIT=$(SPARE_EDIT) \
+		$(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(PLACED_DEF)
