@@ -4,7 +4,9 @@ Verification
 The design is verified against the reference model (``model/plumbline.py``),
 which implements the arithmetic of :doc:`plan` with integers and the
 transaction-level behaviour of :doc:`interface`. The top-level testbench was
-written from the specification by an engineer who did not write the RTL.
+written from the specification and the model alone, not from the RTL, and
+reaches the design only through its ports, apart from the clock gate checks
+that ``CLOCK_GATE_CHECKS`` turns on.
 
 Reference model
 ---------------

@@ -144,8 +144,8 @@ the function checks beside synthesis and the layout, the early run beside
 the clock tree and routing, and the layout's sign-off groups beside
 equivalence, the scan checks and the Vt share. The flow's own stages stay
 sequential. ``.ci/run`` on a fresh clone of commit 244b1e5 with an empty
-HOME passed in 23 min 9 s, against 32 minutes before, while another
-engineer's view builds ran beside it. Its layout gave the same setup slack,
+HOME passed in 23 min 9 s, against 32 minutes before, while builds of the
+hand-off views ran beside it in another working copy. Its layout gave the same setup slack,
 +18.203 ps, as run 11.
 A second fresh clone, of 33f112d, passed in 24 min 8 s on an otherwise
 idle machine.
