@@ -90,3 +90,28 @@ final: route
 	$(ORFS) finish
 	mkdir -p $(FINAL_DIR)
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/
+
+# metal-only change on the routed base, in a flow variant of its own
+ECO_PATCH ?= flow/eco/sat16_symmetric.eco
+ECO_DIR := $(FLOW_BUILD)/eco
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/eco
+ECO_FINAL_DIR := $(FLOW_BUILD)/eco_final
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco ECO_DIR=$(ECO_DIR)
+
+.PHONY: eco
+
+eco: final
+	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ECO_FINAL_DIR)
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	ECO_BASE_DEF=$(FLOW_RESULTS)/6_final.def ECO_PATCH=$(abspath $(ECO_PATCH)) \
+		$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=eco_route
+	python3 flow/eco/splice_def.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def \
+		$(ECO_DIR)/touched_nets.txt $(ECO_DIR)/eco.def
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco/finish.tcl) RUN_LOG_NAME_STEM=eco_finish
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	python3 flow/eco/compare_wiring.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+		$(ECO_DIR)/touched_nets.txt $(ECO_DIR)/wiring.txt
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/
