@@ -34,13 +34,14 @@ sta::set_gated_clk_checks_enabled 1
 # reduced nets of that moment, so the parasitics are read again.
 read_spef $spef
 
-with_output_to_variable text { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $text -> open_drivers]} {
-  puts "FAIL no parasitic annotation report"
+source [file dirname [info script]]/../open_drivers.tcl
+if {[catch {loaded_open_drivers} counts]} {
+  puts "FAIL $counts"
   exit 1
 }
+lassign $counts unannotated open_drivers
 set instances [llength [get_cells *]]
-puts "parasitics missing on $open_drivers drivers of $instances instances"
+puts "parasitics missing on $open_drivers connected drivers of $instances instances ($unannotated unannotated in all)"
 if {$open_drivers > 0.01 * $instances} {
   puts "FAIL parasitics are missing on more than 1% of the drivers"
   exit 1

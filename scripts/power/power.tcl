@@ -6,14 +6,14 @@ link_design plumbline
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 
-# Only outputs left open (the adders' CON) may lack parasitics.
-with_output_to_variable text { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $text -> open_drivers]} {
-  puts "FAIL no parasitic annotation report"
+source [file dirname [info script]]/../open_drivers.tcl
+if {[catch {loaded_open_drivers} counts]} {
+  puts "FAIL $counts"
   exit 1
 }
+lassign $counts unannotated open_drivers
 set instances [llength [get_cells *]]
-puts [format "parasitics missing on %d drivers, %d instances" $open_drivers $instances]
+puts [format "parasitics missing on %d loaded drivers (%d open outputs in all), %d instances" $open_drivers $unannotated $instances]
 if {$open_drivers > 0.01 * $instances} {
   puts "FAIL parasitics are missing on more than 1% of the drivers, wrong file?"
   exit 1
