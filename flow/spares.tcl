@@ -152,8 +152,9 @@ for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y
   }
 }
 
-# Each update adder gets three groups beside its result registers, where a
-# change to its saturation needs about six gates.
+# Each update adder gets three groups above and below its result registers,
+# shifted sideways where a macro is in the way, because a change to its
+# saturation needs about six gates.
 set adders {}
 foreach inst [$block getInsts] {
   if {[regexp {^(.*/u_update_[iq])/result\[0\]} [string map {\\ ""} [$inst getName]] -> adder]} {
@@ -168,9 +169,12 @@ foreach adder [lsort $adders] {
   set x [expr {($x0 + $x1) / 2 - $group_width / 2}]
   set y [expr {($y0 + $y1) / 2}]
   set placed 0
-  for {set step 0} {$placed < 3 && $step < 40} {incr step} {
-    set offset [expr {($step / 2 + 1) * $row_height * ($step % 2 ? -2 : 2)}]
-    incr placed [add_group lane $x [expr {$y + $offset}]]
+  foreach shift {0 4 -4 8 -8 12 -12 16 -16} {
+    set column [expr {$x + round($shift * $dbu)}]
+    for {set step 0} {$placed < 3 && $step < 40} {incr step} {
+      set offset [expr {($step / 2 + 1) * $row_height * ($step % 2 ? -2 : 2)}]
+      incr placed [add_group lane $column [expr {$y + $offset}]]
+    }
   }
   if {$placed < 3} {
     utl::error FLW 953 "no room for spares beside $adder"
