@@ -162,7 +162,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $adders] == 0} {
-  utl::error FLW 952 "no update adders found"
+  utl::error FLW 957 "no update adders found"
 }
 foreach adder [lsort $adders] {
   lassign [unit_box [list $adder/result\[]] x0 y0 x1 y1
