@@ -21,6 +21,7 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 9    49ac393      4      detailed route  +8.2    0       +7.5  0         0    14,523 um2  :doc:`full-pass`
 10   bf5ca58      4      detailed route  +5.4    0       +9.1  0         0    14,681 um2  :doc:`full-pass`
 11   0f0e311      4      detailed route  +11.9   0       +9.4  0         0    14,323 um2  :doc:`closure`
+12   5d17164      4      detailed route  +9.8    0       +9.8  0         0    14,477 um2  :doc:`release-1.1`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -35,3 +36,4 @@ Run 9 is the layout of the RTL freeze and of the first whole sign-off run,
 and run 10 the layout of the second. Run 11 stitches the scan chains again
 along the clock tree and is the layout of the release. The release run rebuilt it
 from a fresh clone of 9aa615a with the same figures (:doc:`release-1.0`).
+Run 12 adds the spare cells of release 1.1 and is its layout.
