@@ -116,6 +116,21 @@ PASS plumbline: 29 passed`` in 20 minutes and wrote runs/signoff.csv
 the RTL, with the spare flops and gates in it, and ``make scan-shift``
 passed 16 chains in 1,223 cycles with the spares out of the chains.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit eff978e
+with an empty HOME rebuilt run 12 from the RTL, unattended, in 45 minutes.
+Its own checks printed ``FOUR STATE PASS``, ``SCAN SHIFT PASS: 16 chains,
+1223 shift cycles``, ``floorplan check: passed``, ``scan chain check:
+passed``, ``SPARES PASS``, ``PASS SLVT share 8.49% of cells``, ``hold
+buffers 1051, 344 of them only on scan paths``, ``VIEWS PASS`` and ``POWER
+PASS``, and the sign-off run ended::
+
+  PASS  faults       5 of 5 items passed, 46 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS plumbline: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Not run
 -------
 
