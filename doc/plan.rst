@@ -39,8 +39,8 @@ below is used throughout.
 * ``x >> s`` is an arithmetic shift right (floor division by 2^s).
 * ``rne(x, s)`` is x / 2^s rounded to the nearest integer, with ties to the
   even integer. ``rne(x, 0)`` is x.
-* ``sat16(x)`` clamps x to [-32768, 32767]; ``satu(x, n)`` clamps x to
-  [0, 2^n - 1].
+* ``sat16(x)`` clamps x to [-32768, 32767], and ``sym16(x)`` clamps x to
+  [-32767, 32767]. ``satu(x, n)`` clamps x to [0, 2^n - 1].
 * ``lead(x)`` is the position of the most significant one of an unsigned
   x > 0 (floor of log2 x).
 
@@ -85,17 +85,17 @@ x_g > 0, and 0 otherwise. The new exponent is x' = x_g + d.
 
 For a group that is not empty, each mantissa (I and Q alike) becomes
 
-  M' = sat16(rne(M x (2^k - 1) x 2^(x_g) + p, k + x'))
+  M' = sym16(rne(M x (2^k - 1) x 2^(x_g) + p, k + x'))
 
 that is, the exact value of R - R/2^k + hh^H/2^k rounded once, at the new
 exponent. For an empty group (see below) the memory's read data are ignored,
 x' = 16 - k, and
 
-  M' = sat16(rne(p, 16))
+  M' = sym16(rne(p, 16))
 
-Note that sat16 is not symmetric. An entry that saturates at -32768 has a
-mirror entry at 32767, so a covariance driven to full scale is Hermitian only
-to one LSB. The power method does not depend on the symmetry.
+The clamp is symmetric, and the update never writes -32768. Since
+rne(-x, s) = -rne(x, s), the mirror entries R[r][c] and R[c][r] stay exact
+conjugates at full scale as well, and every covariance is exactly Hermitian.
 
 The flags ``big`` and ``small`` are recomputed over all 512 mantissas that
 the pass writes, and stored with x' for the group's next pass. The diagonal
@@ -254,7 +254,8 @@ Output scaling
 For position i with p_i > 0 and a group that is not void:
 
 #. x = p_i x n_i (52-bit); (y, u) = rsqrt(x); c = p_i x y (33-bit).
-#. Every I and Q word v of v_i becomes w = sat16(rne(v x c, u + 9)).
+#. Every I and Q word v of v_i becomes w = sat16(rne(v x c, u + 9)). The
+   output keeps the full range of sat16, -32768 included.
 
 This is w = sqrt(p_i) v_i / \|v_i\| in Q1.15, so that the vector's power is
 p_i. A void position, or one with p_i = 0, gets a zero vector.
