@@ -30,6 +30,10 @@ def sat16(x):
     return min(max(x, -32768), 32767)
 
 
+def sym16(x):
+    return min(max(x, -32767), 32767)
+
+
 def satu(x, n):
     return min(max(x, 0), (1 << n) - 1)
 
@@ -137,7 +141,7 @@ def exponent_step(exp_old, big, small):
 def rank1_entry(M, p, k, exp_old, shift, empty):
     """One mantissa of R - R/2^k + hh^H/2^k; shift is k plus the new exponent (16 when empty)."""
     base = 0 if empty else (M * ((1 << k) - 1)) << exp_old
-    return sat16(rne(base + p, shift))
+    return sym16(rne(base + p, shift))
 
 
 def update_covariance(cov, exp, flags, empty, h, k):

@@ -31,6 +31,10 @@ def vector_power(w):
     return sum(i * i + q * q for i, q in w)
 
 
+def is_hermitian(cov):
+    return all(cov[r][c] == (cov[c][r][0], -cov[c][r][1]) for r in range(16) for c in range(16))
+
+
 # number formats
 
 @test
@@ -44,6 +48,7 @@ def number_formats():
         s = rnd.randint(0, 30)
         assert pl.rne(x, s) == round(Fraction(x, 1 << s))
     assert pl.sat16(40000) == 32767 and pl.sat16(-40000) == -32768 and pl.sat16(-5) == -5
+    assert pl.sym16(40000) == 32767 and pl.sym16(-32768) == -32767 and pl.sym16(-32767) == -32767
     assert pl.satu(-1, 8) == 0 and pl.satu(256, 8) == 255 and pl.satu(200, 8) == 200
     assert pl.lead(1) == 0 and pl.lead(255) == 7 and pl.lead(256) == 8
     return "rne agrees with exact half-to-even rounding on 20000 random cases"
@@ -130,7 +135,7 @@ def exact_entry(M, p, k, exp_old, exp_new, empty):
         value = Fraction(p, 1 << 16)
     else:
         value = (M * (1 << exp_old) * (1 - Fraction(1, 1 << k)) + Fraction(p, 1 << k)) / (1 << exp_new)
-    return pl.sat16(round(value))
+    return min(max(round(value), -32767), 32767)
 
 
 @test
@@ -155,16 +160,18 @@ def rank1_against_fractions():
                 ties += 1
         got = pl.rank1_entry(M, p, k, exp_old, shift, False)
         assert got == exact_entry(M, p, k, exp_old, exp_new, False), (M, p, k, exp_old, step)
-        saturated += got in (32767, -32768)
+        saturated += got in (32767, -32767)
         cases += 1
 
         empty_got = pl.rank1_entry(M, p, k, exp_old, 16, True)
         assert empty_got == exact_entry(0, p, k, 0, 16 - k, True)
         assert empty_got == pl.rank1_entry(0, p, k, 0, 16, True)
 
-    # saturation both ways
+    # saturation both ways, and -32768 within range still clamps
     assert pl.rank1_entry(32767, 32767 << 3, 1, 2, 3, False) == 32767
-    assert pl.rank1_entry(-32768, -(32768 << 3), 1, 2, 3, False) == -32768
+    assert pl.rank1_entry(-32768, -(32768 << 3), 1, 2, 3, False) == -32767
+    assert pl.rank1_entry(0, -(32768 << 16), 0, 0, 16, True) == -32767
+    assert pl.rank1_entry(0, -(32767 << 16), 0, 0, 16, True) == -32767
     # ties go to even
     assert pl.rank1_entry(0, 3 << 15, 0, 0, 16, True) == 2
     assert pl.rank1_entry(0, 1 << 15, 0, 0, 16, True) == 0
@@ -215,11 +222,11 @@ def exponent_steps():
     h[0] = (-32768, -32768)
     h[1] = (-32768, 32767)
     result, _, _ = flags_for(h)
-    assert result[0][1][1] == 32767 and result[1][0][1] == -32768
+    assert result[0][1][1] == 32767 and result[1][0][1] == -32767
 
     result, _, flags = flags_for(one(32767, -32768))
     assert result[0][1] == (-16384, 0) and result[1][1] == (16384, 0) and flags == (True, False)
-    return "step +1 on big below 16, -1 on small above 0, empty gives 16 - k; thresholds 16384 and 8192 checked, a clipped Q pair gives 32767 and -32768"
+    return "step +1 on big below 16, -1 on small above 0, empty gives 16 - k; thresholds 16384 and 8192 checked, a clipped Q pair gives 32767 and -32767"
 
 
 @test
@@ -230,7 +237,6 @@ def update_passes():
     saturated = 0
     hermitian = 0
     for group in range(8):
-        clipped = False
         for report in range(12):
             k = rnd.randint(0, 6)
             block.apb_write(pl.REG_CONFIG, k | 0x080800)
@@ -256,18 +262,69 @@ def update_passes():
                         assert got == want
                         words.append(got)
                         entries += 1
-                        saturated += got in (32767, -32768)
+                        saturated += got in (32767, -32767)
                 assert block.cov[group][r][r][1] == 0
             assert block.big[group] == any(abs(x) >= 16384 for x in words)
             assert block.small[group] == all(-8192 < x < 8192 for x in words)
-            # a clipped Q mantissa can break the symmetry, which later passes carry on
-            clipped = clipped or any(x[1] in (32767, -32768) for row in block.cov[group] for x in row)
-            if not clipped:
-                hermitian += 1
-                assert all(block.cov[group][r][c] == (block.cov[group][c][r][0], -block.cov[group][c][r][1])
-                           for r in range(16) for c in range(16))
-    return "%d mantissas over 96 passes exact against fractions (%d saturated), diagonal Q = 0, flags and exponents as specified, %d passes without Q clipping Hermitian" % (
+            assert is_hermitian(block.cov[group])
+            hermitian += 1
+    return "%d mantissas over 96 passes exact against fractions (%d saturated), diagonal Q = 0, flags and exponents as specified, %d passes Hermitian" % (
         entries, saturated, hermitian)
+
+
+@test
+def symmetric_saturation():
+    block = pl.Plumbline()
+
+    # a Q pair that rounds to +-32768 on an empty pass at k = 0
+    block.apb_write(pl.REG_CONFIG, 0x080800)
+    h = pl.zero_vector()
+    h[0] = (-32768, -32768)
+    h[1] = (-32768, 32767)
+    block.report(0, h)
+    cov = block.cov[0]
+    assert pl.conj_product(h[1], h[0])[1] == -(1 << 31) + (1 << 15)
+    assert cov[0][1] == (0, 32767) and cov[1][0] == (0, -32767)
+    assert is_hermitian(cov)
+
+    # an I entry below -32767 at exponent 12, written by a k = 0 pass
+    block.apb_write(pl.REG_CONFIG, 0x080804)
+    h = pl.zero_vector()
+    h[2] = (25600, 0)
+    block.report(1, h)
+    assert block.exp[1] == 12 and block.cov[1][2][2] == (10000, 0)
+    block.apb_write(pl.REG_CONFIG, 0x080800)
+    h = pl.zero_vector()
+    h[0] = (-32768, -32768)
+    h[3] = (32767, 32767)
+    block.report(1, h)
+    cov = block.cov[1]
+    assert block.exp[1] == 12
+    assert pl.conj_product(h[0], h[3])[0] >> 12 < -32768
+    assert cov[0][3][0] == -32767 and cov[3][0][0] == -32767
+    assert is_hermitian(cov)
+
+    # full-scale reports at k = 0 to 3 keep the matrix exactly Hermitian and never write -32768
+    rnd = random.Random(16)
+    clamped = 0
+    for report in range(40):
+        k = rnd.randint(0, 3)
+        block.apb_write(pl.REG_CONFIG, 0x080800 | k)
+        h = [(rnd.choice([-32768, 32767]), rnd.choice([-32768, 32767])) for _ in range(16)]
+        old = [row[:] for row in block.cov[2]]
+        exp_old = block.exp[2]
+        empty = block.empty[2]
+        block.report(2, h)
+        for r in range(16):
+            for c in range(16):
+                p = pl.conj_product(h[r], h[c])
+                for part in range(2):
+                    base = 0 if empty else (old[r][c][part] * ((1 << k) - 1)) << exp_old
+                    clamped += pl.rne(base + p[part], k + block.exp[2]) <= -32768
+        assert is_hermitian(block.cov[2])
+        assert all(-32767 <= x <= 32767 for row in block.cov[2] for entry in row for x in entry)
+    assert clamped > 0
+    return "Q pair +-32768 written as (32767, -32767), I entry of -32767 x 2^4 written as -32767 on both sides, %d mantissas clamped at -32767 over 40 full-scale reports, all Hermitian" % clamped
 
 
 # rescale and power method
