@@ -11,7 +11,7 @@ module cov_update #(
     output reg  [15:0] result
 );
 
-    // The result is rne(M * (2^a - 2^b) + p * 2^(16 - s), 16) saturated to 16 bits,
+    // The result is rne(M * (2^a - 2^b) + p * 2^(16 - s), 16) saturated to [-32767, 32767],
     // that is rne(M * (2^k - 1) * 2^e + p, s) with a = b + k = 16 - d and b = 16 + e - s.
     // shift_a holds a - 15.
 
@@ -126,6 +126,7 @@ module cov_update #(
     wire        above;
     wire        below;
     wire [15:0] rounded;
+    wire        lowest;
 
     assign truncated = total[34:16];
     assign round_up  = total[15] & (total[16] | (|total[14:0]) | total_sticky);
@@ -140,13 +141,16 @@ module cov_update #(
         .sum (rounded)
     );
 
+    // the clamp is symmetric, so a rounded -32768 becomes -32767 as well
+    assign lowest = rounded == 16'h8000;
+
     always @(posedge clk) begin
         if (total_outside) begin
-            result <= total_negative ? 16'h8000 : 16'h7fff;
+            result <= total_negative ? 16'h8001 : 16'h7fff;
         end else if (above) begin
             result <= 16'h7fff;
-        end else if (below) begin
-            result <= 16'h8000;
+        end else if (below | lowest) begin
+            result <= 16'h8001;
         end else begin
             result <= rounded;
         end

@@ -23,7 +23,7 @@ module tb_cov_update;
         .result   (result)
     );
 
-    // exact reference: sat16(rne(M (2^k - 1) 2^e + p, s)), M = 0 when empty
+    // exact reference: sym16(rne(M (2^k - 1) 2^e + p, s)), M = 0 when empty
     function signed [15:0] reference;
         input signed [63:0] m;
         input signed [63:0] p;
@@ -45,8 +45,8 @@ module tb_cov_update;
             if (quotient > 32767) begin
                 quotient = 32767;
             end
-            if (quotient < -32768) begin
-                quotient = -32768;
+            if (quotient < -32767) begin
+                quotient = -32767;
             end
             reference = quotient[15:0];
         end
@@ -59,6 +59,7 @@ module tb_cov_update;
     integer           cases;
     integer           ties;
     integer           saturations;
+    integer           lowest;
     integer           i;
     integer           k;
     integer           e;
@@ -96,7 +97,7 @@ module tb_cov_update;
             expected[0] = reference(empty ? 64'sd0 : m_value, p_value, k_value, e_value, s_value);
             pending[0]  = 1'b1;
             note[0]     = {m_value[31:0], p_value[31:0], k_value[7:0], e_value[7:0], s_value[7:0], empty[7:0]};
-            if (expected[0] == 32767 || expected[0] == -32768) begin
+            if (expected[0] == 32767 || expected[0] == -32767) begin
                 saturations = saturations + 1;
             end
             clk = 1;
@@ -106,7 +107,7 @@ module tb_cov_update;
             if (pending[DEPTH-1] && result !== expected[DEPTH-1]) begin
                 errors = errors + 1;
                 if (errors < 10) begin
-                    $display("FAIL got %0d expected %0d  m %0d p %0d k %0d e %0d s %0d empty %0d", $signed(result), expected[DEPTH-1], $signed(note[DEPTH-1][127:96]), $signed(note[DEPTH-1][95:64]), note[DEPTH-1][31:24], note[DEPTH-1][23:16], note[DEPTH-1][15:8], note[DEPTH-1][7:0]);
+                    $display("FAIL got %0d expected %0d  m %0d p %0d k %0d e %0d s %0d empty %0d", $signed(result), expected[DEPTH-1], $signed(note[DEPTH-1][95:64]), $signed(note[DEPTH-1][63:32]), note[DEPTH-1][31:24], note[DEPTH-1][23:16], note[DEPTH-1][15:8], note[DEPTH-1][7:0]);
                 end
             end
             cases = cases + 1;
@@ -157,6 +158,7 @@ module tb_cov_update;
         cases       = 0;
         ties        = 0;
         saturations = 0;
+        lowest      = 0;
         clk         = 0;
         for (i = 0; i <= DEPTH; i = i + 1) begin
             pending[i] = 1'b0;
@@ -193,6 +195,28 @@ module tb_cov_update;
             end
         end
 
+        // exact values that round to -32768, which must give -32767
+        for (k = 0; k < 16; k = k + 1) begin
+            for (e = 0; e <= 16; e = e + 1) begin
+                for (d = -1; d <= 1; d = d + 1) begin
+                    if (e + d >= 0 && e + d <= 16 && k + e + d > 0) begin
+                        s = k + e + d;
+                        for (trial = 0; trial < 40; trial = trial + 1) begin
+                            m      = random_mantissa(trial);
+                            base   = (m * ((64'sd1 <<< k) - 1)) <<< e;
+                            target = (-64'sd32768 <<< s) + ($random % (64'sd1 <<< (s - 1)));
+                            p      = target - base;
+                            if (p <= 64'sd2147483648 && p >= -64'sd2147483648) begin
+                                lowest = lowest + 1;
+                                apply(m, p, k, e, s, 0);
+                            end
+                        end
+                        drain(k, e, s, 0);
+                    end
+                end
+            end
+        end
+
         // empty groups: M ignored, s = 16
         for (trial = 0; trial < 20000; trial = trial + 1) begin
             if (trial % 100 == 0) begin
@@ -205,7 +229,7 @@ module tb_cov_update;
             end
         end
 
-        $display("%0d cases, %0d ties, %0d saturated", cases, ties, saturations);
+        $display("%0d cases, %0d ties, %0d saturated, %0d rounded to -32768", cases, ties, saturations, lowest);
         if (errors == 0) begin
             $display("PASS tb_cov_update");
         end else begin
