@@ -78,7 +78,6 @@
       "+test=reports_sets",
       "+test=backpressure",
       "+test=malformed",
-      "+test=config_midpass",
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
@@ -86,7 +85,8 @@
       "+test=workload",
       "+test=idle",
       "+test=balance",
-      "+test=arithmetic"
+      "+test=arithmetic",
+      "+test=saturate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_DIR:-build/bench}
 rtl=${RTL_DIR:-rtl}
-runs=(reports_sets backpressure malformed config_midpass apb reset_core reset_apb reset_both workload idle balance arithmetic)
+runs=(reports_sets backpressure malformed apb reset_core reset_apb reset_both workload idle balance arithmetic saturate)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

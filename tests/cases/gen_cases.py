@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
 import math
 import random
 import sys
@@ -359,6 +360,33 @@ def zero_vector():
     return [(0, 0)] * 16
 
 
+# the model's update with another clamp in place of sym16
+@contextlib.contextmanager
+def update_clamp(function):
+    symmetric = model.sym16
+    model.sym16 = function
+    try:
+        yield
+    finally:
+        model.sym16 = symmetric
+
+
+def below_clamp(block, group, h):
+    with update_clamp(lambda x: x):
+        cov, _, _ = model.update_covariance(block.cov[group], block.exp[group], (block.big[group], block.small[group]),
+                                            block.empty[group], h, block.k)
+    return sum(x < -32767 for row in cov for entry in row for x in entry)
+
+
+def weight_sets(beats):
+    sets = [[]]
+    for beat in beats:
+        sets[-1].append(beat)
+        if beat[2]:
+            sets.append([])
+    return sets[:-1]
+
+
 def mask_of(groups):
     return sum(1 << g for g in groups)
 
@@ -521,9 +549,8 @@ def malformed():
     return run.finish()
 
 
-def config_midpass():
-    run = Run("config_midpass", seed=404, watchdog_kcycles=200)
-    rng = run.random
+def config_writes(run, rng):
+    run.write(CONFIG, CONFIG_RESET)
     positions = {g: group_positions(rng, 3) for g in range(3)}
     for g in range(3):
         for _ in range(2):
@@ -558,11 +585,10 @@ def config_midpass():
     run.settle()
     run.read(CONFIG)
     run.read(REPORTS)
-    return run.finish()
 
 
 def apb():
-    run = Run("apb", seed=505, watchdog_kcycles=200)
+    run = Run("apb", seed=505, watchdog_kcycles=400)
     rng = run.random
     run.read_all()
 
@@ -615,6 +641,9 @@ def apb():
     run.settle()
     run.read(SET_CYCLES)
     run.read(VOID)
+
+    # CONFIG written during passes and sets, from a generator of its own
+    config_writes(run, random.Random(404))
     return run.finish()
 
 
@@ -1022,27 +1051,27 @@ def balance():
     run.settle()
     run.read(VOID)
 
-    # a live first step followed by a zero second step makes the group void, with no restart
+    # a full-scale pair clamps to +-32767 j and decays symmetrically, down to one LSB in each entry
     pair = zero_vector()
     pair[1] = (-32768, -32768)
     pair[2] = (-32768, 32767)
     run.write(CONFIG, 0x1, strobe=0x1)
     run.report(13, pair)
     run.settle()
-
-    # these k values shrink the pair until only R[2][1] = -j is left, the one LSB by which saturation
-    # broke the symmetry
+    assert run.block.cov[13][1][2] == (0, 32767) and run.block.cov[13][2][1] == (0, -32767)
     k = 1
-    for step_k in [15, 2, 3, 4, 10] + [1] * 24 + [2, 1, 1, 2, 1, 1, 1]:
+    for step_k in [15, 2, 3, 4, 10] + [1] * 24 + [2, 1, 1, 2, 1, 1]:
         if step_k != k:
             run.write(CONFIG, step_k, strobe=0x1)
             k = step_k
         run.report(13, zero_vector())
         run.settle()
     decayed = run.block.cov[13]
-    assert [(r, c) for r in range(16) for c in range(16) if decayed[r][c] != (0, 0)] == [(2, 1)]
+    assert {(r, c): decayed[r][c] for r in range(16) for c in range(16) if decayed[r][c] != (0, 0)} == {
+        (1, 1): (1, 0), (1, 2): (0, 1), (2, 1): (0, -1), (2, 2): (1, 0)}
 
-    # a block on elements 0 and 4 gives a nonzero diagonal that the start vector does not excite
+    # a block on elements 0 and 4 that the start vector does not excite; the pair keeps every step live,
+    # so the group is balanced on the pair's eigenvector
     run.write(CONFIG, 0xF, strobe=0x1)
     block = zero_vector()
     block[0] = (16384, 0)
@@ -1051,11 +1080,14 @@ def balance():
     run.settle()
     cov = run.block.cov[13]
     first = model.rescale(model.matvec(cov, model.START_VECTOR))
-    assert first is not None and model.rescale(model.matvec(cov, first)) is None
-    late = run.command([13], 0xC000, 0x0100)
-    assert late.details["void"] == [True] and late.details["restarts"] == [False]
-    late = run.command([13, 4], 0xC000, 0x0100)
-    assert late.details["void"] == [False, True]
+    assert first is not None and model.rescale(model.matvec(cov, first)) is not None
+    weak = run.command([13], 0xC000, 0x0100)
+    assert weak.details["void"] == [False] and weak.details["restarts"] == [False]
+    vector = weak.details["vectors"][0]
+    assert [n for n in range(16) if vector[n] != (0, 0)] == [1, 2]
+    shared = run.command([13, 4], 0xC000, 0x0100)
+    assert not any(shared.details["void"]) and all(shared.details["p"])
+    run.note("weak eigenvector case: v = %s, G = %s, p = %s" % (vector[1:3], shared.details["G"], shared.details["p"]))
     run.settle()
     run.read(VOID)
 
@@ -1134,8 +1166,78 @@ def arithmetic():
     return run.finish()
 
 
-RUNS = (reports_sets, backpressure, malformed, config_midpass, apb, reset_core, reset_apb, reset_both, workload,
-        idle, balance, arithmetic)
+def saturate_stimulus():
+    run = Run("saturate", seed=1313, watchdog_kcycles=200)
+    rng = run.random
+    clamped = 0
+
+    # an empty pass at k = 0 puts the pair's Q products at -32767.5 and 32767.5 units, which round to -32768
+    # and 32768
+    run.write(CONFIG, 0x00080800)
+    pair = zero_vector()
+    pair[0] = (-32768, -32768)
+    pair[1] = (-32768, 32767)
+    run.report(0, pair)
+    run.command([0], 0xFFFF, 0x0100)
+
+    # an I product of -32767 x 2^4 at exponent 12, written by a k = 0 pass
+    run.write(CONFIG, 0x00080804)
+    lone = zero_vector()
+    lone[2] = (25600, 0)
+    run.report(1, lone)
+    run.write(CONFIG, 0x00080800)
+    corner = zero_vector()
+    corner[0] = (-32768, -32768)
+    corner[3] = (32767, 32767)
+    corner[2] = (12000, -9000)
+    run.report(1, corner)
+    run.command([1], 0xC000, 0x0100)
+    run.command([0, 1], 0xFFFF, 0x0040)
+
+    # full-scale reports at k = 0 to 3 hold many entries at the clamp
+    for _ in range(12):
+        run.write(CONFIG, rng.randint(0, 3), strobe=0x1)
+        h = [(rng.choice([-32768, 32767]), rng.choice([-32768, 32767])) for _ in range(16)]
+        clamped += below_clamp(run.block, 2, h)
+        run.report(2, h)
+    run.write(CONFIG, 0x00080804)
+    positions = group_positions(rng, 2)
+    for _ in range(3):
+        run.report(3, terminal_report(rng, positions, 20000))
+    run.command([2], 0xFFFF, 0x0100)
+    run.command([0, 1, 2, 3], 0xE000, 0x0080)
+    run.write(CONFIG, 0x00030204)
+    run.command([0, 2, 3], 0xFFFF, 0x0200)
+    run.settle()
+    run.read_all()
+    return run.finish(), clamped
+
+
+def saturate():
+    run, clamped = saturate_stimulus()
+    block = run.block
+    assert block.cov[0][0][1] == (0, 32767) and block.cov[0][1][0] == (0, -32767)
+    assert block.exp[1] == 12 and block.cov[1][0][3][0] == -32767 and block.cov[1][3][0][0] == -32767
+    for g in range(4):
+        cov = block.cov[g]
+        assert all(cov[r][c] == (cov[c][r][0], -cov[c][r][1]) for r in range(16) for c in range(16))
+    assert clamped > 0
+
+    # the same stimulus with the update clamped to [-32768, 32767], as in the previous release, must change
+    # every set, or the run would not tell the two apart
+    with update_clamp(model.sat16):
+        previous, _ = saturate_stimulus()
+    sets = weight_sets(run.beats)
+    changed = [new != old for new, old in zip(sets, weight_sets(previous.beats))]
+    assert len(sets) == 6 and all(changed)
+    differing = sum(new != old for new, old in zip(run.beats, previous.beats))
+    run.note("%d mantissas of group 2 clamped at -32767; under the asymmetric clamp %d of %d weight beats differ, "
+             "in every set" % (clamped, differing, len(run.beats)))
+    return run
+
+
+RUNS = (reports_sets, backpressure, malformed, apb, reset_core, reset_apb, reset_both, workload,
+        idle, balance, arithmetic, saturate)
 
 
 def main():
