@@ -60,10 +60,13 @@ model-test:
 bench:
 	VERILATE='$(SIM_VERILATE)' tb/run.sh
 
-# the idle clock gate checks, seen to fail on a gate that is always on
+# the idle clock gate checks, seen to fail on a gate that is always on, and
+# the saturate run, seen to fail on the update clamp of release 1.1
 bench-fault:
 	BENCH_DIR=build/bench_fault VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/gate_enable_stuck.patch \
 		"clock gate u_mac_array.u_control_gate" idle
+	BENCH_DIR=build/bench_fault_clamp VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/sat16_asymmetric.patch \
+		"expected tdata" saturate
 
 signoff-function:
 	signoff run signoff/plumbline.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function

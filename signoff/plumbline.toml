@@ -108,3 +108,11 @@ name = "control_gate_stuck"
 patch = "tests/cases/gate_enable_stuck.patch"
 command = "tb/run.sh idle"
 says = "clock gate u_mac_array.u_control_gate"
+
+# The update clamp of release 1.1 differs from this release's only in
+# writing -32768, which the saturate run drives through the ports.
+[[fault]]
+name = "sat16_asymmetric"
+patch = "tests/cases/sat16_asymmetric.patch"
+command = "tb/run.sh saturate"
+says = "expected tdata"
