@@ -106,11 +106,37 @@ def crafted(kind, rng):
         r = rng.randrange(E)
         cov[r][r] = (1, 0)
         return cov
+
+    # A zero step after a live one needs a matrix that is not Hermitian, which the update no longer
+    # writes. Each has a nonzero diagonal, so that a wrong restart would give a live vector.
+    if kind == "late_zero":
+        # the start vector misses the block on 0 and 4, and R[2][1] maps its row 1 into column 2, which is empty
+        value = rng.randint(1, 32767)
+        for r in (0, 4):
+            for c in (0, 4):
+                cov[r][c] = (value, 0)
+        cov[2][1] = (0, -rng.randint(1, 32767))
+        return cov
+    if kind == "late_zero_third":
+        # rows 1 to 3 shift the vector down twice before it leaves the matrix
+        cov[0][0] = (rng.randint(1, 32767), 0)
+        cov[0][8] = (-cov[0][0][0], 0)
+        cov[2][1] = (rng.randint(-32767, 32767), rng.randint(1, 32767))
+        cov[3][2] = (rng.randint(1, 32767), rng.randint(-32767, 32767))
+        return cov
+    if kind == "restart_late_zero":
+        # elements 0 and 8 start equal, so R x = 0; R e_0 = a (e_0 + e_8), which R maps to zero
+        a = rng.randint(1, 32767)
+        cov[0][0] = (a, 0)
+        cov[0][8] = (-a, 0)
+        cov[8][0] = (a, 0)
+        cov[8][8] = (-a, 0)
+        return cov
     raise ValueError(kind)
 
 
 KINDS = ["zero", "restart", "zero_diagonal", "nilpotent", "negative", "indefinite", "small", "largest", "skew",
-         "single"]
+         "single", "late_zero", "late_zero_third", "restart_late_zero"]
 
 
 def build_groups(rng, mode):
@@ -152,6 +178,18 @@ def build_groups(rng, mode):
 
 # expected results
 
+def zero_after_live(cov, npm):
+    """Void by a zero step that follows a live one, where a further restart would find a live vector."""
+    v, _ = model.power_method(cov, npm)
+    live = [r for r in range(E) if cov[r][r] != (0, 0)]
+    if v is not None or not live:
+        return False
+    first = model.rescale(model.matvec(cov, model.START_VECTOR))
+    if first is None:
+        first = model.rescale(model.matvec(cov, model.unit_vector(live[0])))
+    return first is not None
+
+
 def expect(covs, exps, empties, groups, npm):
     n = len(groups)
     vectors = []
@@ -178,8 +216,9 @@ def expect(covs, exps, empties, groups, npm):
             if vectors[i] is not None and vectors[j] is not None:
                 negative += model.quadratic_form(covs[gi], vectors[j]) < 0
     own_zero = sum(vectors[i] is not None and G[i][i] == 0 for i in range(n))
+    late = sum(not empties[g] and zero_after_live(covs[g], npm) for g in groups)
     return {"vectors": vectors, "norms": norms, "X": X, "G": G, "void": void, "restarts": restarts,
-            "negative": negative, "own_zero": own_zero}
+            "negative": negative, "own_zero": own_zero, "late": late}
 
 
 # one simulation
@@ -302,6 +341,7 @@ def main():
 
     passed = 0
     failed = 0
+    late = 0
     for lanes in (8, 4):
         binary = build(lanes, args.work, int(args.array))
         rng = random.Random(args.seed * 100 + lanes)
@@ -328,9 +368,9 @@ def main():
                 groups = [g for g in range(model.GROUPS) if mask >> g & 1]
                 want = expect(covs, exps, empties, groups, npm)
                 faults = compare(result, want, groups, half)
-                label = "lanes %d %s command %d (n %d, npm %d, restarts %d, void %d, zero own gain %d, q < 0 %d)" % (
-                    lanes, name, number, len(groups), npm, want["restarts"], sum(want["void"]), want["own_zero"],
-                    want["negative"])
+                label = ("lanes %d %s command %d (n %d, npm %d, restarts %d, void %d, zero after live %d, zero own gain %d, "
+                         "q < 0 %d)" % (lanes, name, number, len(groups), npm, want["restarts"], sum(want["void"]),
+                                        want["late"], want["own_zero"], want["negative"]))
                 if faults:
                     failed += 1
                     print("FAIL %s" % label)
@@ -338,6 +378,7 @@ def main():
                         print("    %s" % fault)
                 else:
                     passed += 1
+                    late += want["late"]
                     print("ok   %s: %d cycles, %d in the power method" % (label, result["cycles"], result["pm"]))
             if stall == 0:
                 print("     lanes %d %s: longest power step %d cycles over %d steps, quadratic forms %d cycles apart"
@@ -345,7 +386,11 @@ def main():
             if lanes == 8 and stall == 0 and tail["max"] > 48:
                 print("FAIL lanes 8 %s: power step of %d cycles exceeds 48" % (name, tail["max"]))
                 failed += 1
-    print("%d passed, %d failed" % (passed, failed))
+    # the ports can no longer reach this rule, so this test must keep it
+    if late == 0:
+        print("FAIL no group was voided by a zero step after a live one")
+        failed += 1
+    print("%d passed, %d failed, %d groups voided by a zero step after a live one" % (passed, failed, late))
     return 1 if failed else 0
 
 
