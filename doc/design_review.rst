@@ -61,7 +61,7 @@ tests by their name in ``model/test_model.py``.
        N_pm or N_s written in mid-set changes a set halfway.
      - k is latched at the start of each pass, N_pm, N_s and the powers when
        a command is accepted.
-     - bench ``config_midpass``
+     - bench ``apb`` (CONFIG writes during passes and sets)
    * - R6
      - high
      - Gate-enable flops reset to 0, so gated units get no clock edge during
@@ -139,3 +139,36 @@ tests by their name in ``model/test_model.py``.
        huge gain.
      - Gains are unsigned, and a negative quadratic form is clamped to zero.
      - model ``negative_quadratic_form``; bench ``arithmetic`` (nearly orthogonal groups)
+
+The plan for the releases after 1.0 (spare cells in 1.1, the symmetric
+update clamp as a metal-only change in 1.2) was reviewed by reading it
+against the requirements and the design of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E5
+     - medium
+     - The balance run decays a covariance until only R[2][1] = -j is left,
+       which gives a live first power step and a zero second one, so the
+       group becomes void with no restart. With the symmetric clamp,
+       R[1][2] = +j decays with it and the generator's assertion fails. For
+       an exactly Hermitian matrix a zero step never follows a live one, so
+       the rule can no longer be reached from the ports, and the model
+       tests still assert the old clamp.
+     - The sequencer keeps the rule, and its unit test covers it with
+       matrices that are not Hermitian. The balance run balances the decayed
+       group on its weak eigenvector instead. The model tests expect the
+       symmetric clamp, and :doc:`verification` states that the rule is
+       unreachable from the ports.
+     - unit test ``pm_seq`` (zero second step, zero third step, zero step
+       after a restart); model ``update_passes`` and
+       ``symmetric_saturation``; bench ``saturate`` and ``balance``;
+       coverage and mutants on commit 531af70 (control mutants 14 of 20,
+       at the bar, with survivor 109 on this rule)

@@ -9,10 +9,14 @@ written from the specification by an engineer who did not write the RTL.
 Reference model
 ---------------
 
-``python3 model/test_model.py`` runs 27 tests. Rounding is checked against
+``python3 model/test_model.py`` runs 28 tests. Rounding is checked against
 exact fractions, the reciprocal and reciprocal square root against their
 error bounds (at most 2.22 x 2^-16 and 6.0 x 2^-16 relative), and the
 balancing against the review's two-group cases and the oscillation case.
+Every update pass of ``update_passes`` must leave an exactly Hermitian
+matrix, and ``symmetric_saturation`` drives a Q and an I mantissa of the
+update below -32767 through reports and checks -32767 on both sides of the
+mirror.
 
 Testbench
 ---------
@@ -52,8 +56,9 @@ Run                 Content
                     6,000 cycles across two following commands
 ``malformed``       short, long and destination-changing packets, rejected
                     commands, exactly 16 groups, zero power
-``config_midpass``  writes of k during passes, N_pm and N_s during sets
-``apb``             every register, strobes, clamps, PSLVERR cases
+``apb``             every register, strobes, clamps, PSLVERR cases, then
+                    writes of k during passes and of N_pm and N_s during
+                    sets
 ``reset_core``      core resets in every phase of traffic and of an APB
                     transfer, with an access in the first cycle after
 ``reset_apb``       bridge resets in every phase of an APB transfer
@@ -63,12 +68,19 @@ Run                 Content
                     the last set
 ``idle``            20,000 cycles without traffic, clock gates idle
 ``balance``         two-group balancing cases, nearly orthogonal groups,
-                    zero own gain, the start vector case
+                    zero own gain, the start vector case, a group balanced
+                    on a weak eigenvector that the start vector reaches
 ``arithmetic``      exponent extremes, k = 0 and 15, rounding ties
+``saturate``        update mantissas driven below -32767 in Q and in I,
+                    full-scale reports at k = 0 to 3
 ==================  =========================================================
 
-``make bench`` runs them in the simulator (19.5 s of simulation on the
-shared machine for commit f4aa3d4, plus the build). The
+The sign-off command takes at most twelve runs, so the CONFIG writes during
+passes and sets follow the register checks in the apb run, with their own
+random seed.
+
+``make bench`` runs them in the simulator (16.2 s of simulation on the
+shared machine for commit 531af70, plus the build). The
 sign-off command runs them in its own harness. ``BENCH_DIR`` and
 ``RTL_DIR`` give ``tb/run.sh`` another build folder and another copy of the
 RTL.
@@ -84,6 +96,19 @@ stretch::
 
   ERROR 172.236 ns, cycle 233, op 4: clock gate u_mac_array.u_control_gate enabled (1) in idle cycle 1, must be low from idle cycle 1 on
 
+``tests/cases/sat16_asymmetric.patch`` turns ``rtl/cov_update.v`` back into
+the file of release 1.1, whose update clamps to [-32768, 32767]. The
+generator checks that this clamp changes every one of the saturate run's six
+weight sets, and the run fails on the patched RTL with eight mismatching
+beats, the first in the first set::
+
+  tb/expect_fail.sh tests/cases/sat16_asymmetric.patch "expected tdata" saturate
+
+  ERROR 996.746 ns, cycle 1346, op 27: weight beat 0: expected tdata 0000000000000000ba08396a396a45f7 tdest 0 tlast 0, seen tdata 0000000000000000ba073968396845f7 tdest 0 tlast 0
+
+On that RTL the apb, reset_apb, workload and balance runs fail as well, and
+the other seven pass. ``make bench-fault`` runs both expected failures.
+
 Unit tests
 ----------
 
@@ -94,13 +119,36 @@ behavioural array and with the real one (``pm_seq``), the reciprocal units,
 balancing and output unit (``scalar``), and ingest framing, command check,
 APB bridge and an end-to-end test (``top``). They are not part of CI.
 
+The update adder's test checks the symmetric clamp over 357,966 operand
+sets, 17,302 of them exact values that round to -32768, and fails on the
+adder of release 1.1.
+
+From this release on, every covariance is exactly Hermitian, and the
+sequencer's rule that a zero step after a live one makes the group void
+(:doc:`plan`, Start vector and restart) can't be reached from the ports. A
+live step leaves a vector y with a word of magnitude at least 2^14, so
+\|y\| >= 2^14. A zero result has every word in {0, -1}, so
+\|R y\|^2 <= 32, and every eigencomponent of y with \|y_i\| >= 2^12
+(there is at least one) must have an eigenvalue of at most 2^-9.5. Such a
+component came from R times the previous operand, whose norm is at most
+2^17.5, and is therefore at most 2^8 plus the rescale's truncation of under
+6, which is a contradiction. Where the rescale shifts left, y is exact and
+R y is a nonzero even vector. The ``pm_seq`` unit test covers the rule with
+the behavioural array and matrices that are not Hermitian: a zero second
+step, a zero third step and a zero step after a restart, each with a nonzero
+diagonal so that a wrong restart gives a live vector. It found 44 such
+groups over 68 commands at 8 and 4 lanes (16 over 20 commands with the real
+array), and fails when none occurs. With the first-step flag never cleared
+in a copy of ``rtl/pm_seq.v``, 22 commands failed (``set_void 317d,
+expected 3d7d``).
+
 Mutants
 -------
 
-The sign-off mutant check passes its bars on commit f4aa3d4, catching 27
-of 30 mutants over all modules (bar 26) and 15 of 20 in control logic (bar
-14). These survivors remain, and none of them changes an
-output at the ports:
+The sign-off mutant check passes its bars on commit 531af70, catching 27
+of 30 mutants over all modules (bar 26) and 14 of 20 in control logic, which
+is exactly the bar of 14. On commit f4aa3d4 it caught 27 and 15. These
+survivors remain, and none of them changes an output at the ports:
 
 =====  ========================================================  ===============================================
 No.    Mutant                                                    Why no port check can see it
@@ -122,6 +170,10 @@ No.    Mutant                                                    Why no port che
        enable stuck at 1
 104    the coupling memory write flag comes out of reset high    every set rewrites every gain that it reads
                                                                  before the scalar unit reads it
+109    the sequencer's first-step flag is never cleared, so a    a zero step after a live one needs a matrix
+       zero step after a live one restarts instead of making     that is not Hermitian, which the update no
+       the group void                                            longer writes; the ``pm_seq`` unit test
+                                                                 catches it
 =====  ========================================================  ===============================================
 
 The five clock gate survivors change only which registers are clocked at
@@ -132,8 +184,8 @@ the five changes is kept as a patch in tests/cases (``gate_bank_stuck``,
 ``gate_enable_stuck``) and listed as a fault in the sign-off configuration.
 The sign-off faults check plants each in a copy of the project and passes
 only when the idle run of ``tb/run.sh`` then fails with the gate's name. It
-passed 5 of 5 on commit f4aa3d4. The first
-errors were:
+passed 5 of 5 on commit f4aa3d4, and 6 of 6, with the reverse patch of the
+update clamp, on commit 531af70. The first errors of the gate faults were:
 
 =====  ===================================================================
 No.    First error of the idle run
@@ -148,17 +200,21 @@ No.    First error of the idle run
 101    clock gate u_mac_array.u_control_gate enabled (1) in idle cycle 1
 =====  ===================================================================
 
-The arithmetic run holds the output rounding to ties with bit 31 of the
-mask set, and the balance run a group whose second power step is exactly
-zero, which caught the former survivors 20 and 109.
+Before this release, the arithmetic run's output rounding ties with bit 31
+of the mask set and the balance run's group with a zero second power step
+caught the former survivors 20 and 109. Mutant 20 is still caught (now
+first by the workload run). The zero second step came from a covariance
+whose asymmetric saturation left the single entry R[2][1]. That case is
+gone with the symmetric clamp, so 109 survives again, and no port test can
+catch it.
 
 Coverage
 --------
 
-The sign-off coverage check over all twelve runs gives 99.1% of lines and
-98.1% of branches (limit 90% each), run on commit 2677fbe and again, with
-the same figures (1556 of 1570 lines, 819 of 835 branches), on commit
-f4aa3d4. CI runs it.
+The sign-off coverage check over all twelve runs gives 99.2% of lines and
+98.2% of branches (limit 90% each, 1557 of 1570 lines and 820 of 835
+branches) on commit 531af70, against 1556 and 819 on commit f4aa3d4. CI
+runs it.
 
 Own simulations
 ---------------
@@ -201,8 +257,6 @@ power is left out.
 Known weaknesses
 ----------------
 
-* sat16 is asymmetric, so a covariance driven to full scale is Hermitian only
-  to one LSB (:doc:`plan`, rank-1 update).
 * The noise term of the balancing saturates for sets whose strongest group
   has an exponent of 3 or less and a noise far above its gains.
 * The reciprocal can lie above 1/x by up to 2.8e-5 when x has more than 16
@@ -210,3 +264,6 @@ Known weaknesses
   ``balance_random_sets``).
 * A total power of 1.0 cannot be expressed in Q0.16; 65535 is the largest.
 * The control units are about three times their planned size.
+* The control mutants are caught at exactly their bar (14 of 20), and the
+  void rule for a zero step after a live one is tested only by the
+  sequencer's unit test.
