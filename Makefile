@@ -15,7 +15,8 @@ help:
 	@echo "make synth    netlist, cell counts and timing at SS in $(SYNTH_DIR)"
 	@echo "make cells    cell counts by unit of NETLIST"
 	@echo "make equiv    prove NETLIST (default $(NETLIST)) equal to the RTL"
-	@echo "make final    routed layout and GDS in build/flow/final"
+	@echo "make final    routed layout of release 1.1, the base, in build/flow/final"
+	@echo "make eco      the metal-only change of release 1.2 on the base, in build/flow/eco_final"
 	@echo "make views    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block in build/views"
 	@echo "make signoff  layout, views, own checks and the whole sign-off run"
 	@echo "make power    idle and workload power at TT of the routed layout, and their ratio"
@@ -45,6 +46,20 @@ synth:
 
 cells:
 	@tclsh scripts/count_cells.tcl $(NETLIST) plumbline
+
+# The layout's base is release 1.1, built from the RTL with the change of
+# release 1.2 reversed. The ECO stage then makes that change in metal.
+BASE_PATCH ?= tests/cases/sat16_asymmetric.patch
+BASE_DIR := build/base
+
+.PHONY: synth-base
+
+synth-base:
+	rm -rf $(BASE_DIR)/rtl
+	mkdir -p $(BASE_DIR)/rtl
+	cp $(RTL_FILES) $(BASE_DIR)/rtl/
+	$(if $(BASE_PATCH),patch -s -p1 -d $(BASE_DIR) < $(BASE_PATCH))
+	$(MAKE) synth SYNTH_DIR=$(BASE_DIR)/synth RTL_FILES="$(addprefix $(BASE_DIR)/,$(RTL_FILES))"
 
 equiv: synth
 	$(EQUIV_RUN) $(NETLIST) $(LANES) $(RTL_FILES)
@@ -79,8 +94,8 @@ placed-netlist: place
 equiv-placed: placed-netlist
 	$(MAKE) equiv NETLIST=build/flow/placed.v
 
-equiv-final: final
-	$(MAKE) equiv NETLIST=build/flow/final/6_final.v
+equiv-final: eco
+	$(MAKE) equiv NETLIST=$(ECO_FINAL_DIR)/6_final.v
 
 early: place
 	signoff run signoff/plumbline.toml --early build/flow/placed.def -j 4 --out build/signoff/early
@@ -91,7 +106,7 @@ early: place
 # list.
 LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,sdc,slack,electrical,clocks
 
-layout-check: final
+layout-check: eco
 	signoff run signoff/plumbline.toml --only $(LAYOUT_CHECKS) -j 8 --out build/signoff/layout
 
 # CI runs the checks side by side: the function checks beside the layout,
@@ -106,7 +121,7 @@ ci:
 
 ci-checks: model-test bench bench-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
 
-routed-scan-shift: final
+routed-scan-shift: eco
 	$(MAKE) scan-shift
 
 # simulations that the sign-off command does not run
@@ -116,19 +131,19 @@ four-state:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' scripts/four_state/run.sh
 
 # The routed netlist is not rebuilt here, so that a check never restarts the
-# layout. make final writes it.
-SCAN_NETLIST ?= build/flow/final/6_final.v
+# layout. make eco writes it.
+SCAN_NETLIST ?= $(ECO_FINAL_DIR)/6_final.v
 
 scan-shift:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' scripts/scan_shift/run.sh --netlist $(SCAN_NETLIST)
 
 # hand-off views of the routed block
-VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_DIR := build/views
 
 .PHONY: views views-check
 
-views: final
+views: eco
 	PNR_EXE=$(PNR_EXE) FLOW_HOME=$(FLOW_HOME) scripts/views/build.sh \
 		$(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)
 
@@ -136,7 +151,7 @@ views-check: views
 	FLOW_HOME=$(FLOW_HOME) scripts/views/check.sh $(VIEWS_DIR)
 
 # targets that the sign-off command does not measure, on the routed layout
-LAYOUT_RESULTS ?= $(FLOW_RESULTS)
+LAYOUT_RESULTS ?= $(ECO_RESULTS)
 IDLE_MAX_PCT   := 15
 SLVT_MAX_PCT   := 32
 STA            ?= sta
@@ -145,16 +160,16 @@ POWER_FLAGS    ?=
 .PHONY: power vt-share utilization
 
 # POWER_FLAGS takes the script's options, such as --spef FILE or --out DIR
-power: final
+power: eco
 	SIM_VERILATE='$(SIM_VERILATE)' FLOW_HOME='$(FLOW_HOME)' STA='$(STA)' IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
 		scripts/power/run.sh --results $(LAYOUT_RESULTS) $(POWER_FLAGS)
 
-vt-share: final
+vt-share: eco
 	@mkdir -p build/power
 	LEFS='$(PLATFORM_LEFS)' NETLIST=$(LAYOUT_RESULTS)/6_final.v SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 		REPORT=build/power/vt_share.txt $(OPENROAD) -no_init -exit scripts/power/vt_share.tcl
 
-utilization: final
+utilization: eco
 	@mkdir -p build/power
 	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/power/utilization.txt \
 		$(OPENROAD) -no_init -exit scripts/power/utilization.tcl
@@ -182,7 +197,7 @@ SCAN_HOLD_MAX := 1000
 
 .PHONY: scan-hold
 
-scan-hold: final
+scan-hold: eco
 	@mkdir -p build/scan
 	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/scan/hold_buffers.txt SCAN_HOLD_MAX=$(SCAN_HOLD_MAX) \
 		$(OPENROAD) -no_init -exit scripts/scan/hold_buffers.tcl
@@ -200,4 +215,4 @@ signoff:
 	signoff run signoff/plumbline.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) worst-paths
 
-signoff-checks: final views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold
+signoff-checks: eco views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold

@@ -5,12 +5,12 @@ FLOW_THREADS ?= 4
 FLOW_BUILD := $(abspath build/flow)
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/base
-NETLIST ?= $(abspath build/synth/plumbline.v)
+NETLIST ?= $(abspath build/base/synth/plumbline.v)
 FLOW_SDC ?= $(abspath constraints/flow.sdc)
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 LAYOUT_PICTURE ?= doc/layout.png
 FLOORPLAN_EDIT ?=
-CHAIN_DEF ?= $(FLOW_BUILD)/final/6_final.def
+CHAIN_DEF ?= $(FLOW_BUILD)/eco_final/6_final.def
 CHAIN_EDIT ?=
 SPARE_EDIT ?=
 
@@ -49,11 +49,11 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.v
 
 # The netlist is copied in only once synthesis has finished, also under
 # make -j.
-floorplan: synth
+floorplan: synth-base
 	$(MAKE) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
-place: synth
+place: synth-base
 	$(MAKE) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) place
 	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DEF)
@@ -63,7 +63,7 @@ layout-picture: $(PLACED_DEF)
 		$(OPENROAD) -no_init -exit flow/picture.tcl
 	convert $(abspath $(LAYOUT_PICTURE)) -colors 32 -define png:compression-level=9 $(abspath $(LAYOUT_PICTURE))
 
-check-floorplan: final
+check-floorplan: eco
 	LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(FLOW_CONFIG) \
 		FLOORPLAN_EDIT=$(FLOORPLAN_EDIT) \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -98,9 +98,17 @@ ECO_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/eco
 ECO_FINAL_DIR := $(FLOW_BUILD)/eco_final
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco ECO_DIR=$(ECO_DIR)
 
-.PHONY: eco
+# The base must be release 1.1 as released, so its placement is checked
+# against the digest of 1.1's routed DEF (fill and taps included) before the
+# change is made.
+BASE_DIGEST := flow/eco/base_1.1.sha256
 
-eco: final
+.PHONY: base-check eco
+
+base-check: final
+	python3 flow/eco/digest.py $(FLOW_RESULTS)/6_final.def --check $(BASE_DIGEST)
+
+eco: base-check
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ECO_FINAL_DIR)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 	ECO_BASE_DEF=$(FLOW_RESULTS)/6_final.def ECO_PATCH=$(abspath $(ECO_PATCH)) \

@@ -4,8 +4,16 @@ patience = 3
 
 [files]
 synth = "build/synth/plumbline.v"
-def = "build/flow/final/6_final.def"
-gds = "build/flow/final/6_final.gds"
+def = "build/flow/eco_final/6_final.def"
+gds = "build/flow/eco_final/6_final.gds"
+
+# Release 1.2 changes only metal and vias of release 1.1, whose routed DEF
+# the base check has matched to the released placement.
+[frozen]
+start = "build/flow/final/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the symmetric saturation of release 1.2 is made on spare cells in metal and vias up to M6, with the cells, pins, outline and clock tree of release 1.1"
 
 [[mode]]
 name = "func"
