@@ -153,6 +153,54 @@ against the requirements and the design of release 1.0.
      - Failing case
      - Fix
      - Covered by
+   * - E1
+     - high
+     - Once ``rtl/cov_update.v`` holds the 1.2 clamp, a clean clone
+       synthesizes 1.2 logic as its base. The placement then differs from
+       the 1.1 masks, the ECO term never sees 0x8000, equivalence passes and
+       the frozen comparison passes against a start that the same run built.
+     - The base is synthesized from the RTL with the change reversed by
+       ``tests/cases/sat16_asymmetric.patch``, and its routed DEF must match
+       the committed placement digest of release 1.1 before the ECO runs.
+     - ``make base-check`` (flow/eco/digest.py against
+       flow/eco/base_1.1.sha256), seen to fail on a base built from the
+       unreversed RTL (runs/eco-1.2.rst)
+   * - E2
+     - high
+     - The bit-0 term has 16 literals. Spread over ordinary groups it draws
+       on three or four of them, taps 15 D nets with 20 to 40 um of wire on
+       drivers that cannot be resized and adds four to six gate levels, so a
+       miss would first show at 1.2 sign-off.
+     - The slack at the eight result D pins was read on 1.0, three lane
+       groups sit beside each adder's result registers, and the 1.2 change
+       ran as a trial ECO on the 1.1 candidate before 1.1 was released.
+     - ``make update-slack`` on run 11 and on the trial ECO, sign-off slack
+       of the trial (runs/release-1.1.rst)
+   * - E3
+     - high
+     - The flow holds the scan flops and the spares dont-touch, so the
+       database refuses the edits. The layout tool's routed database is not
+       readable by the open tools, global_connect passes over dont-touch
+       instances, and a GDS streamed from a DEF in another folder loses its
+       signal vias with only a warning.
+     - The ECO starts from 1.1's routed DEF, lifts dont-touch only on the
+       instances it edits and runs no repair. Spares get their supplies
+       before dont-touch. The flow's final stage streams the GDS from the
+       ECO's own results folder.
+     - the ECO stage's log (``make eco``), sign-off grid, routing, drc and
+       lvs on 1.2
+   * - E4
+     - medium
+     - Incremental routing moves neighbouring nets and clock trunks, which
+       the frozen comparison does not see, and hold at FF has 8.9 ps of
+       margin that a reroute can take.
+     - The touched nets alone are routed while every other net is held as
+       fixed special wiring, and their routing is spliced into the patched
+       DEF. ``flow/eco/compare_wiring.py`` fails the stage on any other net
+       rerouted or a changed clock net.
+     - the wiring report of ``make eco`` (0 nets beyond the patch, 0 clock
+       nets), clock arrivals and hold at FF before and after
+       (runs/eco-1.2.rst), sign-off slack on 1.2
    * - E5
      - medium
      - The balance run decays a covariance until only R[2][1] = -j is left,
