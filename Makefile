@@ -102,9 +102,9 @@ early: place
 
 # The routed layout fails here on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro, an unconnected supply, an unrouted
-# net, a router DRC marker or negative slack that signoff/pending does not
-# list.
-LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,sdc,slack,electrical,clocks
+# net, a router DRC marker, negative slack that signoff/pending does not
+# list, or an ECO that changed more than metal and vias up to M6.
+LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,sdc,slack,electrical,clocks,frozen
 
 layout-check: eco
 	signoff run signoff/plumbline.toml --only $(LAYOUT_CHECKS) -j 8 --out build/signoff/layout
@@ -132,7 +132,7 @@ four-state:
 
 # The routed netlist is not rebuilt here, so that a check never restarts the
 # layout. make eco writes it.
-SCAN_NETLIST ?= $(ECO_FINAL_DIR)/6_final.v
+SCAN_NETLIST ?= build/flow/eco_final/6_final.v
 
 scan-shift:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' scripts/scan_shift/run.sh --netlist $(SCAN_NETLIST)
