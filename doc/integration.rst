@@ -94,6 +94,33 @@ shift  SS      874       1.22             16.97
 shift  FF      874       0.64             9.27
 =====  ======  ========  ===============  ===============
 
+Changes from release 1.1 to 1.2
+-------------------------------
+
+Release 1.2 changes only metal and vias up to M6 of release 1.1: 48 spare
+cells are wired into the update adders (runs/eco-1.2.rst). Its views
+differ from 1.1's as follows, compared on views built from both layouts.
+
+============================  ==============================================
+View                          From 1.1 to 1.2
+============================  ==============================================
+``plumbline.gds``             new wires and vias on M1 to M6 and V1 to V5;
+                              cells, fill, M7 to M9 and pins unchanged
+``plumbline.v``               48 spare cells connected, no cell added or
+                              removed
+``plumbline_*.spef``          192 nets with new parasitics
+``plumbline_*.lib``           written again from the new netlist and SPEF
+``plumbline_*.sdc``           port delays resolved again, at most 0.36 ps
+                              apart from 1.1's
+``plumbline.lef``             unchanged: the same 463 pins with the same
+                              shapes, the same size and obstructions
+                              (``scripts/views/same_lef.py``)
+============================  ==============================================
+
+The pin order and outline are also held by the sign-off ``[frozen]`` check
+of release 1.2 (items ``pins``, ``pin_order``, ``outline``), so a top built
+with the 1.1 LEF takes 1.2 without a change to its floorplan.
+
 Use at the top
 --------------
 
