@@ -737,4 +737,8 @@ RTL freeze
 The RTL is frozen from the commit that declares it in the README. The
 outline above stays fixed from then on. A later change to the RTL needs a
 reason from a report, a review or a failing test, and the run record that
-follows it names that reason.
+follows it names that reason. The one such change so far is the symmetric
+clamp of the rank-1 update in release 1.2, whose reason is the known
+weakness that a covariance at full scale was Hermitian only to one LSB. It
+is made in metal and vias on the layout of release 1.1, and the layout's
+base is built from the RTL with that change reversed (runs/eco-1.2.rst).
