@@ -12,8 +12,8 @@ plumbline,exceptions,15
 plumbline,hold_slack_ns,0.009239
 plumbline,max_delays_ns,0.7407
 plumbline,period_ns,0.7407
-plumbline,power_mw,86.1865
-plumbline,setup_slack_ns,0.014759
-plumbline,synth_cells,82422
+plumbline,power_mw,86.2313
+plumbline,setup_slack_ns,0.013853
+plumbline,synth_cells,82738
 plumbline,timed_endpoints,88682
-plumbline,wire_length_um,681995
+plumbline,wire_length_um,682469
