@@ -108,7 +108,25 @@ BASE_DIGEST := flow/eco/base_1.1.sha256
 base-check: final
 	python3 flow/eco/digest.py $(FLOW_RESULTS)/6_final.def --check $(BASE_DIGEST)
 
+# The stage is redone only when the content of its inputs changes: the
+# base's routed DEF and constraints, the patch, the stage's scripts and the
+# flow settings.
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.sdc $(ECO_PATCH) \
+	$(sort $(wildcard flow/eco/*.tcl flow/eco/*.py)) $(FLOW_CONFIG) constraints/flow.sdc
+ECO_OUTPUTS = $(ECO_FINAL_DIR)/6_final.def $(ECO_FINAL_DIR)/6_final.gds $(ECO_FINAL_DIR)/6_final.v \
+	$(ECO_RESULTS)/6_final.odb $(ECO_DIR)/wiring.txt
+
 eco: base-check
+	@digest=$$(sha256sum $(ECO_INPUTS) | sed 's| .*/| |' | sha256sum | cut -d' ' -f1); \
+	if [ "$$digest" = "$$(cat $(ECO_FINAL_DIR)/inputs.sha256 2>/dev/null)" ] && ls $(ECO_OUTPUTS) >/dev/null 2>&1; then \
+		echo "ECO inputs unchanged, keeping $(ECO_FINAL_DIR)"; \
+	else \
+		$(MAKE) eco-stage && echo "$$digest" > $(ECO_FINAL_DIR)/inputs.sha256; \
+	fi
+
+.PHONY: eco-stage
+
+eco-stage:
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ECO_FINAL_DIR)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 	ECO_BASE_DEF=$(FLOW_RESULTS)/6_final.def ECO_PATCH=$(abspath $(ECO_PATCH)) \
