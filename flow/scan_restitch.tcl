@@ -44,15 +44,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set arrivals [$inst getName] [expr {($early + $late) / 2}]
 }
 
-# old stitching off: scan data inputs, scan output gates, and the nets and
-# buffers that served only them
+# old stitching off: scan data inputs, scan output gates, and the nets,
+# buffers and inverters that served only them
 set gate_inputs {}
 for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
-  set gate [$block findInst "scan_out_gate_$index"]
-  if {$gate eq "NULL"} {
-    utl::error FLW 952 "no scan output gate $index"
+  set gate_input [scan_output_input $index]
+  if {$gate_input eq ""} {
+    utl::error FLW 952 "no AND gate with test_mode drives scan_out\[$index\]"
   }
-  lappend gate_inputs [$gate findITerm A]
+  lappend gate_inputs $gate_input
 }
 set chain_count [llength $gate_inputs]
 set heads {}
@@ -82,7 +82,7 @@ while {[llength $freed] > 0} {
     continue
   }
   set driver [driver_of $net]
-  if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+  if {$driver ne "" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} {
         lappend freed [[$iterm getNet] getName]
@@ -94,7 +94,7 @@ while {[llength $freed] > 0} {
   odb::dbNet_destroy $net
   incr removed_nets
 }
-utl::info FLW 953 "old chains removed with $removed_nets nets and $removed_buffers buffers"
+utl::info FLW 953 "old chains removed with $removed_nets nets and $removed_buffers buffers and inverters"
 
 # scan flops by clock, a synchronizer's first stage followed by its second
 set second_stages {}

@@ -5,9 +5,23 @@ foreach lef [lrange $::env(LEFS) 1 end] {
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. .. flow scan_procs.tcl]
+
+# the chain-side inputs of the scan output gates, found by connectivity
+array set chain_ends {}
+for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+  set iterm [scan_output_input $index]
+  if {$iterm eq ""} {
+    utl::error FLW 963 "no AND gate with test_mode drives scan_out\[$index\]"
+  }
+  set chain_ends([[$iterm getInst] getName]/[[$iterm getMTerm] getName]) 1
+}
+if {[array size chain_ends] == 0} {
+  utl::error FLW 964 "no scan output in $::env(DEF)"
+}
 
 # A buffer serves only scan paths when every load it reaches through other
-# buffers is a scan data input or a scan output gate.
+# buffers is a scan data input or the chain-side input of a scan output gate.
 proc scan_only {inst} {
   global verdict
   set name [$inst getName]
@@ -33,7 +47,7 @@ proc scan_only {inst} {
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         continue
       }
-      if {[string match scan_out_gate_* [$load getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      if {[info exists chain_ends([$load getName]/[[$iterm getMTerm] getName])]} {
         continue
       }
       if {[regexp {^(BUF|HB)} $master] && [scan_only $load]} {
