@@ -40,7 +40,8 @@ proc clock_source {net} {
   return $source
 }
 
-# the net after the port's own input buffer, if it has one
+# the net after the port's own input buffer, or after its pair of inverters
+# where the repair has made one, if it has either
 proc port_net {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   set loads [$net getITerms]
@@ -48,6 +49,18 @@ proc port_net {name} {
     set inst [[lindex $loads 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       return [[$inst findITerm Y] getNet]
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set middle [[$inst findITerm Y] getNet]
+      set second_loads [$middle getITerms]
+      if {[llength $second_loads] == 2} {
+        foreach iterm $second_loads {
+          set second [$iterm getInst]
+          if {$second ne $inst && [string match INV* [[$second getMaster] getName]]} {
+            return [[$second findITerm Y] getNet]
+          }
+        }
+      }
     }
   }
   return $net

@@ -82,6 +82,9 @@ while {[llength $freed] > 0} {
     continue
   }
   set driver [driver_of $net]
+  if {$driver ne "" && [$driver isDoNotTouch]} {
+    continue
+  }
   if {$driver ne "" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} {
