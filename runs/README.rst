@@ -22,6 +22,8 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 10   bf5ca58      4      detailed route  +5.4    0       +9.1  0         0    14,681 um2  :doc:`full-pass`
 11   0f0e311      4      detailed route  +11.9   0       +9.4  0         0    14,323 um2  :doc:`closure`
 12   5d17164      4      detailed route  +9.8    0       +9.8  0         0    14,477 um2  :doc:`release-1.1`
+13   d3e3a81      4      ECO, metal      +5.9    0       +9.8  0         0    14,476 um2  :doc:`eco-1.2`
+14   33c804d      4      detailed route  +8.2    0       +7.8  0         0    14,558 um2  :doc:`eco-1.2`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -37,3 +39,7 @@ and run 10 the layout of the second. Run 11 stitches the scan chains again
 along the clock tree and is the layout of the release. The release run rebuilt it
 from a fresh clone of 9aa615a with the same figures (:doc:`release-1.0`).
 Run 12 adds the spare cells of release 1.1 and is its layout.
+Run 13 is the metal-only change of release 1.2 on run 12 as rebuilt from
+the RTL with the change reversed (``make eco``). Run 14 lays out the 1.2
+RTL without reversing it, only to show that the base check then fails; it
+is not a release.

@@ -26,14 +26,23 @@ unchanged. The change is made in metal and vias on the layout of release
    and GDS in the variant's own results folder.
 #. ``flow/eco/compare_wiring.py`` compares the wiring with the base.
 
-The digest check failed, as it must, on a base built from the unreversed
-RTL (``make base-check BASE_PATCH=``). That flow did not reach routing: the
-scan chains' second stitching stopped at the clock tree stage with
-``FLW-0952 no scan output gate 14``, so the check was run on its placed
-DEF::
+The digest check fails, as it must, on a base built from the unreversed
+RTL (``make base-check BASE_PATCH=``, commit 33c804d, run 13 in
+runs/README.rst). That netlist was laid out through detailed routing and
+fill, and its routed DEF differs from the released placement::
 
-  BASE FAIL: .../3_place.def has placement e11a8f71ba50... with 97444 components,
-  the released base 35c2cb43cc3f... with 195099
+  BASE FAIL: .../base/6_final.def has placement 8ccc75c6084e...c2f98ff with 197758 components,
+  the released base 35c2cb43cc3f...cebcd7e with 195099
+
+The first try of this run stopped at the clock tree stage, where the scan
+chains are stitched again: the repair after placement had remapped
+``scan_out_gate_14`` into a new AND2 with its inputs swapped, and put a
+pair of inverters behind ``scan_in[12]``. The restitching looked the gate
+up by name and took the inverters for old chain buffers. It now finds each
+scan output's AND gate by connectivity and takes an inverter pair at a
+scan input as the port's buffer (commits 49d1bd0 and 33c804d). On
+release 1.1's netlist the routed DEF is unchanged by this: the base check
+passes with the same digest.
 
 The patch
 ---------
@@ -115,9 +124,7 @@ the layers V6 to M9 unchanged, nets_rerouted 192), and ``equiv`` and
 Failed or unchecked
 -------------------
 
-* The flow from the unreversed RTL stopped at the second scan stitching,
-  so the digest's failure was seen on a placed DEF, not a routed one. Why
-  the restitching found no output gate for chain 14 on that netlist is not
-  known.
+* The base from the unreversed RTL (run 13) was checked only by its
+  digest; no sign-off run judged that layout, which is not a release.
 * ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone has not been
   run on release 1.2.
