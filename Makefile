@@ -203,7 +203,9 @@ scan-hold: eco
 		$(OPENROAD) -no_init -exit scripts/scan/hold_buffers.tcl
 
 # The whole sign-off run, after the layout, the views and the checks of our
-# own. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# own. The layout is the ECO of the 1.1 base, and sign-off proves its netlist
+# equal to the synthesized netlist of the RTL, which is built here too.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -215,4 +217,4 @@ signoff:
 	signoff run signoff/plumbline.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) worst-paths
 
-signoff-checks: eco views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold
+signoff-checks: synth eco views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold
