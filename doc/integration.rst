@@ -332,8 +332,8 @@ Power
 -----
 
 The figures below are at TT (0.7 V, 25 C) for the routed netlist of the
-release run (``make signoff`` on a fresh clone of commit 9aa615a, layout of
-run 11) with the layout's own extraction. The activity comes from the
+release run of 1.2 (``make signoff`` on a fresh clone of commit e9c07d3,
+layout of run 13) with the layout's own extraction. The activity comes from the
 testbench's runs ``idle`` and ``workload`` on that netlist, with ``clk`` at
 the constraints' period, over the windows that the testbench marks. The
 idle window is 20,000 cycles without traffic (14.8 us), and the load window
@@ -344,26 +344,26 @@ reports between them. ``make power`` prints the table and writes it to
 =======================================  ========  ========
 Power at TT, mW                          Idle      Load
 =======================================  ========  ========
-standard cells, clock tree included      0.746     41.987
-clock tree alone                         0.427     6.863
+standard cells, clock tree included      1.305     42.238
+clock tree alone                         0.863     7.377
 SRAM macros, estimate                    2.320     9.177
-total                                    3.066     51.164
-leakage, standard cells                  0.204     0.150
+total                                    3.625     51.416
+leakage, standard cells                  0.176     0.134
 leakage, SRAM macros, estimate           2.320     2.320
-leakage, total                           2.524     2.470
+leakage, total                           2.496     2.454
 =======================================  ========  ========
 
-The idle standard-cell power, clock tree included, is 1.78% of the load's,
-against the specification's limit of 15%. With sign-off's TT parasitics in place of
-the layout's extraction the same layout gives 0.748 mW against 41.462 mW,
-1.80% (runs/closure.rst). The SRAM figures come from the
+The idle standard-cell power, clock tree included, is 3.09% of the load's,
+against the specification's limit of 15%. Release 1.0 gave 1.78% (0.746
+mW against 41.987 mW): the 92 spare flops of release 1.1 are clocked from
+the ungated ``clk`` tree, which doubled the idle clock tree power. The SRAM figures come from the
 kit's fakeram Liberty views (``fakeram_256x64.lib`` and
 ``fakeram7_256x32.lib``), which are typical only and model no real memory,
 so they are estimates. Their leakage of 0.129 mW a macro is most of the
 idle power. Glitches are not counted, because the simulation has no cell
 delays.
 
-The sign-off run's own power check on the same layout gives 86.0 mW for
+The sign-off run's own power check on the same layout gives 86.2 mW for
 the workload. It takes the activity over the whole run and adds 2 mW to
 each of the 18 macros (36 mW), and the drop analysis below rests on it. A
 chip supply budget should use that figure until real memory views exist.
@@ -373,27 +373,27 @@ Static IR drop
 
 The specification's limit of 3% per rail covers the block's own drop and
 the drop of the chip's grid above it together, because the two add. The
-block's share comes from the drop check of the whole sign-off run on run 11
-(commit 0f0e311).
+block's share comes from the drop check of the release run of 1.2 on run 13
+(commit e9c07d3).
 
 ======  ================  ==============  =========================
 Rail    Block drop        Limit           Left for the chip's grid
 ======  ================  ==============  =========================
-VDD     2.12% (14.9 mV)   3% (21.0 mV)    0.88% (6.1 mV)
-VSS     1.98% (13.8 mV)   3% (21.0 mV)    1.02% (7.2 mV)
+VDD     2.11% (14.8 mV)   3% (21.0 mV)    0.89% (6.2 mV)
+VSS     1.90% (13.3 mV)   3% (21.0 mV)    1.10% (7.7 mV)
 ======  ================  ==============  =========================
 
 The analysis is static and ran at a supply of 0.70 V, the TT supply of the
 power figures, so the millivolts above are of 0.70 V. At the SS timing
 corner's 0.63 V the limit is 18.9 mV. The drop at 0.63 V was not computed.
 Switching current scales with the supply, so its part of the drop keeps its
-percentage, and if the block's whole percentage held, about 5.5 mV would be
-left on VDD and 6.4 mV on VSS. Leakage at SS and 100 C was not analyzed, so
+percentage, and if the block's whole percentage held, about 5.6 mV would be
+left on VDD and 6.9 mV on VSS. Leakage at SS and 100 C was not analyzed, so
 these two figures are estimates.
 
 The drop was measured under these conditions:
 
-* 86.0 mW in all, each instance at its own power in the workload, and each
+* 86.2 mW in all, each instance at its own power in the workload, and each
   SRAM macro at its Liberty power plus 2 mW.
 * Ideal supplies on the block's M9 pins, VDD on its 11 straps and VSS on
   its 12, each held at the supply over its whole length. The sign-off
@@ -402,10 +402,11 @@ The drop was measured under these conditions:
   makes the M8 and M9 straps the pins. The M8 straps are not supply points.
 * The kit's resistance of each layer and via.
 
-The worst VDD drop is in lane 2 of the MAC array at (124.9, 127.2) um, and
-the worst VSS drop next to it. The chip's grid must therefore bring each
+The worst VDD drop is at lane 2's update adder at (171.0, 162.3) um, on
+the north edge of the core, and the worst VSS drop next to it (170.8,
+162.0). The chip's grid must therefore bring each
 rail to every M9 strap of the block along its length, and may lose at most
-0.88% of the supply on VDD and 1.02% on VSS on the way. A grid that meets
+0.89% of the supply on VDD and 1.10% on VSS on the way. A grid that meets
 only some straps, or meets them at a few points, adds drop inside the block
 that this analysis does not include. Dynamic drop and current density were
 not checked.

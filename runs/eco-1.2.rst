@@ -121,10 +121,44 @@ the layers V6 to M9 unchanged, nets_rerouted 192), and ``equiv`` and
 ``rtl`` proving the ECO netlist equal to the resynthesized 1.2 RTL. Setup
 +13.9 ps at SS, hold +9.2 ps at FF. ``make equiv-final`` passed too.
 
+Release run
+-----------
+
+The first ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+d3e3a81 with an empty HOME ended ``SIGNOFF FAIL``: gatesim, size, equiv
+and record found no ``build/synth/plumbline.v``, the netlist of the 1.2
+RTL that ``files.synth`` names, since ``make signoff`` built only the
+base's netlist. The working copy that was signed off above still held it
+from an earlier ``make synth``. Every other check passed. Commit e9c07d3
+makes ``make signoff`` synthesize the RTL as well.
+
+The same command on a fresh clone of e9c07d3, with an empty HOME, ended::
+
+  SIGNOFF PASS plumbline: 31 passed; not applicable: antenna, rebuilt, levels
+
+in 51 minutes. The base check passed with the committed digest, the
+ECO's routed DEF was byte-equal to the one signed off above, and the own
+checks passed: views, bench and its failing cases, four-state, scan shift
+(16 chains, 1,223 shift cycles), floorplan, chains and spares (48 of 1,380
+in use), idle power 3.09%, SLVT 8.49% of cells, utilization 67.68%, scan
+hold buffers 344 of 1,051.
+
+===========================================  ==============  =============
+Figure                                       1.1 release     1.2 release
+===========================================  ==============  =============
+setup, func, SS                              +14.8 ps        +13.9 ps
+hold, func and shift, FF                     +9.2 ps         +9.2 ps
+port registers off the mean arrival, SS      9.9 ps          9.9 ps
+IR drop, VDD and VSS                         2.08%, 1.88%    2.11%, 1.90%
+power of the workload, sign-off              86.2 mW         86.2 mW
+wire length                                  681,995 um      682,469 um
+idle standard-cell power                     3.09%           3.09%
+===========================================  ==============  =============
+
 Failed or unchecked
 -------------------
 
-* The base from the unreversed RTL (run 13) was checked only by its
+* The base from the unreversed RTL (run 14) was checked only by its
   digest; no sign-off run judged that layout, which is not a release.
-* ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone has not been
-  run on release 1.2.
+* The first release run failed, as above, because ``make signoff`` did not
+  build the netlist that sign-off compares the ECO netlist with.
