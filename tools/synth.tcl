@@ -43,7 +43,7 @@ read_rtl -top $top -parameter LANES=$lanes $rtl_files
 set units {
     mac_array mac_lane lane_sum row_acc cov_store cov_update
     ingest core_ctrl regfile apb_bridge
-    pm_seq scalar_unit out_unit recip_unit rsqrt_unit
+    pm_seq scalar_unit out_unit arith_unit
     clock_gate reset_sync sync_bit
 }
 set modules [lmap file $rtl_files { file rootname [file tail $file] }]
