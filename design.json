@@ -2,6 +2,7 @@
   "top": "plumbline",
   "files": [
     "rtl/apb_bridge.v",
+    "rtl/arith_unit.v",
     "rtl/booth_encoder.v",
     "rtl/booth_multiplier.v",
     "rtl/clock_gate.v",
@@ -11,7 +12,6 @@
     "rtl/cov_update.v",
     "rtl/csa_tree.v",
     "rtl/full_adder.v",
-    "rtl/gain_scale.v",
     "rtl/ingest.v",
     "rtl/lane_sum.v",
     "rtl/mac_array.v",
@@ -23,14 +23,12 @@
     "rtl/prefix_adder.v",
     "rtl/qform.v",
     "rtl/recip_table.v",
-    "rtl/recip_unit.v",
     "rtl/regfile.v",
     "rtl/rescale.v",
     "rtl/reset_bypass.v",
     "rtl/reset_sync.v",
     "rtl/row_acc.v",
     "rtl/rsqrt_table.v",
-    "rtl/rsqrt_unit.v",
     "rtl/scalar_unit.v",
     "rtl/sram_256x32.v",
     "rtl/sram_256x64.v",

@@ -25,8 +25,23 @@ module out_unit (
     output wire         wgt_tlast,
     output wire         busy,
     output wire         set_done,
-    output wire [31:0]  set_cycles
+    output wire [31:0]  set_cycles,
+    output wire         scale_done,
+    output wire         arith_request,
+    output wire [1:0]   arith_function,
+    output wire [57:0]  arith_a,
+    output wire [16:0]  arith_b,
+    output wire [6:0]   arith_tag,
+    input  wire         arith_product_valid,
+    input  wire         arith_newton_valid,
+    input  wire [57:0]  arith_product,
+    input  wire [6:0]   arith_product_tag,
+    input  wire [16:0]  arith_mantissa,
+    input  wire [5:0]   arith_exponent
 );
+
+    localparam FUNCTION_PRODUCT = 2'd0;
+    localparam FUNCTION_RSQRT = 2'd2;
 
     integer i;
 
@@ -138,18 +153,18 @@ module out_unit (
         end
     end
 
-    // scaling frames of 16 cycles: reads on even slots, writes 7 cycles later
+    // scaling frames of 32 cycles: reads every fourth slot, writes 9 cycles later
     reg       prologue;
-    reg [3:0] slot;
+    reg [4:0] slot;
     reg [4:0] word_group;
     reg [4:0] coef_group;
 
-    wire frame_end = slot == 4'd15;
+    wire frame_end = slot == 5'd31;
     wire words_active = scaling & ~prologue & (word_group < set_count);
     wire coef_active = coef_group < set_count;
 
     // the last write leaves in slot 5 of the frame after the last group
-    assign scale_finish = scaling & ~prologue & (word_group == set_count) & (slot == 4'd6);
+    assign scale_finish = scaling & ~prologue & (word_group == set_count) & (slot == 5'd6);
 
     always @(posedge unit_clk) begin
         if (rst) begin
@@ -164,11 +179,11 @@ module out_unit (
     always @(posedge unit_clk) begin
         if (rst || bal_done) begin
             prologue <= 1'b1;
-            slot <= 4'd0;
+            slot <= 5'd0;
             word_group <= 5'd0;
             coef_group <= 5'd0;
         end else if (scaling) begin
-            slot <= slot + 4'd1;
+            slot <= slot + 5'd1;
             if (frame_end) begin
                 prologue <= 1'b0;
                 coef_group <= coef_group + 5'd1;
@@ -181,89 +196,62 @@ module out_unit (
 
     assign norm_index = coef_group[3:0];
 
-    // coefficient of the next group: x = p n, (y, u) = rsqrt(x), c = p y. With
-    // the rsqrt latency of 11, c is ready in slot 0 of the group's own frame.
-    wire        rsqrt_out_valid;
-    wire [16:0] rsqrt_out_y;
-    wire [4:0]  rsqrt_out_u;
-
+    // coefficient of the next group on the shared unit: x = p n in slot 1,
+    // (y, u) = rsqrt(x) from slot 6, c = p y from slot 22, ready by slot 27
+    reg        request_valid;
+    reg [1:0]  request_function;
+    reg [51:0] request_operand;
+    reg        request_second;
     reg [15:0] coef_power;
-    reg [35:0] coef_operand;
     reg        coef_zero;
-    reg        second_due;
+
+    wire first_due = scaling && slot == 5'd0 && coef_active;
+    wire rsqrt_due = arith_product_valid & ~arith_product_tag[0];
+    wire second_due = arith_newton_valid;
 
     always @(posedge unit_clk) begin
-        if (scaling && slot == 4'd0) begin
+        if (scaling && slot == 5'd0) begin
             coef_power <= powers[16*coef_group[3:0] +: 16];
             coef_zero <= set_void[coef_group[3:0]] | (powers[16*coef_group[3:0] +: 16] == 16'd0);
         end
-        if (scaling && slot == 4'd0) begin
-            coef_operand <= norm_value;
-        end else if (rsqrt_out_valid) begin
-            coef_operand <= {19'd0, rsqrt_out_y};
-        end
-        if (rst) begin
-            second_due <= 1'b0;
-        end else begin
-            second_due <= rsqrt_out_valid;
-        end
     end
-
-    // shared multiplier, p x n then p x y, in three 12-bit parts
-    wire k1_start = scaling && slot == 4'd1 && coef_active;
-
-    reg        k1_valid;
-    reg        k1_second;
-    reg [27:0] k1_part0;
-    reg [27:0] k1_part1;
-    reg [27:0] k1_part2;
 
     always @(posedge unit_clk) begin
         if (rst) begin
-            k1_valid <= 1'b0;
+            request_valid <= 1'b0;
         end else begin
-            k1_valid <= k1_start | second_due;
+            request_valid <= first_due | rsqrt_due | second_due;
         end
-        k1_second <= second_due;
-        k1_part0 <= coef_power * coef_operand[11:0];
-        k1_part1 <= coef_power * coef_operand[23:12];
-        k1_part2 <= coef_power * coef_operand[35:24];
+        request_second <= second_due;
+        if (first_due) begin
+            request_function <= FUNCTION_PRODUCT;
+            request_operand <= {16'd0, norm_value};
+        end else if (rsqrt_due) begin
+            request_function <= FUNCTION_RSQRT;
+            request_operand <= arith_product[51:0];
+        end else begin
+            request_function <= FUNCTION_PRODUCT;
+            request_operand <= {35'd0, arith_mantissa};
+        end
     end
 
-    wire [51:0] k_sum = {24'd0, k1_part0} + {12'd0, k1_part1, 12'd0} + {k1_part2, 24'd0};
-
-    reg        k2_valid;
-    reg [51:0] coef_x;
-
-    always @(posedge unit_clk) begin
-        if (rst) begin
-            k2_valid <= 1'b0;
-        end else begin
-            k2_valid <= k1_valid & ~k1_second;
-        end
-        coef_x <= k_sum;
-    end
-
-    rsqrt_unit u_rsqrt (
-        .clk       (unit_clk),
-        .in_valid  (k2_valid),
-        .in_x      (coef_x),
-        .out_valid (rsqrt_out_valid),
-        .out_y     (rsqrt_out_y),
-        .out_u     (rsqrt_out_u)
-    );
+    assign arith_request = request_valid;
+    assign arith_function = request_function;
+    assign arith_a = {6'd0, request_operand};
+    assign arith_b = {1'b0, coef_power};
+    assign arith_tag = {6'd0, request_second};
 
     reg [31:0] c_pending;
     reg [4:0]  u_pending;
     reg        zero_pending;
 
     always @(posedge unit_clk) begin
-        if (rsqrt_out_valid) begin
-            u_pending <= rsqrt_out_u;
+        if (arith_newton_valid) begin
+            u_pending <= arith_exponent[4:0];
             zero_pending <= coef_zero;
         end
-        if (k1_valid && k1_second) begin
-            c_pending <= k_sum[31:0];
+        if (arith_product_valid && arith_product_tag[0]) begin
+            c_pending <= arith_product[31:0];
         end
     end
 
@@ -277,46 +265,45 @@ module out_unit (
             group_u <= u_pending;
             group_zero <= zero_pending;
         end
-        if (scaling && slot == 4'd1) begin
+        if (scaling && slot == 5'd1) begin
             coefficient <= c_pending;
         end
     end
 
     // word tags, read to write
-    assign scale_read = words_active & ~slot[0] & ~group_zero;
+    assign scale_read = words_active & (slot[1:0] == 2'd0) & ~group_zero;
 
-    wire       word_start = words_active & ~slot[0];
-    wire [7:0] word_address = {scale_half, word_group[3:0], slot[3:1]};
+    wire       word_start = words_active & (slot[1:0] == 2'd0);
+    wire [7:0] word_address = {scale_half, word_group[3:0], slot[4:2]};
 
-    reg [6:0] tag_valid;
-    reg [6:0] tag_zero;
-    reg [7:0] tag_address [0:6];
-    reg [4:0] tag_u [0:3];
+    reg [8:0] tag_valid;
+    reg [8:0] tag_zero;
+    reg [7:0] tag_address [0:8];
+    reg [4:0] word_u;
 
     always @(posedge unit_clk) begin
         if (rst) begin
-            tag_valid <= 7'd0;
+            tag_valid <= 9'd0;
         end else begin
-            tag_valid <= {tag_valid[5:0], word_start};
+            tag_valid <= {tag_valid[7:0], word_start};
         end
-        tag_zero <= {tag_zero[5:0], group_zero};
+        tag_zero <= {tag_zero[7:0], group_zero};
         tag_address[0] <= word_address;
-        tag_u[0] <= group_u;
-        for (i = 1; i < 7; i = i + 1) begin
+        for (i = 1; i < 9; i = i + 1) begin
             tag_address[i] <= tag_address[i-1];
         end
-        for (i = 1; i < 4; i = i + 1) begin
-            tag_u[i] <= tag_u[i-1];
+        if (word_start) begin
+            word_u <= group_u;
         end
     end
 
-    assign scale_write = tag_valid[6];
+    assign scale_write = tag_valid[8];
 
-    // read data register, then one element a cycle
+    // read data register, then one I or Q value a cycle
     wire [63:0] read_data;
     reg         scale_data_due;
-    reg  [31:0] element;
-    reg  [31:0] element_next;
+    reg  [63:0] word;
+    reg  [4:0]  value_u;
 
     always @(posedge unit_clk) begin
         if (rst) begin
@@ -325,64 +312,51 @@ module out_unit (
             scale_data_due <= scale_read;
         end
         if (scale_data_due) begin
-            element <= read_data[31:0];
-            element_next <= read_data[63:32];
+            word <= read_data;
+            value_u <= word_u;
         end else begin
-            element <= element_next;
+            word <= {16'd0, word[63:16]};
         end
     end
 
-    // v x c in three parts per value
-    reg signed [26:0] m_i0;
-    reg signed [26:0] m_i1;
-    reg signed [25:0] m_i2;
-    reg signed [26:0] m_q0;
-    reg signed [26:0] m_q1;
-    reg signed [25:0] m_q2;
+    // v x c in three parts
+    reg signed [26:0] m_0;
+    reg signed [26:0] m_1;
+    reg signed [25:0] m_2;
+    reg [4:0]         m_u;
 
     always @(posedge unit_clk) begin
-        m_i0 <= $signed(element[15:0]) * $signed({1'b0, coefficient[10:0]});
-        m_i1 <= $signed(element[15:0]) * $signed({1'b0, coefficient[21:11]});
-        m_i2 <= $signed(element[15:0]) * $signed({1'b0, coefficient[31:22]});
-        m_q0 <= $signed(element[31:16]) * $signed({1'b0, coefficient[10:0]});
-        m_q1 <= $signed(element[31:16]) * $signed({1'b0, coefficient[21:11]});
-        m_q2 <= $signed(element[31:16]) * $signed({1'b0, coefficient[31:22]});
+        m_0 <= $signed(word[15:0]) * $signed({1'b0, coefficient[10:0]});
+        m_1 <= $signed(word[15:0]) * $signed({1'b0, coefficient[21:11]});
+        m_2 <= $signed(word[15:0]) * $signed({1'b0, coefficient[31:22]});
+        m_u <= value_u;
     end
 
-    reg signed [48:0] product_i;
-    reg signed [48:0] product_q;
+    reg signed [48:0] product;
+    reg [4:0]         product_u;
 
     always @(posedge unit_clk) begin
-        product_i <= {{22{m_i0[26]}}, m_i0} + {{11{m_i1[26]}}, m_i1, 11'd0} + {m_i2[25], m_i2, 22'd0};
-        product_q <= {{22{m_q0[26]}}, m_q0} + {{11{m_q1[26]}}, m_q1, 11'd0} + {m_q2[25], m_q2, 22'd0};
+        product <= {{22{m_0[26]}}, m_0} + {{11{m_1[26]}}, m_1, 11'd0} + {m_2[25], m_2, 22'd0};
+        product_u <= m_u;
     end
 
-    // round half to even at u + 9, then saturate; element 0 is held for the write
-    wire [4:0] round_u = tag_u[3];
-    wire [15:0] word_i;
-    wire [15:0] word_q;
+    // round half to even at u + 9, then saturate; three values are held for the write
+    wire [15:0] rounded;
 
-    out_round u_round_i (
+    out_round u_round (
         .clk     (unit_clk),
-        .product (product_i),
-        .shift   ({1'b0, round_u} + 6'd9),
-        .result  (word_i)
+        .product (product),
+        .shift   ({1'b0, product_u} + 6'd9),
+        .result  (rounded)
     );
 
-    out_round u_round_q (
-        .clk     (unit_clk),
-        .product (product_q),
-        .shift   ({1'b0, round_u} + 6'd9),
-        .result  (word_q)
-    );
-
-    reg [31:0] held;
+    reg [47:0] held;
 
     always @(posedge unit_clk) begin
-        held <= {word_q, word_i};
+        held <= {rounded, held[47:16]};
     end
 
-    wire [63:0] scale_data = tag_zero[6] ? 64'd0 : {word_q, word_i, held};
+    wire [63:0] scale_data = tag_zero[8] ? 64'd0 : {rounded, held};
 
     // stream fetch: two words a beat, at most two beats owned
     reg       fetch_half;
@@ -518,6 +492,7 @@ module out_unit (
     assign set_done = done;
     assign set_cycles = cycles;
     assign busy = scaling | (|ready);
+    assign scale_done = scale_finish;
 
     // output buffer, the sequencer first. Scaling takes every slot it needs and
     // the stream waits. The sequencer never asks while a set is scaled, because
@@ -534,7 +509,7 @@ module out_unit (
             port_write = vec_we;
             port_data = vec_wdata;
         end else if (scale_write) begin
-            port_address = tag_address[6];
+            port_address = tag_address[8];
             port_write = 1'b1;
         end else if (scale_read) begin
             port_address = word_address;

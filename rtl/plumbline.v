@@ -127,6 +127,37 @@ module plumbline #(
     wire         out_busy;
     wire         set_done;
     wire [31:0]  set_cycles;
+    wire         scale_done;
+
+    // shared arithmetic unit
+    wire         gain_phase;
+    wire         seq_request;
+    wire [1:0]   seq_function;
+    wire [57:0]  seq_a;
+    wire [16:0]  seq_b;
+    wire [5:0]   seq_shift;
+    wire         seq_product_valid;
+    wire         seq_newton_valid;
+    wire         scalar_request;
+    wire [1:0]   scalar_function;
+    wire [57:0]  scalar_a;
+    wire [16:0]  scalar_b;
+    wire [5:0]   scalar_shift;
+    wire [6:0]   scalar_tag;
+    wire         scalar_product_valid;
+    wire         scalar_newton_valid;
+    wire         out_request;
+    wire [1:0]   out_function;
+    wire [57:0]  out_a;
+    wire [16:0]  out_b;
+    wire [6:0]   out_tag;
+    wire         out_product_valid;
+    wire         out_newton_valid;
+    wire [57:0]  product;
+    wire         product_over;
+    wire [6:0]   product_tag;
+    wire [16:0]  newton_mantissa;
+    wire [5:0]   newton_exponent;
 
     // resets
     reset_sync u_core_reset (
@@ -329,7 +360,19 @@ module plumbline #(
         .vec_rdata   (vec_rdata),
         .gain_we     (gain_we),
         .gain_addr   (gain_addr),
-        .gain_data   (gain_data)
+        .gain_data   (gain_data),
+        .gain_active         (gain_phase),
+        .arith_request       (seq_request),
+        .arith_function      (seq_function),
+        .arith_a             (seq_a),
+        .arith_b             (seq_b),
+        .arith_shift         (seq_shift),
+        .arith_product_valid (seq_product_valid),
+        .arith_newton_valid  (seq_newton_valid),
+        .arith_product       (product),
+        .arith_over          (product_over),
+        .arith_mantissa      (newton_mantissa),
+        .arith_exponent      (newton_exponent)
     );
 
     scalar_unit u_scalar_unit (
@@ -349,7 +392,20 @@ module plumbline #(
         .gain_data   (gain_data),
         .busy        (scalar_busy),
         .bal_done    (bal_done),
-        .powers      (powers)
+        .powers      (powers),
+        .arith_request       (scalar_request),
+        .arith_function      (scalar_function),
+        .arith_a             (scalar_a),
+        .arith_b             (scalar_b),
+        .arith_shift         (scalar_shift),
+        .arith_tag           (scalar_tag),
+        .arith_product_valid (scalar_product_valid),
+        .arith_newton_valid  (scalar_newton_valid),
+        .arith_product       (product),
+        .arith_over          (product_over),
+        .arith_product_tag   (product_tag),
+        .arith_mantissa      (newton_mantissa),
+        .arith_exponent      (newton_exponent)
     );
 
     out_unit u_out_unit (
@@ -379,7 +435,60 @@ module plumbline #(
         .wgt_tlast  (wgt_tlast),
         .busy       (out_busy),
         .set_done   (set_done),
-        .set_cycles (set_cycles)
+        .set_cycles (set_cycles),
+        .scale_done          (scale_done),
+        .arith_request       (out_request),
+        .arith_function      (out_function),
+        .arith_a             (out_a),
+        .arith_b             (out_b),
+        .arith_tag           (out_tag),
+        .arith_product_valid (out_product_valid),
+        .arith_newton_valid  (out_newton_valid),
+        .arith_product       (product),
+        .arith_product_tag   (product_tag),
+        .arith_mantissa      (newton_mantissa),
+        .arith_exponent      (newton_exponent)
+    );
+
+    // the three units take turns on it, each in its own phase
+    arith_unit u_arith_unit (
+        .clk                  (clk),
+        .rst                  (rst),
+        .scan_en              (scan_en),
+        .cmd_start            (cmd_start),
+        .gain_phase           (gain_phase),
+        .pm_done              (pm_done),
+        .bal_done             (bal_done),
+        .scale_finish         (scale_done),
+        .seq_request          (seq_request),
+        .seq_function         (seq_function),
+        .seq_a                (seq_a),
+        .seq_b                (seq_b),
+        .seq_shift            (seq_shift),
+        .seq_tag              (7'd0),
+        .seq_product_valid    (seq_product_valid),
+        .seq_newton_valid     (seq_newton_valid),
+        .scalar_request       (scalar_request),
+        .scalar_function      (scalar_function),
+        .scalar_a             (scalar_a),
+        .scalar_b             (scalar_b),
+        .scalar_shift         (scalar_shift),
+        .scalar_tag           (scalar_tag),
+        .scalar_product_valid (scalar_product_valid),
+        .scalar_newton_valid  (scalar_newton_valid),
+        .out_request          (out_request),
+        .out_function         (out_function),
+        .out_a                (out_a),
+        .out_b                (out_b),
+        .out_shift            (6'd0),
+        .out_tag              (out_tag),
+        .out_product_valid    (out_product_valid),
+        .out_newton_valid     (out_newton_valid),
+        .product              (product),
+        .product_over         (product_over),
+        .product_tag          (product_tag),
+        .newton_mantissa      (newton_mantissa),
+        .newton_exponent      (newton_exponent)
     );
 
     // chains are stitched in the layout flow

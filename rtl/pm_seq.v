@@ -37,7 +37,19 @@ module pm_seq #(
     input  wire [63:0]  vec_rdata,
     output wire         gain_we,
     output wire [7:0]   gain_addr,
-    output wire [31:0]  gain_data
+    output wire [31:0]  gain_data,
+    output wire         gain_active,
+    output wire         arith_request,
+    output wire [1:0]   arith_function,
+    output wire [57:0]  arith_a,
+    output wire [16:0]  arith_b,
+    output wire [5:0]   arith_shift,
+    input  wire         arith_product_valid,
+    input  wire         arith_newton_valid,
+    input  wire [57:0]  arith_product,
+    input  wire         arith_over,
+    input  wire [16:0]  arith_mantissa,
+    input  wire [5:0]   arith_exponent
 );
 
     localparam IDLE = 4'd0;
@@ -53,6 +65,9 @@ module pm_seq #(
     localparam GAIN_PASS = 4'd10;
     localparam GAIN_WAIT = 4'd11;
     localparam DRAIN = 4'd12;
+
+    localparam FUNCTION_PRODUCT = 2'd0;
+    localparam FUNCTION_RECIP = 2'd1;
 
     localparam FROM_VECTOR = 2'd0;
     localparam FROM_START = 2'd1;
@@ -113,6 +128,8 @@ module pm_seq #(
     reg [16:0] recip_r;
     reg [5:0]  recip_l;
     reg        recip_valid_q;
+    reg [35:0] recip_operand;
+    reg        engine_busy;
     reg [3:0]  zero_i;
     reg [3:0]  zero_j;
     reg        zero_done;
@@ -284,46 +301,40 @@ module pm_seq #(
 
     assign norm_value = norm_read;
 
-    wire        recip_out_valid;
-    wire [16:0] recip_out_r;
-    wire [5:0]  recip_out_l;
-
-    recip_unit u_recip (
-        .clk       (seq_clk),
-        .in_valid  (recip_valid_q),
-        .in_x      ({20'd0, norm_read}),
-        .out_valid (recip_out_valid),
-        .out_r     (recip_out_r),
-        .out_l     (recip_out_l)
-    );
-
+    // reciprocal of the column's norm, and the gain of each quadratic form,
+    // on the shared arithmetic unit. a gain takes 4 cycles and quadratic
+    // forms come 32 apart at least, so one gain at most is in flight
     always @(posedge seq_clk) begin
-        if (recip_out_valid) begin
-            recip_r <= recip_out_r;
-            recip_l <= recip_out_l;
+        if (state == COLUMN) begin
+            recip_operand <= norm_read;
+        end
+        if (arith_newton_valid) begin
+            recip_r <= arith_mantissa;
+            recip_l <= arith_exponent;
         end
     end
 
-    // gain of the oldest pass
-    // gain_scale finishes within 30 cycles and quadratic forms come 32 apart
-    // at least, so it is always idle when the next one starts
     wire        engine_start = q_valid & gain_phase;
     wire [6:0]  engine_shift = {1'b0, recip_l} + 7'd4 + {2'd0, exp_max} - {2'd0, tag_0[4:0]};
-    wire        engine_busy;
-    wire        engine_done;
-    wire [31:0] engine_gain;
+    wire        engine_done = arith_product_valid;
+    wire        gain_over = arith_over | (|arith_product[57:32]);
+    wire [31:0] engine_gain = gain_over ? 32'hFFFFFFFF : arith_product[31:0];
 
-    gain_scale u_gain (
-        .clk   (seq_clk),
-        .rst   (rst),
-        .start (engine_start),
-        .q     (q_value),
-        .r     (recip_r),
-        .shift (engine_shift),
-        .busy  (engine_busy),
-        .done  (engine_done),
-        .gain  (engine_gain)
-    );
+    always @(posedge seq_clk) begin
+        if (rst) begin
+            engine_busy <= 1'b0;
+        end else if (engine_start) begin
+            engine_busy <= 1'b1;
+        end else if (engine_done) begin
+            engine_busy <= 1'b0;
+        end
+    end
+
+    assign arith_request = engine_start | recip_valid_q;
+    assign arith_function = recip_valid_q ? FUNCTION_RECIP : FUNCTION_PRODUCT;
+    assign arith_a = recip_valid_q ? {22'd0, recip_operand} : {1'b0, q_value[57] ? 57'd0 : q_value[56:0]};
+    assign arith_b = recip_r;
+    assign arith_shift = engine_shift[5:0];
 
     always @(posedge seq_clk) begin
         if (engine_start) begin
@@ -699,5 +710,6 @@ module pm_seq #(
     assign gain_we = gain_we_q;
     assign gain_addr = gain_addr_q;
     assign gain_data = gain_data_q;
+    assign gain_active = gain_phase;
 
 endmodule

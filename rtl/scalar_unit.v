@@ -15,7 +15,20 @@ module scalar_unit (
     input  wire [31:0]  gain_data,
     output wire         busy,
     output wire         bal_done,
-    output wire [255:0] powers
+    output wire [255:0] powers,
+    output wire         arith_request,
+    output wire [1:0]   arith_function,
+    output wire [57:0]  arith_a,
+    output wire [16:0]  arith_b,
+    output wire [5:0]   arith_shift,
+    output wire [6:0]   arith_tag,
+    input  wire         arith_product_valid,
+    input  wire         arith_newton_valid,
+    input  wire [57:0]  arith_product,
+    input  wire         arith_over,
+    input  wire [6:0]   arith_product_tag,
+    input  wire [16:0]  arith_mantissa,
+    input  wire [5:0]   arith_exponent
 );
 
     localparam IDLE  = 3'd0;
@@ -24,8 +37,13 @@ module scalar_unit (
     localparam SETUP = 3'd3;
     localparam RUN   = 3'd4;
 
-    localparam MODE_T = 1'b0;
-    localparam MODE_F = 1'b1;
+    localparam MODE_T = 2'd0;
+    localparam MODE_F = 2'd1;
+    localparam MODE_C = 2'd2;
+    localparam MODE_START = 2'd3;
+
+    localparam FUNCTION_PRODUCT = 2'd0;
+    localparam FUNCTION_RECIP = 2'd1;
 
     integer i;
 
@@ -39,6 +57,7 @@ module scalar_unit (
     wire memory_clk;
     wire unit_enable = rst | cmd_start | pm_done | gain_we | write_enable | (phase != IDLE) | done;
     wire memory_enable = rst | write_enable | read_valid;
+    wire read_take;
 
     clock_gate u_unit_gate (
         .clk         (clk),
@@ -88,7 +107,7 @@ module scalar_unit (
 
     sram_256x32 u_coupling (
         .clk    (memory_clk),
-        .enable (write_enable | read_valid),
+        .enable (write_enable | read_take),
         .write  (write_enable),
         .addr   (write_enable ? write_address : {read_row, read_col}),
         .wdata  (write_data),
@@ -125,16 +144,29 @@ module scalar_unit (
     reg [47:0] t [0:15];
 
     // read order
+    // the own gains are read every third cycle, because each reciprocal
+    // takes the shared multiplier again four cycles after its first pass
     reg       read_diag;
+    reg [1:0] pace;
     reg [3:0] iteration;
     reg       start_reads;
+
+    assign read_take = read_valid & (~read_diag | (pace == 2'd0));
+
+    always @(posedge unit_clk) begin
+        if (phase == DRAIN || pace == 2'd2) begin
+            pace <= 2'd0;
+        end else if (read_valid && read_diag) begin
+            pace <= pace + 2'd1;
+        end
+    end
 
     always @(posedge unit_clk) begin
         if (rst) begin
             read_valid <= 1'b0;
         end else if (phase == DRAIN || start_reads) begin
             read_valid <= 1'b1;
-        end else if (read_valid && read_row == last && read_col == last) begin
+        end else if (read_take && read_row == last && read_col == last) begin
             read_valid <= 1'b0;
         end
     end
@@ -148,13 +180,13 @@ module scalar_unit (
             read_diag <= 1'b0;
             read_row <= 4'd0;
             read_col <= 4'd0;
-        end else if (read_valid && read_diag) begin
+        end else if (read_take && read_diag) begin
             read_row <= read_row + 4'd1;
             read_col <= read_col + 4'd1;
-        end else if (read_valid && read_col == last) begin
+        end else if (read_take && read_col == last) begin
             read_row <= read_row + 4'd1;
             read_col <= 4'd0;
-        end else if (read_valid) begin
+        end else if (read_take) begin
             read_col <= read_col + 4'd1;
         end
     end
@@ -169,7 +201,7 @@ module scalar_unit (
         if (rst) begin
             tag1_valid <= 1'b0;
         end else begin
-            tag1_valid <= read_valid;
+            tag1_valid <= read_take;
         end
         tag1_diag <= read_diag;
         tag1_row <= read_row;
@@ -252,114 +284,56 @@ module scalar_unit (
         end
     end
 
-    // update order
+    // update order: f_i requests, then c_i requests once f_0 is back
     reg       update_valid;
+    reg       update_power;
     reg [3:0] update_index;
+    reg       power_due;
+    reg       f_ready;
     wire      sum_ready;
+    wire      update_end = update_index == last;
+    wire      power_start = f_ready & ((update_valid & update_end & ~update_power) | power_due);
 
     always @(posedge unit_clk) begin
         if (rst) begin
             update_valid <= 1'b0;
+            power_due <= 1'b0;
         end else if (sum_ready) begin
             update_valid <= 1'b1;
-        end else if (update_index == last) begin
+            update_power <= 1'b0;
+            power_due <= 1'b0;
+        end else if (power_start) begin
+            update_valid <= 1'b1;
+            update_power <= 1'b1;
+            power_due <= 1'b0;
+        end else if (update_valid && update_end) begin
             update_valid <= 1'b0;
+            power_due <= ~update_power;
         end
     end
 
     always @(posedge unit_clk) begin
-        if (sum_ready) begin
+        if (sum_ready || power_start) begin
             update_index <= 4'd0;
         end else if (update_valid) begin
             update_index <= update_index + 4'd1;
         end
     end
 
-    // shared scaling multiplier: T_i = A_i r_i >> L_i and f_i = T_i r_S >> L_S
-    reg [16:0] r_sum;
-    reg [5:0]  l_sum;
-    reg        x0_valid;
-    reg        x0_mode;
-    reg [3:0]  x0_index;
-    reg        x0_end;
-    reg [5:0]  x0_shift;
-    reg [55:0] x0_operand;
-    reg [16:0] x0_factor;
+    // results of the shared unit
+    wire [1:0] result_mode = arith_product_tag[6:5];
+    wire [3:0] result_index = arith_product_tag[4:1];
+    wire       result_end = arith_product_tag[0];
+    wire       result_scaled = arith_product_valid & ((result_mode == MODE_T) | (result_mode == MODE_F));
+    wire       result_power = arith_product_valid & (result_mode == MODE_C);
+    wire       result_start = arith_product_valid & (result_mode == MODE_START);
 
-    always @(posedge unit_clk) begin
-        if (rst) begin
-            x0_valid <= 1'b0;
-        end else begin
-            x0_valid <= (tag3_valid & tag3_last) | update_valid;
-        end
-        if (tag3_valid && tag3_last) begin
-            x0_mode <= MODE_T;
-            x0_index <= tag3_row;
-            x0_end <= tag3_end;
-            x0_shift <= {1'b0, tag3_l};
-            x0_operand <= acc_next;
-            x0_factor <= tag3_r;
-        end else begin
-            x0_mode <= MODE_F;
-            x0_index <= update_index;
-            x0_end <= update_index == last;
-            x0_shift <= l_sum;
-            x0_operand <= {8'd0, t[update_index]};
-            x0_factor <= r_sum;
-        end
-    end
-
-    reg        x1_valid;
-    reg        x1_mode;
-    reg [3:0]  x1_index;
-    reg        x1_end;
-    reg [5:0]  x1_shift;
-    reg [61:0] x1_part0;
-    reg [61:0] x1_part1;
-    reg [60:0] x1_part2;
-
-    always @(posedge unit_clk) begin
-        if (rst) begin
-            x1_valid <= 1'b0;
-        end else begin
-            x1_valid <= x0_valid;
-        end
-        x1_mode <= x0_mode;
-        x1_index <= x0_index;
-        x1_end <= x0_end;
-        x1_shift <= x0_shift;
-        x1_part0 <= x0_operand * x0_factor[5:0];
-        x1_part1 <= x0_operand * x0_factor[11:6];
-        x1_part2 <= x0_operand * x0_factor[16:12];
-    end
-
-    reg        x2_valid;
-    reg        x2_mode;
-    reg [3:0]  x2_index;
-    reg        x2_end;
-    reg [5:0]  x2_shift;
-    reg [72:0] x2_product;
-
-    always @(posedge unit_clk) begin
-        if (rst) begin
-            x2_valid <= 1'b0;
-        end else begin
-            x2_valid <= x1_valid;
-        end
-        x2_mode <= x1_mode;
-        x2_index <= x1_index;
-        x2_end <= x1_end;
-        x2_shift <= x1_shift;
-        x2_product <= {11'd0, x1_part0} + {5'd0, x1_part1, 6'd0} + {x1_part2, 12'd0};
-    end
-
-    // shift, then saturate to 48 bits or limit to 65536
-    wire [72:0] x2_shifted = x2_product >> x2_shift;
-    wire        t_over = |x2_shifted[72:48];
-    wire        f_over = (|x2_shifted[72:17]) | (x2_shifted[16] & (|x2_shifted[15:0]));
+    // saturate T to 48 bits, limit f to 65536
+    wire t_over = arith_over | (|arith_product[57:48]);
+    wire f_over = arith_over | (|arith_product[57:17]) | (arith_product[16] & (|arith_product[15:0]));
 
     reg        x3_valid;
-    reg        x3_mode;
+    reg [1:0]  x3_mode;
     reg [3:0]  x3_index;
     reg        x3_end;
     reg [47:0] x3_value;
@@ -368,50 +342,46 @@ module scalar_unit (
         if (rst) begin
             x3_valid <= 1'b0;
         end else begin
-            x3_valid <= x2_valid;
+            x3_valid <= result_scaled;
         end
-        x3_mode <= x2_mode;
-        x3_index <= x2_index;
-        x3_end <= x2_end;
-        if (x2_mode == MODE_T) begin
-            x3_value <= t_over ? {48{1'b1}} : x2_shifted[47:0];
+        x3_mode <= result_mode;
+        x3_index <= result_index;
+        x3_end <= result_end;
+        if (result_mode == MODE_T) begin
+            x3_value <= t_over ? {48{1'b1}} : arith_product[47:0];
         end else begin
-            x3_value <= f_over ? 48'd65536 : x2_shifted[47:0];
+            x3_value <= f_over ? 48'd65536 : arith_product[47:0];
         end
     end
 
-    // T file and S
+    // T file and S; each f_i then takes the place of its T_i
     reg  [51:0] s_sum;
     wire        t_write = x3_valid && x3_mode == MODE_T;
+    wire        f_write = x3_valid && x3_mode == MODE_F;
     wire [47:0] t_masked = active[x3_index] ? x3_value : 48'd0;
     wire [51:0] s_base = (x3_index == 4'd0) ? 52'd0 : s_sum;
     wire [51:0] s_next = s_base + {4'd0, t_masked};
 
     always @(posedge unit_clk) begin
-        if (t_write) begin
+        if (x3_valid) begin
             t[x3_index] <= x3_value;
+        end
+        if (t_write) begin
             s_sum <= s_next;
         end
     end
 
+    always @(posedge unit_clk) begin
+        if (sum_ready) begin
+            f_ready <= 1'b0;
+        end else if (f_write && x3_index == 4'd0) begin
+            f_ready <= 1'b1;
+        end
+    end
+
     // reciprocals of the own gains, then of each S
-    wire        recip_in_valid = (tag2_valid & tag2_diag) | (t_write & x3_end);
-    wire [55:0] recip_in_x = (tag2_valid & tag2_diag) ? {24'd0, gain} : {4'd0, s_next};
-    wire        recip_out_valid;
-    wire [16:0] recip_out_r;
-    wire [5:0]  recip_out_l;
-
-    recip_unit u_recip (
-        .clk       (unit_clk),
-        .in_valid  (recip_in_valid),
-        .in_x      (recip_in_x),
-        .out_valid (recip_out_valid),
-        .out_r     (recip_out_r),
-        .out_l     (recip_out_l)
-    );
-
     reg [3:0] own_count;
-    wire      own_result = recip_out_valid && (phase == DIAG || phase == SETUP);
+    wire      own_result = arith_newton_valid && (phase == DIAG || phase == SETUP);
     wire      own_final = own_result && own_count == last;
 
     always @(posedge unit_clk) begin
@@ -419,17 +389,20 @@ module scalar_unit (
             own_count <= 4'd0;
         end else if (own_result) begin
             own_count <= own_count + 4'd1;
-            own_r[own_count] <= recip_out_r;
-            own_l[own_count] <= recip_out_l[4:0];
+            own_r[own_count] <= arith_mantissa;
+            own_l[own_count] <= arith_exponent[4:0];
         end
     end
 
-    assign sum_ready = recip_out_valid && phase == RUN;
+    reg [16:0] r_sum;
+    reg [5:0]  l_sum;
+
+    assign sum_ready = arith_newton_valid && phase == RUN;
 
     always @(posedge unit_clk) begin
-        if (recip_out_valid) begin
-            r_sum <= recip_out_r;
-            l_sum <= recip_out_l;
+        if (sum_ready) begin
+            r_sum <= arith_mantissa;
+            l_sum <= arith_exponent;
         end
     end
 
@@ -466,55 +439,101 @@ module scalar_unit (
         endcase
     end
 
-    // shared power multiplier: f_i x P and INV[na] x P
-    reg        u5_valid;
-    reg [3:0]  u5_index;
-    reg        u5_end;
-    reg [24:0] c_low;
-    reg [24:0] c_high;
-    wire [16:0] c_operand = (phase == RUN) ? x3_value[16:0] : inverse;
+    // requests to the shared unit: own reciprocals, T_i = A_i r_i >> L_i,
+    // r_S, the start power, f_i = T_i r_S >> L_S and c_i = f_i P
+    wire start_request = phase == SETUP && own_final && active != 16'd0;
+    wire sum_request = t_write && x3_end;
+
+    reg        x0_valid;
+    reg [1:0]  x0_function;
+    reg [55:0] x0_operand;
+    reg [16:0] x0_factor;
+    reg [5:0]  x0_shift;
+    reg [6:0]  x0_tag;
 
     always @(posedge unit_clk) begin
         if (rst) begin
-            u5_valid <= 1'b0;
+            x0_valid <= 1'b0;
         end else begin
-            u5_valid <= x3_valid && x3_mode == MODE_F;
+            x0_valid <= (tag1_valid & tag1_diag) | (tag3_valid & tag3_last) | sum_request | start_request | update_valid;
         end
-        u5_index <= x3_index;
-        u5_end <= x3_end;
-        c_low <= c_operand * power[7:0];
-        c_high <= c_operand * power[15:8];
+        if (tag1_valid && tag1_diag) begin
+            x0_function <= FUNCTION_RECIP;
+            x0_operand <= {24'd0, read_data};
+        end else if (tag3_valid && tag3_last) begin
+            x0_function <= FUNCTION_PRODUCT;
+            x0_operand <= acc_next;
+            x0_factor <= tag3_r;
+            x0_shift <= {1'b0, tag3_l};
+            x0_tag <= {MODE_T, tag3_row, tag3_end};
+        end else if (sum_request) begin
+            x0_function <= FUNCTION_RECIP;
+            x0_operand <= {4'd0, s_next};
+        end else if (start_request) begin
+            x0_function <= FUNCTION_PRODUCT;
+            x0_operand <= {39'd0, inverse};
+            x0_factor <= {1'b0, power};
+            x0_shift <= 6'd16;
+            x0_tag <= {MODE_START, 5'd0};
+        end else if (update_power) begin
+            x0_function <= FUNCTION_PRODUCT;
+            x0_operand <= {39'd0, t[update_index][16:0]};
+            x0_factor <= {1'b0, power};
+            x0_shift <= 6'd0;
+            x0_tag <= {MODE_C, update_index, update_end};
+        end else begin
+            x0_function <= FUNCTION_PRODUCT;
+            x0_operand <= {8'd0, t[update_index]};
+            x0_factor <= r_sum;
+            x0_shift <= l_sum;
+            x0_tag <= {MODE_F, update_index, update_end};
+        end
     end
 
-    wire [32:0] c_sum = {8'd0, c_low} + {c_high, 8'd0};
-    wire [32:0] p_sum = c_sum + {1'b0, p[u5_index], 16'd0};
+    assign arith_request = x0_valid;
+    assign arith_function = x0_function;
+    assign arith_a = {2'd0, x0_operand};
+    assign arith_b = x0_factor;
+    assign arith_shift = x0_shift;
+    assign arith_tag = x0_tag;
 
-    reg [15:0] p_start;
+    // powers: p_i = (p_i + c_i) >> 1
+    wire [32:0] p_sum = arith_product[32:0] + {1'b0, p[result_index], 16'd0};
 
     always @(posedge unit_clk) begin
-        p_start <= c_sum[31:16];
-    end
-
-    // powers
-    always @(posedge unit_clk) begin
-        if (phase == SETUP && own_final) begin
+        if (phase == SETUP && own_final && active == 16'd0) begin
             for (i = 0; i < 16; i = i + 1) begin
-                p[i] <= active[i] ? p_start : 16'd0;
+                p[i] <= 16'd0;
             end
-        end else if (u5_valid && active[u5_index]) begin
-            p[u5_index] <= p_sum[32:17];
+        end else if (result_start) begin
+            for (i = 0; i < 16; i = i + 1) begin
+                p[i] <= active[i] ? arith_product[15:0] : 16'd0;
+            end
+        end else if (result_power && active[result_index]) begin
+            p[result_index] <= p_sum[32:17];
         end
     end
 
-    // the next iteration reads p_j from the cycle after its own update
+    // the next iteration reads p_j in the cycle after c_j is added, so its
+    // reads start 3 cycles after c_0 is asked for, a cycle before it returns
     wire last_iteration = iteration == iterations - 4'd1;
+
+    reg [3:0] power_first;
+
+    always @(posedge unit_clk) begin
+        if (rst) begin
+            power_first <= 4'd0;
+        end else begin
+            power_first <= {power_first[2:0], update_valid & update_power & (update_index == 4'd0)};
+        end
+    end
 
     always @(*) begin
         start_reads = 1'b0;
-        if (phase == SETUP && own_final && active != 16'd0) begin
+        if (result_start) begin
             start_reads = 1'b1;
         end
-        if (x3_valid && x3_mode == MODE_F && x3_index == 4'd0 && !last_iteration) begin
+        if (power_first[3] && !last_iteration) begin
             start_reads = 1'b1;
         end
     end
@@ -536,7 +555,7 @@ module scalar_unit (
                     phase <= DIAG;
                 end
                 DIAG: begin
-                    if (read_row == last) begin
+                    if (read_take && read_row == last) begin
                         phase <= SETUP;
                     end
                 end
@@ -544,12 +563,12 @@ module scalar_unit (
                     if (own_final && active == 16'd0) begin
                         phase <= IDLE;
                         done <= 1'b1;
-                    end else if (own_final) begin
+                    end else if (result_start) begin
                         phase <= RUN;
                     end
                 end
                 RUN: begin
-                    if (u5_valid && u5_end && last_iteration) begin
+                    if (result_power && result_end && last_iteration) begin
                         phase <= IDLE;
                         done <= 1'b1;
                     end
@@ -564,7 +583,7 @@ module scalar_unit (
     always @(posedge unit_clk) begin
         if (phase == SETUP) begin
             iteration <= 4'd0;
-        end else if (u5_valid && u5_end) begin
+        end else if (result_power && result_end) begin
             iteration <= iteration + 4'd1;
         end
     end
