@@ -4,6 +4,7 @@ import argparse
 import cmath
 import os
 import random
+import shlex
 import subprocess
 import sys
 
@@ -294,10 +295,12 @@ def build(lanes, work, array):
     folder = os.path.join(work, "obj%d%s" % (lanes, "_array" if array else ""))
     files = [os.path.join(ROOT, "sim", "models", name) for name in MODELS]
     files += [os.path.join(HERE, "mac_model.v"), os.path.join(HERE, "tb_pm_seq.v")]
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--x-assign", "unique", "--x-initial", "unique", "-y", os.path.join(ROOT, "rtl"),
-               "--top-module", "tb_pm_seq", "-GLANES=%d" % lanes, "-GARRAY=%d" % array,
-               "-Mdir", folder, "-o", "sim"] + files
+    rtl = os.path.abspath(os.environ.get("RTL_DIR", os.path.join(ROOT, "rtl")))
+    command = shlex.split(os.environ.get("VERILATE", "verilator"))
+    command += ["--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                "--x-assign", "unique", "--x-initial", "unique", "-y", rtl,
+                "--top-module", "tb_pm_seq", "-GLANES=%d" % lanes, "-GARRAY=%d" % array,
+                "-Mdir", folder, "-o", "sim"] + files
     done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if done.returncode:
         print(done.stdout)

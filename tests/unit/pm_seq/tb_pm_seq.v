@@ -46,6 +46,18 @@ module tb_pm_seq;
     wire         gain_we;
     wire [7:0]   gain_addr;
     wire [31:0]  gain_data;
+    wire         gain_active;
+    wire         arith_request;
+    wire [1:0]   arith_function;
+    wire [57:0]  arith_a;
+    wire [16:0]  arith_b;
+    wire [5:0]   arith_shift;
+    wire         arith_product_valid;
+    wire         arith_newton_valid;
+    wire [57:0]  product;
+    wire         product_over;
+    wire [16:0]  newton_mantissa;
+    wire [5:0]   newton_exponent;
 
     pm_seq #(.LANES(LANES)) dut (
         .clk         (clk),
@@ -84,7 +96,60 @@ module tb_pm_seq;
         .vec_rdata   (vec_rdata),
         .gain_we     (gain_we),
         .gain_addr   (gain_addr),
-        .gain_data   (gain_data)
+        .gain_data   (gain_data),
+        .gain_active         (gain_active),
+        .arith_request       (arith_request),
+        .arith_function      (arith_function),
+        .arith_a             (arith_a),
+        .arith_b             (arith_b),
+        .arith_shift         (arith_shift),
+        .arith_product_valid (arith_product_valid),
+        .arith_newton_valid  (arith_newton_valid),
+        .arith_product       (product),
+        .arith_over          (product_over),
+        .arith_mantissa      (newton_mantissa),
+        .arith_exponent      (newton_exponent)
+    );
+
+    // the shared unit, with the sequencer selected while it forms gains
+    arith_unit u_arith (
+        .clk                  (clk),
+        .rst                  (rst),
+        .scan_en              (1'b0),
+        .cmd_start            (cmd_start),
+        .gain_phase           (gain_active),
+        .pm_done              (pm_done),
+        .bal_done             (1'b0),
+        .scale_finish         (1'b0),
+        .seq_request          (arith_request),
+        .seq_function         (arith_function),
+        .seq_a                (arith_a),
+        .seq_b                (arith_b),
+        .seq_shift            (arith_shift),
+        .seq_tag              (7'd0),
+        .seq_product_valid    (arith_product_valid),
+        .seq_newton_valid     (arith_newton_valid),
+        .scalar_request       (1'b0),
+        .scalar_function      (2'd0),
+        .scalar_a             (58'd0),
+        .scalar_b             (17'd0),
+        .scalar_shift         (6'd0),
+        .scalar_tag           (7'd0),
+        .scalar_product_valid (),
+        .scalar_newton_valid  (),
+        .out_request          (1'b0),
+        .out_function         (2'd0),
+        .out_a                (58'd0),
+        .out_b                (17'd0),
+        .out_shift            (6'd0),
+        .out_tag              (7'd0),
+        .out_product_valid    (),
+        .out_newton_valid     (),
+        .product              (product),
+        .product_over         (product_over),
+        .product_tag          (),
+        .newton_mantissa      (newton_mantissa),
+        .newton_exponent      (newton_exponent)
     );
 
     // the stand-in, or the real array with its covariance banks loaded behind its back
@@ -286,6 +351,24 @@ module tb_pm_seq;
         if (!rst && pass_valid && op_load) begin
             $display("ERROR pass and operand load together at %0d", cycle);
             errors = errors + 1;
+        end
+    end
+
+    // memory enables low from the second reset edge until the first command
+    reg reset_seen = 1'b0;
+    reg commanded = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset_seen && !commanded && {gain_we, vec_we, vec_req} !== 3'b000) begin
+            $display("ERROR write enable %0s at %0d: gain_we %b vec_we %b vec_req %b", rst ? "during reset" : "after reset",
+                     cycle, gain_we, vec_we, vec_req);
+            errors = errors + 1;
+        end
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+        if (cmd_start) begin
+            commanded <= 1'b1;
         end
     end
 

@@ -35,6 +35,18 @@ module tb_out_unit;
     wire         busy;
     wire         set_done;
     wire [31:0]  set_cycles;
+    wire         scale_done;
+    wire         arith_request;
+    wire [1:0]   arith_function;
+    wire [57:0]  arith_a;
+    wire [16:0]  arith_b;
+    wire [6:0]   arith_tag;
+    wire         arith_product_valid;
+    wire         arith_newton_valid;
+    wire [57:0]  product;
+    wire [6:0]   product_tag;
+    wire [16:0]  newton_mantissa;
+    wire [5:0]   newton_exponent;
 
     out_unit dut (
         .clk        (clk),
@@ -63,7 +75,60 @@ module tb_out_unit;
         .wgt_tlast  (wgt_tlast),
         .busy       (busy),
         .set_done   (set_done),
-        .set_cycles (set_cycles)
+        .set_cycles (set_cycles),
+        .scale_done          (scale_done),
+        .arith_request       (arith_request),
+        .arith_function      (arith_function),
+        .arith_a             (arith_a),
+        .arith_b             (arith_b),
+        .arith_tag           (arith_tag),
+        .arith_product_valid (arith_product_valid),
+        .arith_newton_valid  (arith_newton_valid),
+        .arith_product       (product),
+        .arith_product_tag   (product_tag),
+        .arith_mantissa      (newton_mantissa),
+        .arith_exponent      (newton_exponent)
+    );
+
+    // the shared unit, with the output unit selected from bal_done until scaling ends
+    arith_unit u_arith (
+        .clk                  (clk),
+        .rst                  (rst),
+        .scan_en              (1'b0),
+        .cmd_start            (cmd_start),
+        .gain_phase           (1'b0),
+        .pm_done              (1'b0),
+        .bal_done             (bal_done),
+        .scale_finish         (scale_done),
+        .seq_request          (1'b0),
+        .seq_function         (2'd0),
+        .seq_a                (58'd0),
+        .seq_b                (17'd0),
+        .seq_shift            (6'd0),
+        .seq_tag              (7'd0),
+        .seq_product_valid    (),
+        .seq_newton_valid     (),
+        .scalar_request       (1'b0),
+        .scalar_function      (2'd0),
+        .scalar_a             (58'd0),
+        .scalar_b             (17'd0),
+        .scalar_shift         (6'd0),
+        .scalar_tag           (7'd0),
+        .scalar_product_valid (),
+        .scalar_newton_valid  (),
+        .out_request          (arith_request),
+        .out_function         (arith_function),
+        .out_a                (arith_a),
+        .out_b                (arith_b),
+        .out_shift            (6'd0),
+        .out_tag              (arith_tag),
+        .out_product_valid    (arith_product_valid),
+        .out_newton_valid     (arith_newton_valid),
+        .product              (product),
+        .product_over         (),
+        .product_tag          (product_tag),
+        .newton_mantissa      (newton_mantissa),
+        .newton_exponent      (newton_exponent)
     );
 
     integer sets;
@@ -90,6 +155,7 @@ module tb_out_unit;
     integer beat;
     integer sets_done;
     integer done_due;
+    integer done_soon;
     integer expected_cycles;
     integer first_beat;
     integer last_beat;
@@ -139,6 +205,11 @@ module tb_out_unit;
             $display("ERROR set_done at cycle %0d without a last beat", cycle);
             errors = errors + 1;
         end
+        // the unit sees a transfer a cycle late, so set_done follows the last beat by two cycles
+        if (done_soon >= 0) begin
+            done_due = done_soon;
+            done_soon = -1;
+        end
         if (wgt_tvalid === 1'b1 && wgt_tready === 1'b1) begin
             sink_base = 1 + order[streamed] * SET_WORDS;
             sink_header = vectors[sink_base];
@@ -158,7 +229,7 @@ module tb_out_unit;
             end
             beat = beat + 1;
             if (beat == 4 * sink_header[4:0]) begin
-                done_due = cycle - command_cycle[streamed];
+                done_soon = cycle - command_cycle[streamed];
                 last_beat = cycle;
                 stream_span = last_beat - first_beat;
                 streamed = streamed + 1;
@@ -278,6 +349,7 @@ module tb_out_unit;
         beat = 0;
         sets_done = 0;
         done_due = -1;
+        done_soon = -1;
         stall = 0;
         overlaps = 0;
         sink_mode = 0;
@@ -311,7 +383,8 @@ module tb_out_unit;
         run_set(0, 0);
         while (sets_done < 1) @(negedge clk);
         scale_latency = first_beat - bal_cycle;
-        if (stream_span != 2 * (4 * 16 - 1)) begin
+        // two beats every five cycles, because a credit returns a cycle after its transfer
+        if (stream_span != 2 * (4 * 16 - 1) + (2 * 16 - 1)) begin
             $display("ERROR 16-vector set streamed in %0d cycles", stream_span);
             errors = errors + 1;
         end
@@ -342,6 +415,7 @@ module tb_out_unit;
         streamed = commands;
         beat = 0;
         done_due = -1;
+        done_soon = -1;
         if (accept_ok !== 1'b1 || fill_half !== 1'b0 || busy !== 1'b0 || wgt_tvalid !== 1'b0) begin
             $display("ERROR state after a reset in mid-stream");
             errors = errors + 1;

@@ -25,6 +25,19 @@ module tb_scalar_unit;
     wire         busy;
     wire         bal_done;
     wire [255:0] powers;
+    wire         arith_request;
+    wire [1:0]   arith_function;
+    wire [57:0]  arith_a;
+    wire [16:0]  arith_b;
+    wire [5:0]   arith_shift;
+    wire [6:0]   arith_tag;
+    wire         arith_product_valid;
+    wire         arith_newton_valid;
+    wire [57:0]  product;
+    wire         product_over;
+    wire [6:0]   product_tag;
+    wire [16:0]  newton_mantissa;
+    wire [5:0]   newton_exponent;
 
     scalar_unit dut (
         .clk         (clk),
@@ -43,7 +56,61 @@ module tb_scalar_unit;
         .gain_data   (gain_data),
         .busy        (busy),
         .bal_done    (bal_done),
-        .powers      (powers)
+        .powers      (powers),
+        .arith_request       (arith_request),
+        .arith_function      (arith_function),
+        .arith_a             (arith_a),
+        .arith_b             (arith_b),
+        .arith_shift         (arith_shift),
+        .arith_tag           (arith_tag),
+        .arith_product_valid (arith_product_valid),
+        .arith_newton_valid  (arith_newton_valid),
+        .arith_product       (product),
+        .arith_over          (product_over),
+        .arith_product_tag   (product_tag),
+        .arith_mantissa      (newton_mantissa),
+        .arith_exponent      (newton_exponent)
+    );
+
+    // the shared unit, with the scalar unit selected from pm_done to bal_done
+    arith_unit u_arith (
+        .clk                  (clk),
+        .rst                  (rst),
+        .scan_en              (1'b0),
+        .cmd_start            (cmd_start),
+        .gain_phase           (1'b0),
+        .pm_done              (pm_done),
+        .bal_done             (bal_done),
+        .scale_finish         (1'b0),
+        .seq_request          (1'b0),
+        .seq_function         (2'd0),
+        .seq_a                (58'd0),
+        .seq_b                (17'd0),
+        .seq_shift            (6'd0),
+        .seq_tag              (7'd0),
+        .seq_product_valid    (),
+        .seq_newton_valid     (),
+        .scalar_request       (arith_request),
+        .scalar_function      (arith_function),
+        .scalar_a             (arith_a),
+        .scalar_b             (arith_b),
+        .scalar_shift         (arith_shift),
+        .scalar_tag           (arith_tag),
+        .scalar_product_valid (arith_product_valid),
+        .scalar_newton_valid  (arith_newton_valid),
+        .out_request          (1'b0),
+        .out_function         (2'd0),
+        .out_a                (58'd0),
+        .out_b                (17'd0),
+        .out_shift            (6'd0),
+        .out_tag              (7'd0),
+        .out_product_valid    (),
+        .out_newton_valid     (),
+        .product              (product),
+        .product_over         (product_over),
+        .product_tag          (product_tag),
+        .newton_mantissa      (newton_mantissa),
+        .newton_exponent      (newton_exponent)
     );
 
     integer cases;

@@ -65,6 +65,17 @@ def rsqrt_vectors(out, rng):
     write_hex(out / "rsqrt.hex", words, 20)
 
 
+def flush_vectors(out, rng):
+    words = []
+    for x in rng.sample(recip_inputs(rng), 256):
+        r, big = model.recip(x)
+        words.append((1 << 80) | (x << 24) | (r << 6) | big)
+    for x in rng.sample(rsqrt_inputs(rng), 256):
+        y, u = model.rsqrt(x)
+        words.append((2 << 80) | (x << 24) | (y << 6) | u)
+    write_hex(out / "flush.hex", words, 21)
+
+
 def balance_case(n, void, X, P, N, ns, G):
     p = model.balance(G, void, P, N, X, ns)
     void_bits = sum(1 << i for i in range(n) if void[i])
@@ -216,7 +227,7 @@ def output_vectors(out, rng):
 
 def main(argv):
     parser = argparse.ArgumentParser()
-    parser.add_argument("test", choices=["recip", "rsqrt", "balance", "output"])
+    parser.add_argument("test", choices=["recip", "rsqrt", "flush", "balance", "output"])
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("."))
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
@@ -225,6 +236,7 @@ def main(argv):
     tests = {
         "recip": recip_vectors,
         "rsqrt": rsqrt_vectors,
+        "flush": flush_vectors,
         "balance": balance_vectors,
         "output": output_vectors,
     }
