@@ -12,11 +12,14 @@ NETLIST   ?= $(SYNTH_DIR)/plumbline.v
 
 help:
 	@echo "make ci       the test command of CI"
+	@echo "make lanes8   workload at 8 lanes on a copy of the RTL, weight set within LANES8_BOUND"
+	@echo "make weightset-cycles  workload figure of the RTL as built"
 	@echo "make synth    netlist, cell counts and timing at SS in $(SYNTH_DIR)"
 	@echo "make cells    cell counts by unit of NETLIST"
+	@echo "make area-parts  cells and area of the control units by part"
 	@echo "make equiv    prove NETLIST (default $(NETLIST)) equal to the RTL"
-	@echo "make final    routed layout of release 1.1, the base, in build/flow/final"
-	@echo "make eco      the metal-only change of release 1.2 on the base, in build/flow/eco_final"
+	@echo "make outline  outline at 62% starting utilization and 3:2 for NETLIST"
+	@echo "make final    routed layout and GDS in build/flow/final"
 	@echo "make views    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block in build/views"
 	@echo "make signoff  layout, views, own checks and the whole sign-off run"
 	@echo "make power    idle and workload power at TT of the routed layout, and their ratio"
@@ -47,19 +50,19 @@ synth:
 cells:
 	@tclsh scripts/count_cells.tcl $(NETLIST) plumbline
 
-# The layout's base is release 1.1, built from the RTL with the change of
-# release 1.2 reversed. The ECO stage then makes that change in metal.
-BASE_PATCH ?= tests/cases/sat16_asymmetric.patch
-BASE_DIR := build/base
+# cells and area of the control units by part, from the registers each
+# logic cell feeds
+AREA_UNITS ?= $(basename $(notdir $(wildcard scripts/area/*.parts)))
 
-.PHONY: synth-base
+.PHONY: area-parts
 
-synth-base:
-	rm -rf $(BASE_DIR)/rtl
-	mkdir -p $(BASE_DIR)/rtl
-	cp $(RTL_FILES) $(BASE_DIR)/rtl/
-	$(if $(BASE_PATCH),patch -s -p1 -d $(BASE_DIR) < $(BASE_PATCH))
-	$(MAKE) synth SYNTH_DIR=$(BASE_DIR)/synth RTL_FILES="$(addprefix $(BASE_DIR)/,$(RTL_FILES))"
+area-parts: synth
+	@for unit in $(AREA_UNITS); do \
+		echo "$$unit"; \
+		python3 scripts/area/parts.py $(NETLIST) $$unit scripts/area/$$unit.parts \
+			$(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) || exit 1; \
+		echo; \
+	done
 
 equiv: synth
 	$(EQUIV_RUN) $(NETLIST) $(LANES) $(RTL_FILES)
@@ -77,12 +80,15 @@ bench:
 	VERILATE='$(SIM_VERILATE)' tb/run.sh
 
 # the idle clock gate checks, seen to fail on a gate that is always on, and
-# the saturate run, seen to fail on the update clamp of release 1.1
+# the saturate run, seen to fail on the update clamp of release 1.1, and a
+# weight set, seen to stall with the shared unit held on the sequencer
 bench-fault:
 	BENCH_DIR=build/bench_fault VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/gate_enable_stuck.patch \
 		"clock gate u_mac_array.u_control_gate" idle
 	BENCH_DIR=build/bench_fault_clamp VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/sat16_asymmetric.patch \
 		"expected tdata" saturate
+	BENCH_DIR=build/bench_fault_client VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/arith_client_stuck.patch \
+		"did not finish within" reports_sets
 
 signoff-function:
 	signoff run signoff/plumbline.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
@@ -94,19 +100,19 @@ placed-netlist: place
 equiv-placed: placed-netlist
 	$(MAKE) equiv NETLIST=build/flow/placed.v
 
-equiv-final: eco
-	$(MAKE) equiv NETLIST=$(ECO_FINAL_DIR)/6_final.v
+equiv-final: final
+	$(MAKE) equiv NETLIST=$(FINAL_DIR)/6_final.v
 
 early: place
 	signoff run signoff/plumbline.toml --early build/flow/placed.def -j 4 --out build/signoff/early
 
 # The routed layout fails here on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro, an unconnected supply, an unrouted
-# net, a router DRC marker, negative slack that signoff/pending does not
-# list, or an ECO that changed more than metal and vias up to M6.
-LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,sdc,slack,electrical,clocks,frozen
+# net, a router DRC marker or negative slack that signoff/pending does not
+# list.
+LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,sdc,slack,electrical,clocks
 
-layout-check: eco
+layout-check: final
 	signoff run signoff/plumbline.toml --only $(LAYOUT_CHECKS) -j 8 --out build/signoff/layout
 
 # CI runs the checks side by side: the function checks beside the layout,
@@ -119,10 +125,74 @@ ci:
 
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
+ci-checks: model-test bench bench-fault lanes8 lanes8-fault unit-arith unit-pm-step unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
 
-routed-scan-shift: eco
+routed-scan-shift: final
 	$(MAKE) scan-shift
+
+# The weight set at 8 lanes binds the cycle budget, but the bench's own
+# build is at 4 lanes with clock gate checks written for 4. A second build
+# of the unchanged bench file runs the workload on an 8-lane copy of the
+# RTL. The fault run checks the figure against a bound one cycle below it.
+LANES8_BOUND ?= 19700
+
+.PHONY: lanes8 lanes8-fault weightset-cycles
+
+lanes8:
+	VERILATE='$(SIM_VERILATE)' scripts/lanes8/run.sh --bound $(LANES8_BOUND)
+
+lanes8-fault:
+	VERILATE='$(SIM_VERILATE)' scripts/lanes8/run.sh --build build/lanes8_fault --expect-over
+
+# the workload figure of the RTL as built
+weightset-cycles:
+	VERILATE='$(SIM_VERILATE)' BENCH_DIR=build/workload tb/run.sh workload > /dev/null
+	@grep -E "^FIGURE weightset_cycles [0-9]+$$" build/workload/workload.log | \
+		awk -v lanes=$$(sed -nE 's/^    parameter LANES = ([0-9]+)$$/\1/p' rtl/plumbline.v) \
+		'{ print "weightset_cycles " $$3 " at " lanes " lanes"; found = 1 } END { exit !found }'
+
+# unit tests on the top level, and the faults that each is seen to fail on
+.PHONY: unit-pm-step unit-pm-step-fault unit-arith unit-arith-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault
+
+unit-arith:
+	VERILATE='$(SIM_VERILATE)' python3 tests/unit/arith/run.py
+
+unit-arith-fault:
+	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/scalar_run_no_reset.patch "weight beats never came" \
+		python3 tests/unit/arith/run.py --work build/unit_fault/arith
+	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/arith_client_held.patch "client 3, expected 0" \
+		python3 tests/unit/arith/run.py --work build/unit_fault/arith_held
+	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/arith_valid_ungated.patch "reaches the scalar unit while client 1" \
+		python3 tests/unit/arith/run.py --work build/unit_fault/arith_ungated
+
+# flushes of the shared unit with operations in flight, and the sequencer's
+# own test with its memory enables held low through reset
+unit-flush:
+	$(MAKE) -C tests/unit/scalar flush
+
+unit-flush-fault:
+	tests/unit/expect_fail.sh tests/cases/arith_newton_unflushed.patch "dropped by" \
+		$(MAKE) -s -C tests/unit/scalar flush BUILD=$(abspath build/unit_fault/flush_ports) FLUSH_FLAGS=+ports_only
+	tests/unit/expect_fail.sh tests/cases/arith_newton_unflushed.patch "operation in flight after a flush by" \
+		$(MAKE) -s -C tests/unit/scalar flush BUILD=$(abspath build/unit_fault/flush)
+
+unit-pm-seq:
+	VERILATE='$(SIM_VERILATE)' python3 tests/unit/pm_seq/run.py
+
+unit-pm-seq-fault:
+	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/pm_gain_write_in_reset.patch "ERROR write enable during reset" \
+		python3 tests/unit/pm_seq/run.py --work build/unit_fault/pm_seq
+
+unit-pm-step:
+	VERILATE='$(SIM_VERILATE)' python3 tests/unit/pm_step/run.py
+
+unit-pm-step-fault:
+	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/pm_restart_highest.patch "(unit) holds" \
+		python3 tests/unit/pm_step/run.py --lanes 8 --work build/unit_fault/pm_step
+	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh - "above the limit of 41" \
+		python3 tests/unit/pm_step/run.py --lanes 8 --step-limit 41 --work build/unit_fault/pm_step_limit
+	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh - "above the limit of 10000" \
+		python3 tests/unit/pm_step/run.py --lanes 8 --set-limit 10000 --work build/unit_fault/pm_set_limit
 
 # simulations that the sign-off command does not run
 .PHONY: four-state scan-shift
@@ -131,19 +201,19 @@ four-state:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' scripts/four_state/run.sh
 
 # The routed netlist is not rebuilt here, so that a check never restarts the
-# layout. make eco writes it.
-SCAN_NETLIST ?= build/flow/eco_final/6_final.v
+# layout. make final writes it.
+SCAN_NETLIST ?= build/flow/final/6_final.v
 
 scan-shift:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' scripts/scan_shift/run.sh --netlist $(SCAN_NETLIST)
 
 # hand-off views of the routed block
-VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_DIR := build/views
 
 .PHONY: views views-check
 
-views: eco
+views: final
 	PNR_EXE=$(PNR_EXE) FLOW_HOME=$(FLOW_HOME) scripts/views/build.sh \
 		$(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)
 
@@ -151,7 +221,7 @@ views-check: views
 	FLOW_HOME=$(FLOW_HOME) scripts/views/check.sh $(VIEWS_DIR)
 
 # targets that the sign-off command does not measure, on the routed layout
-LAYOUT_RESULTS ?= $(ECO_RESULTS)
+LAYOUT_RESULTS ?= $(FLOW_RESULTS)
 IDLE_MAX_PCT   := 15
 SLVT_MAX_PCT   := 32
 STA            ?= sta
@@ -160,16 +230,16 @@ POWER_FLAGS    ?=
 .PHONY: power vt-share utilization
 
 # POWER_FLAGS takes the script's options, such as --spef FILE or --out DIR
-power: eco
+power: final
 	SIM_VERILATE='$(SIM_VERILATE)' FLOW_HOME='$(FLOW_HOME)' STA='$(STA)' IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
 		scripts/power/run.sh --results $(LAYOUT_RESULTS) $(POWER_FLAGS)
 
-vt-share: eco
+vt-share: final
 	@mkdir -p build/power
 	LEFS='$(PLATFORM_LEFS)' NETLIST=$(LAYOUT_RESULTS)/6_final.v SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 		REPORT=build/power/vt_share.txt $(OPENROAD) -no_init -exit scripts/power/vt_share.tcl
 
-utilization: eco
+utilization: final
 	@mkdir -p build/power
 	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/power/utilization.txt \
 		$(OPENROAD) -no_init -exit scripts/power/utilization.tcl
@@ -197,14 +267,14 @@ SCAN_HOLD_MAX := 1000
 
 .PHONY: scan-hold
 
-scan-hold: eco
+scan-hold: final
 	@mkdir -p build/scan
 	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/scan/hold_buffers.txt SCAN_HOLD_MAX=$(SCAN_HOLD_MAX) \
 		$(OPENROAD) -no_init -exit scripts/scan/hold_buffers.tcl
 
 # The whole sign-off run, after the layout, the views and the checks of our
-# own. The layout is the ECO of the 1.1 base, and sign-off proves its netlist
-# equal to the synthesized netlist of the RTL, which is built here too.
+# own. Sign-off proves the routed netlist equal to the synthesized netlist
+# of the RTL, which is built here too.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -217,4 +287,4 @@ signoff:
 	signoff run signoff/plumbline.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) worst-paths
 
-signoff-checks: synth eco views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold
+signoff-checks: synth final views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold

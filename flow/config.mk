@@ -24,10 +24,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # floorplan
-# The outline is frozen with the RTL. It is the one that 62% starting
-# utilization at 3:2 gave the netlist of the freeze.
-export DIE_AREA = 0 0 246.964 164.643
-export CORE_AREA = 1.620 1.080 245.322 163.350
+# The outline is frozen with the RTL. make outline derives it from the
+# synthesized netlist, at 62% starting utilization and 3:2.
+export DIE_AREA = 0 0 238.741 159.161
+export CORE_AREA = 1.620 1.080 237.114 157.950
 export START_UTILIZATION = 62
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export SCAN_PLAIN_REGISTERS = u_core_reset?* u_apb_reset?*
@@ -55,8 +55,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS_CLK = 15
 export SCAN_CHAINS_APB_CLK = 1
 export SYNC_FIRST_STAGES = *_sync?stage\[0\]*
-export SPARE_LANE_UNIT = u_mac_array/
-export SPARE_EAST_UNITS = u_pm_seq/ u_scalar_unit/ u_out_unit/
+export SPARE_PITCH = 20
+export SPARE_EAST_UNITS = u_pm_seq/ u_scalar_unit/ u_out_unit/ u_arith_unit/
+export SPARE_EAST_CELLS = 4000
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # clock tree

@@ -2,15 +2,17 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 FLOW_THREADS ?= 4
 
-FLOW_BUILD := $(abspath build/flow)
-FLOW_CONFIG := $(abspath flow/config.mk)
+# A trial can run beside the main layout in a folder and with settings of its
+# own (FLOW_BUILD, FLOW_CONFIG).
+FLOW_BUILD ?= $(abspath build/flow)
+FLOW_CONFIG ?= $(abspath flow/config.mk)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/base
-NETLIST ?= $(abspath build/base/synth/plumbline.v)
+NETLIST ?= $(abspath build/synth/plumbline.v)
 FLOW_SDC ?= $(abspath constraints/flow.sdc)
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 LAYOUT_PICTURE ?= doc/layout.png
 FLOORPLAN_EDIT ?=
-CHAIN_DEF ?= $(FLOW_BUILD)/eco_final/6_final.def
+CHAIN_DEF ?= $(FLOW_BUILD)/final/6_final.def
 CHAIN_EDIT ?=
 SPARE_EDIT ?=
 
@@ -35,7 +37,17 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
-.PHONY: floorplan place layout-picture check-floorplan flow-clean
+.PHONY: outline floorplan place layout-picture check-floorplan flow-clean
+
+# The outline is derived once from the netlist of the RTL freeze and then
+# copied into config.mk. OUTLINE_CELL_AREA (um2) stands in for the netlist's
+# cell area, for a provisional outline before the freeze.
+OUTLINE_MARGINS := 1.08 1.08 1.62 1.62
+OUTLINE_CELL_AREA ?=
+
+outline:
+	tclsh scripts/outline.tcl $(NETLIST) plumbline 62 '$(OUTLINE_MARGINS)' '$(OUTLINE_CELL_AREA)' -- $(PLATFORM_LEFS)
+
 
 # A new netlist or constraint file starts the layout again from the netlist.
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
@@ -49,11 +61,11 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.v
 
 # The netlist is copied in only once synthesis has finished, also under
 # make -j.
-floorplan: synth-base
+floorplan: synth
 	$(MAKE) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
-place: synth-base
+place: synth
 	$(MAKE) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) place
 	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DEF)
@@ -63,7 +75,19 @@ layout-picture: $(PLACED_DEF)
 		$(OPENROAD) -no_init -exit flow/picture.tcl
 	convert $(abspath $(LAYOUT_PICTURE)) -colors 32 -define png:compression-level=9 $(abspath $(LAYOUT_PICTURE))
 
-check-floorplan: eco
+# unit and congestion maps of a placement, to judge a floorplan by
+MAPS_DIR ?= $(FLOW_BUILD)/maps
+
+.PHONY: maps
+
+maps: $(PLACED_DEF)
+	mkdir -p $(MAPS_DIR)
+	python3 scripts/maps/units.py $(PLACED_DEF) $(MAPS_DIR)/units.png $(PLATFORM_LEFS)
+	QT_QPA_PLATFORM=offscreen LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) TABLE=$(MAPS_DIR)/congestion.csv \
+		$(OPENROAD) -no_init -gui scripts/maps/congestion.tcl > $(MAPS_DIR)/congestion.log 2>&1
+	python3 scripts/maps/heat.py $(MAPS_DIR)/congestion.csv $(MAPS_DIR)/congestion.png
+
+check-floorplan: final
 	LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(FLOW_CONFIG) \
 		FLOORPLAN_EDIT=$(FLOORPLAN_EDIT) \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -90,54 +114,3 @@ final: route
 	$(ORFS) finish
 	mkdir -p $(FINAL_DIR)
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/
-
-# metal-only change on the routed base, in a flow variant of its own
-ECO_PATCH ?= flow/eco/sat16_symmetric.eco
-ECO_DIR := $(FLOW_BUILD)/eco
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/eco
-ECO_FINAL_DIR := $(FLOW_BUILD)/eco_final
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco ECO_DIR=$(ECO_DIR)
-
-# The base must be release 1.1 as released, so its placement is checked
-# against the digest of 1.1's routed DEF (fill and taps included) before the
-# change is made.
-BASE_DIGEST := flow/eco/base_1.1.sha256
-
-.PHONY: base-check eco
-
-base-check: final
-	python3 flow/eco/digest.py $(FLOW_RESULTS)/6_final.def --check $(BASE_DIGEST)
-
-# The stage is redone only when the content of its inputs changes: the
-# base's routed DEF and constraints, the patch, the stage's scripts and the
-# flow settings.
-ECO_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.sdc $(ECO_PATCH) \
-	$(sort $(wildcard flow/eco/*.tcl flow/eco/*.py)) $(FLOW_CONFIG) constraints/flow.sdc
-ECO_OUTPUTS = $(ECO_FINAL_DIR)/6_final.def $(ECO_FINAL_DIR)/6_final.gds $(ECO_FINAL_DIR)/6_final.v \
-	$(ECO_RESULTS)/6_final.odb $(ECO_DIR)/wiring.txt
-
-eco: base-check
-	@digest=$$(sha256sum $(ECO_INPUTS) | sed 's| .*/| |' | sha256sum | cut -d' ' -f1); \
-	if [ "$$digest" = "$$(cat $(ECO_FINAL_DIR)/inputs.sha256 2>/dev/null)" ] && ls $(ECO_OUTPUTS) >/dev/null 2>&1; then \
-		echo "ECO inputs unchanged, keeping $(ECO_FINAL_DIR)"; \
-	else \
-		$(MAKE) eco-stage && echo "$$digest" > $(ECO_FINAL_DIR)/inputs.sha256; \
-	fi
-
-.PHONY: eco-stage
-
-eco-stage:
-	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ECO_FINAL_DIR)
-	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
-	ECO_BASE_DEF=$(FLOW_RESULTS)/6_final.def ECO_PATCH=$(abspath $(ECO_PATCH)) \
-		$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=eco_route
-	python3 flow/eco/splice_def.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def \
-		$(ECO_DIR)/touched_nets.txt $(ECO_DIR)/eco.def
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco/finish.tcl) RUN_LOG_NAME_STEM=eco_finish
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ECO) do-6_report do-gds
-	python3 flow/eco/compare_wiring.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
-		$(ECO_DIR)/touched_nets.txt $(ECO_DIR)/wiring.txt
-	mkdir -p $(ECO_FINAL_DIR)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/

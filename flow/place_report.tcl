@@ -3,6 +3,13 @@
 # of the scalar unit, so sizing is done here rather than left for after CTS.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
+
+# Spare groups go in once repair has settled the registers, because the
+# update adders' result registers move by up to 10 um in repair, and their
+# groups must stay beside them. The spare script's procedures share its
+# variables, and hooks are sourced inside a procedure, so it runs at global
+# level.
+uplevel #0 [list source $::env(FLOW_DIR)/spares.tcl]
 detailed_placement
 check_placement -verbose
 

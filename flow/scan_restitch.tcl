@@ -55,9 +55,26 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
   lappend gate_inputs $gate_input
 }
 set chain_count [llength $gate_inputs]
+
+# A chain starts after its port's buffer, which the clock tree stage holds
+# with the port net. Repair can leave a lone inverter there in place of a
+# buffer or a pair, and the chain then starts after it, inverted, which the
+# scan shift counts.
+proc chain_head {name} {
+  set net [port_net $name]
+  set loads [$net getITerms]
+  if {[llength [$net getBTerms]] > 0 && [llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 set heads {}
 for {set index 0} {$index < $chain_count} {incr index} {
-  lappend heads [port_net "scan_in\[$index\]"]
+  lappend heads [chain_head "scan_in\[$index\]"]
 }
 
 set freed {}

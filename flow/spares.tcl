@@ -17,7 +17,7 @@ set spare_mix {
   dff   DFFHQNx1_ASAP7_75t_L 1
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set spare_pitch [expr {round(20.0 * $dbu)}]
+set spare_pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set group_width [expr {round(3.0 * $dbu)}]
 
 set core [$block getCoreArea]
@@ -66,17 +66,19 @@ proc free_at {x y width height} {
 set groups {}
 set spare_insts {}
 proc add_group {region x y} {
-  global block db spare_mix tie_master group_width site_width row_height row_orient core groups clock_net spare_insts
+  global block db spare_mix tie_master group_width site_width row_height row_orient core groups clock_net spare_insts keepouts
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  set width [expr {$group_width + 4 * $site_width}]
   set height [expr {2 * $row_height}]
-  if {![free_at $x $y [expr {$group_width + 4 * $site_width}] $height]} {
+  if {![free_at $x $y $width $height]} {
     return 0
   }
+  lappend keepouts [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
   set index [expr {[dict exists $groups $region] ? [llength [dict get $groups $region]] : 0}]
   set name spare_${region}_$index
   dict lappend groups $region $name
 
-  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
   set low [odb::dbNet_create $block ${name}_low]
   set cells [list [list tie $tie_master]]
   foreach {kind cell count} $spare_mix {
@@ -118,33 +120,6 @@ proc add_group {region x y} {
   return 1
 }
 
-proc unit_box {prefixes} {
-  global block
-  set xs {}
-  set ys {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach prefix $prefixes {
-      if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
-        lassign [center $inst] x y
-        lappend xs $x
-        lappend ys $y
-        break
-      }
-    }
-  }
-  if {[llength $xs] == 0} {
-    utl::error FLW 951 "no cells under $prefixes"
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set low [expr {[llength $xs] / 20}]
-  set high [expr {[llength $xs] - 1 - $low}]
-  return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
-}
-
 # the grid over the core
 for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y $spare_pitch} {
   for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x $spare_pitch} {
@@ -152,28 +127,37 @@ for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y
   }
 }
 
-# Each update adder gets three groups above and below its result registers,
-# shifted sideways where a macro is in the way, because a change to its
-# saturation needs about six gates.
+# Each update adder gets the three free places nearest to the mean place of
+# its result registers, because a change to its saturation needs about six
+# gates. Those registers often sit between two macros, where a group only
+# fits off the macros' halos.
 set adders {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*/u_update_[iq])/result\[0\]} [string map {\\ ""} [$inst getName]] -> adder]} {
-    lappend adders $adder
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(.*/u_update_[iq])/result\[[0-9]+\]} $name -> adder]} {
+    dict lappend adders $adder [center $inst]
   }
 }
-if {[llength $adders] == 0} {
+if {[dict size $adders] == 0} {
   utl::error FLW 957 "no update adders found"
 }
-foreach adder [lsort $adders] {
-  lassign [unit_box [list $adder/result\[]] x0 y0 x1 y1
-  set x [expr {($x0 + $x1) / 2 - $group_width / 2}]
-  set y [expr {($y0 + $y1) / 2}]
+set reach [expr {round(16.0 * $dbu)}]
+set step_x [expr {10 * $site_width}]
+foreach adder [lsort [dict keys $adders]] {
+  set points [dict get $adders $adder]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set places {}
+  for {set dx -$reach} {$dx <= $reach} {incr dx $step_x} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy $row_height} {
+      lappend places [list [expr {abs($dx) + abs($dy)}] [expr {$x + $dx}] [expr {$y + $dy}]]
+    }
+  }
   set placed 0
-  foreach shift {0 4 -4 8 -8 12 -12 16 -16} {
-    set column [expr {$x + round($shift * $dbu)}]
-    for {set step 0} {$placed < 3 && $step < 40} {incr step} {
-      set offset [expr {($step / 2 + 1) * $row_height * ($step % 2 ? -2 : 2)}]
-      incr placed [add_group lane $column [expr {$y + $offset}]]
+  foreach place [lsort -integer -index 0 $places] {
+    incr placed [add_group lane [lindex $place 1] [lindex $place 2]]
+    if {$placed == 3} {
+      break
     }
   }
   if {$placed < 3} {
@@ -181,9 +165,10 @@ foreach adder [lsort $adders] {
   }
 }
 
-# The control units at the east end get a second group in each bin of the
-# grid east of the lanes where most cells are theirs.
-set lanes_east [lindex [unit_box [list $::env(SPARE_LANE_UNIT)]] 2]
+# The control units get a second group in the bins of the grid where most of
+# their cells lie, one group for every SPARE_EAST_CELLS of their cells, so
+# that their share of spares follows their size.
+set control_cells 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
@@ -194,22 +179,35 @@ foreach inst [$block getInsts] {
   foreach prefix $::env(SPARE_EAST_UNITS) {
     if {[string first $prefix [$inst getName]] == 0} {
       dict incr bin_control $bin
+      incr control_cells
       break
     }
   }
 }
-foreach bin [lsort -dictionary [dict keys $bin_control]] {
-  lassign [split $bin ,] column row
+set wanted [expr {round(double($control_cells) / $::env(SPARE_EAST_CELLS))}]
+set bins {}
+dict for {bin count} $bin_control {
+  if {2 * $count >= [dict get $bin_cells $bin]} {
+    lappend bins [list $bin $count]
+  }
+}
+set placed 0
+foreach entry [lsort -integer -decreasing -index 1 $bins] {
+  if {$placed == $wanted} {
+    break
+  }
+  lassign [split [lindex $entry 0] ,] column row
   set x [expr {[$core xMin] + $column * $spare_pitch + $spare_pitch / 2}]
   set y [expr {[$core yMin] + $row * $spare_pitch + $spare_pitch / 2}]
-  if {$x < $lanes_east || 2 * [dict get $bin_control $bin] < [dict get $bin_cells $bin]} {
-    continue
-  }
   foreach {dx dy} {1 1 -1 -1 1 -1 -1 1} {
     if {[add_group east [expr {$x + $dx * $spare_pitch / 4}] [expr {$y + $dy * $spare_pitch / 4}]]} {
+      incr placed
       break
     }
   }
+}
+if {$placed < $wanted} {
+  utl::error FLW 958 "$placed of $wanted spare groups placed over the control units"
 }
 
 # Supplies are joined before the gates are held, because global_connect

@@ -10,27 +10,24 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # starting utilization, from the synthesized netlist
-set netlist [open $::env(NETLIST)]
-set start_area 0.0
-set instances 0
-foreach line [split [read $netlist] \n] {
-  if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> cell]} {
-    set master [$db findMaster $cell]
-    if {$master ne "NULL"} {
-      set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-      incr instances
-    }
-  }
-}
-close $netlist
+source [file join [file dirname [info script]] netlist_area.tcl]
+set netlist_sizes [lindex [lef_sizes $::env(LEFS)] 0]
+set netlist_totals [netlist_area $::env(NETLIST) plumbline $netlist_sizes]
+set start_area [expr {[dict get $netlist_totals cells] + [dict get $netlist_totals macros]}]
+set instances [expr {[dict get $netlist_totals instances] + [dict get $netlist_totals macro_count]}]
 set target [dict get $settings START_UTILIZATION]
 set utilization [expr {100.0 * $start_area / $core_area}]
 result [expr {abs($utilization - $target) <= 1.0}] utilization \
   [format "%.2f%% of the core at the start (%d instances, %.0f um2), target %s +- 1" \
     $utilization $instances $start_area $target]
 
-# outline
+# outline, as frozen in the flow settings and at 3:2
 foreach {name box} [list die $die core $core] {
+  set setting [dict get $settings [string toupper $name]_AREA]
+  set placed [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}]
+  set offsets [lmap value $setting actual $placed {expr {abs($value - $actual)}}]
+  result [expr {[tcl::mathfunc::max {*}$offsets] < 0.001}] "$name outline" \
+    "([join [lmap value $placed {format %.3f $value}] {, }]) um against [string toupper $name]_AREA $setting"
   set aspect [expr {double([$box dx]) / [$box dy]}]
   result [expr {abs($aspect - 1.5) <= 0.015}] "aspect $name" \
     [format "%.2f x %.2f um, %.4f against 3:2" [um [$box dx]] [um [$box dy]] $aspect]
@@ -87,6 +84,7 @@ foreach inst $macros {
   }
 }
 set channel [dict get $settings BANK_CHANNEL]
+set min_gap 4.0
 foreach bank {0 1} side {north south} {
   set entries [lsort -integer -index 0 [dict get $banks $bank]]
   set insts [lmap entry $entries {lindex $entry 1}]
@@ -120,6 +118,19 @@ foreach bank {0 1} side {north south} {
   }
   result [expr {[llength $problems] == 0}] "bank $bank orientation" \
     "pin edges of each pair face a channel of $channel um [lrange $problems 0 1]"
+
+  # Lane logic and the buses of neighbouring lanes pass between the pairs.
+  # Rows stop 2 um short of each macro, so a gap under 4 um holds no cells.
+  set gaps {}
+  for {set pair 1} {2 * $pair + 1 < [llength $insts]} {incr pair} {
+    set left [lindex $insts [expr {2 * $pair - 1}]]
+    set right [lindex $insts [expr {2 * $pair}]]
+    lappend gaps [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+  }
+  set least [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0}]
+  set most [expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : 0}]
+  result [expr {[llength $gaps] == 3 && $least >= $min_gap && $most - $least < 0.1}] "bank $bank gaps" \
+    [format "gaps between pairs %s um, at least %.1f and equal" [join [lmap gap $gaps {format %.2f $gap}] {, }] $min_gap]
 }
 
 # output buffer and coupling memory at the east end

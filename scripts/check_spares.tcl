@@ -112,19 +112,69 @@ result [expr {[llength $open_inputs] == 0}] "spare inputs" \
 result [expr {[llength $foreign_ties] == 0}] "free spares tied" \
   "[llength $foreign_ties] inputs of free spares off their group's tie cell[expr {[llength $foreign_ties] ? ": [join [lrange $foreign_ties 0 4] {, }]" : ""}]"
 
-# the spare flops stay out of the scan chains and on the clock
-set flops_ok 1
+# The spare flops stay out of the scan chains and hang on the ungated clk
+# tree, so that a metal fix can use one in any unit without a change to the
+# tree. Each clock pin is traced back to its port through the tree's buffers
+# and inverters, and a clock gate or any other cell on the way fails it.
+proc clock_trace {net} {
+  set gates {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [list [[lindex $bterms 0] getName] $gates]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" $gates]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return [list "" [concat $gates [$driver getName]]]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list "" $gates]
+}
+
+set spare_flops 0
+set scanned {}
+set gated {}
 dict for {group members} $groups {
   foreach inst $members {
-    if {[string match DFF* [[$inst getMaster] getName]]} {
-      set clock [[$inst findITerm CLK] getNet]
-      if {$clock eq "NULL" || [$inst findITerm SI] ne "NULL" || ![string match clk* [$clock getName]]} {
-        set flops_ok 0
-      }
+    if {![string match DFF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr spare_flops
+    if {[$inst findITerm SI] ne "NULL"} {
+      lappend scanned [$inst getName]
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    lassign [clock_trace $clock] port gates
+    if {$port ne "clk" || [llength $gates] > 0} {
+      lappend gated "[$inst getName] from [expr {$port eq "" ? "no port" : $port}][expr {[llength $gates] ? " behind [lindex $gates 0]" : ""}]"
     }
   }
 }
-result $flops_ok "spare flops" "plain flops, clocked from the clk tree, outside the scan chains"
+result [expr {$spare_flops == [dict size $groups] && [llength $scanned] == 0}] "spare flops" \
+  "$spare_flops plain flops in [dict size $groups] groups, [llength $scanned] scan flops"
+result [expr {$spare_flops > 0 && [llength $gated] == 0}] "spare flop clocks" \
+  "[expr {$spare_flops - [llength $gated]}] on the ungated clk tree, [llength $gated] elsewhere[expr {[llength $gated] ? ": [join [lrange $gated 0 2] {; }]" : ""}]"
 
 # three lane groups beside each update adder's result registers
 set adders {}

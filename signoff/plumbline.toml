@@ -4,16 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/plumbline.v"
-def = "build/flow/eco_final/6_final.def"
-gds = "build/flow/eco_final/6_final.gds"
-
-# Release 1.2 changes only metal and vias of release 1.1, whose routed DEF
-# the base check has matched to the released placement.
-[frozen]
-start = "build/flow/final/6_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the symmetric saturation of release 1.2 is made on spare cells in metal and vias up to M6, with the cells, pins, outline and clock tree of release 1.1"
+def = "build/flow/final/6_final.def"
+gds = "build/flow/final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -124,3 +116,9 @@ name = "sat16_asymmetric"
 patch = "tests/cases/sat16_asymmetric.patch"
 command = "tb/run.sh saturate"
 says = "expected tdata"
+
+[[fault]]
+name = "arith_client_stuck"
+patch = "tests/cases/arith_client_stuck.patch"
+command = "tb/run.sh reports_sets"
+says = "did not finish within"
