@@ -125,7 +125,7 @@ ci:
 
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault lanes8 lanes8-fault unit-arith unit-pm-step unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
+ci-checks: model-test bench bench-fault lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
 
 routed-scan-shift: final
 	$(MAKE) scan-shift
@@ -164,6 +164,8 @@ unit-arith-fault:
 		python3 tests/unit/arith/run.py --work build/unit_fault/arith_held
 	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/arith_valid_ungated.patch "reaches the scalar unit while client 1" \
 		python3 tests/unit/arith/run.py --work build/unit_fault/arith_ungated
+	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/arith_gate_always_on.patch "clock gate u_arith_unit.u_gate open at idle" \
+		python3 tests/unit/arith/run.py --work build/unit_fault/arith_gate
 
 # flushes of the shared unit with operations in flight, and the sequencer's
 # own test with its memory enables held low through reset

@@ -148,7 +148,7 @@ def main():
                                "+verilator+seed+%d" % args.seed], stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
     text = open(log_name).read().splitlines()
     for line in text:
-        if line.startswith(("ERROR", "core reset", "command presented", "client", "results", "FAIL", "PASS")) or "weight beats" in line:
+        if line.startswith(("ERROR", "core reset", "command presented", "client", "clock gate", "results", "FAIL", "PASS")) or "weight beats" in line:
             print(line)
     passed = done.returncode == 0 and "PASS tb_arith" in text
     if not client:

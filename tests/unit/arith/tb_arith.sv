@@ -198,6 +198,42 @@ module tb_arith;
     endtask
 `endif
 
+`ifdef ARITH_CLIENT
+    // The shared unit's own clock gate opens while a client uses it and
+    // closes once the unit is idle. The bench's idle checks do not name this
+    // gate, so the test checks it after each set has drained.
+    wire arith_gate = dut.u_arith_unit.u_gate.enable;
+    int  gate_open = 0;
+    int  gate_idle_checked = 0;
+    int  gate_idle_open = 0;
+
+    always @(posedge clk) begin
+        if (started && rst !== 1'b1 && arith_gate === 1'b1) begin
+            gate_open++;
+        end
+    end
+
+    // after a drain: a settling time for the last products and the client
+    // release, then every cycle of the stretch with the gate closed
+    task automatic check_gate_idle(input int settle, input int cycles);
+        int open_cycles;
+        open_cycles = 0;
+        repeat (settle) @(posedge clk);
+        repeat (cycles) begin
+            @(posedge clk);
+            gate_idle_checked++;
+            if (arith_gate !== 1'b0) begin
+                open_cycles++;
+            end
+        end
+        gate_idle_open += open_cycles;
+        if (open_cycles != 0) begin
+            fail($sformatf("clock gate u_arith_unit.u_gate open at idle in %0d of %0d cycles, %s", open_cycles,
+                           cycles, doing));
+        end
+    endtask
+`endif
+
     // each kind of change keeps one latency
     task automatic report_changes;
         for (int kind = 0; kind < 6; kind++) begin
@@ -469,6 +505,9 @@ module tb_arith;
                 apb_write(12'(addr), word[31:0]);
             end else if (kind == "D") begin
                 drain();
+`ifdef ARITH_CLIENT
+                check_gate_idle(20, 60);
+`endif
             end else if (kind == "X") begin
                 count = $fscanf(file, " %s %d\n", phase, delay);
                 reset_in(phase, delay);
@@ -483,7 +522,11 @@ module tb_arith;
         $fclose(file);
 
         drain();
+`ifdef ARITH_CLIENT
+        check_gate_idle(20, 280);
+`else
         repeat (300) @(posedge clk);
+`endif
         if (late_commands == 0) begin
             fail("no command waited through the end of scaling");
         end
@@ -495,6 +538,14 @@ module tb_arith;
                  sets_seen, handshakes, resets, cycle, errors);
 `ifdef ARITH_CLIENT
         $display("client select checked in every cycle after the first reset");
+        $display("clock gate u_arith_unit.u_gate: open in %0d cycles, closed in %0d of %0d idle cycles checked",
+                 gate_open, gate_idle_checked - gate_idle_open, gate_idle_checked);
+        if (gate_open == 0) begin
+            fail("clock gate u_arith_unit.u_gate never opened");
+        end
+        if (gate_idle_checked == 0) begin
+            fail("clock gate u_arith_unit.u_gate: no idle cycle checked");
+        end
 `ifndef ARITH_VALIDS
         $display("results by client not checked: u_arith_unit has no valid output for each client");
 `endif
