@@ -10,7 +10,13 @@ memory read path, the outline, the pin counts per edge, the idle ratio
 estimate of 5 to 9%, the SLVT share and the cell count against the sign-off
 capacity. The static IR drop could not be judged from the plan.
 
-A second review of the plan added the cases S1 to S4. Each finding below
+A second review of the plan added the cases S1 to S4. The plan for spare
+cells and the metal-only change after release 1.0 was reviewed in the same
+way (E1 to E5), and so was the plan for release 2.0, which shares one
+arithmetic unit between the control units on a smaller outline (F1 to F5).
+That review confirmed that the three control units never use their
+arithmetic in the same cycle, and recomputed the weight set figures and the
+fit of the macro rows in the smaller outline. Each finding below
 gives the failing case, the fix now in the specification and the test or run
 that covers it. Bench runs are named by their ``+test`` argument, and model
 tests by their name in ``model/test_model.py``.
@@ -220,3 +226,56 @@ against the requirements and the design of release 1.0.
        ``symmetric_saturation``; bench ``saturate`` and ``balance``;
        coverage and mutants on commit 531af70 (control mutants 14 of 20,
        at the bar, with survivor 109 on this rule)
+   * - F1
+     - high
+     - With each spare flop on the gated clock of its unit, a later fix that
+       needs a flop in the core control (ungated ``clk``) or in the output
+       stream, where the nearest spare hangs on the sequencer's gate, gets a
+       flop clocked in the wrong cycles or never, and moving its clock pin
+       changes the frozen clock tree.
+     - Spare flops stay on the ungated ``clk`` tree. A free-running flop with
+       a spare multiplexer stands in for a gated register, and the idle cost
+       is stated.
+     - ``make check-floorplan`` (every spare flop's clock pin traced to
+       ``clk`` through buffers only, seen to fail on
+       ``tests/cases/spare_flop_gated.tcl``), idle power of the release 2.0
+       run (runs/release-2.0.rst)
+   * - F2
+     - high
+     - Sharing the reciprocals and the once-per-group products saves about
+       10,000 cells, not the 23,400 that a target of 24,000 for the control
+       units needs, since the full-rate parts and about 7,700 register bits
+       stay.
+     - An area table by part from the release 1.2 netlist first, a target
+       of at most 35,000 cells, and a reason for each part that stays.
+     - ``make area-parts`` and the table in :doc:`plan` ("Area of the
+       control units in release 1.2"), synthesis counts by unit of the 2.0
+       RTL in :doc:`plan` ("Size"): 33,082 cells
+   * - F3
+     - high
+     - The only bench build defines the clock gate checks, which cover 4
+       lanes, so nothing checks the binding 8-lane weight set figure.
+     - A second build of the unchanged bench without the clock gate checks,
+       on a copy of the RTL with LANES = 8, and a check of its figure
+       against 19,700. The worst case with restarts comes from the budget
+       table and the sequencer's test at 8 lanes.
+     - ``make lanes8`` (seen to fail on a bound below the measured figure,
+       ``make lanes8-fault``), ``make unit-pm-step`` at 4 and 8 lanes
+   * - F4
+     - medium
+     - Rewritten control units draw new mutants, and the mutant check runs
+       only the bench, which is locked for this release.
+     - The bench is not edited. A miss of the control bar stays listed with
+       its survivors and the bench operations that would catch them, and
+       the units' own tests are extended.
+     - mutant check of the release 2.0 run, client select test
+       ``make unit-arith``, sign-off fault ``arith_client_stuck``
+   * - F5
+     - medium
+     - At 24,000 cells for the control units the sizing rule would pick 8
+       lanes over 4.
+     - With the corrected target the rule still gives 4 lanes, and the Size
+       section states the count against both figures of the requirements.
+     - :doc:`plan` ("Size"): 70,928 cells at 4 lanes and 94,344 at 8 from
+       the 2.0 RTL, about 79,300 and 105,500 placed
+

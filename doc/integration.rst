@@ -54,45 +54,88 @@ since the numbers hold only with the routed tree.
 The budgets are resolved in OpenSTA on the views' netlist and SPEF, set up
 as the session in which ``make views-check`` reads the project's
 constraints, because the layout tool cannot find the same register. On the
-same netlist, SPEF and Liberty its clock arrivals at the registers are up
-to 0.12 ps earlier than OpenSTA's, while 214 registers lie within 0.05 ps
-of the mean and their early arrivals span 2.2 ps. Budgets resolved in the
-layout tool missed the project's by up to 0.85 ps (run 11, commit 0f0e311).
-Note that sign-off times the layout with its own extraction and leaves the
-SRAM macros out of the mean. Its mean arrival of ``clk`` at SS is 281.69 ps,
-against 277.99 ps with the views' SPEF (run 11, commit 0f0e311), so the
-hand-off budgets belong with the views' SPEF.
+layout of release 1.0 (run 11, commit 0f0e311), with the same netlist, SPEF
+and Liberty, the layout tool's clock arrivals at the registers were up to
+0.12 ps earlier than OpenSTA's, while 214 registers lay within 0.05 ps of
+the mean and their early arrivals spanned 2.2 ps, and budgets resolved in
+the layout tool missed the project's by up to 0.85 ps. Note that sign-off
+times the layout with its own extraction and leaves the SRAM macros out of
+the mean. On the same layout its mean arrival of ``clk`` at SS was
+281.69 ps, against 277.99 ps with the views' SPEF, so the hand-off budgets
+belong with the views' SPEF.
 
 ``make views-check`` reads every view back. Each hand-off constraint file is
 read in OpenSTA with the views' netlist and SPEF and the kit's Liberty, beside
 the project's own constraints on the same files, and the two must agree to
 0.5 ps in the worst setup and hold slack and in the worst slack through every
 port. A constraint file that sources another file fails the check. The
-results of run 11 (commit 0f0e311) are:
+results of the sign-off build of release 2.0 (``make signoff`` on commit
+2687d35) are:
 
-=====  ======  ===================  ===================  ===============
-Mode   Corner  Setup, ps            Hold, ps             Largest port
-               project / hand-off   project / hand-off   gap, ps
-=====  ======  ===================  ===================  ===============
-func   SS      12.79 / 12.79        22.65 / 22.65        0.001
-func   FF      169.35 / 169.35      9.44 / 9.44          0.001
-shift  SS      122.87 / 122.87      22.65 / 22.65        0.001
-shift  FF      424.71 / 424.71      9.44 / 9.44          0.001
-=====  ======  ===================  ===================  ===============
+=====  ======  ===================  ===================  ===========  ============
+Mode   Corner  Setup, ps            Hold, ps             Port slacks  Largest port
+               project / hand-off   project / hand-off   compared     gap, ps
+=====  ======  ===================  ===================  ===========  ============
+func   SS      19.078 / 19.078      28.737 / 28.737      856          0.001
+func   FF      176.222 / 176.222    9.959 / 9.958        856          0.001
+shift  SS      161.377 / 161.377    28.737 / 28.737      922          0.001
+shift  FF      445.937 / 445.937    9.959 / 9.958        922          0.001
+=====  ======  ===================  ===================  ===========  ============
 
 Each model is compared with flat timing of the routed netlist and its
 parasitics under the same constraints, at every port and for setup and hold.
 A model may be at most 2 ps more optimistic and 20 ps more pessimistic than
-flat timing. The results of run 11 (commit 0f0e311) are:
+flat timing. The results of the same build are:
 
 =====  ======  ========  ===============  ===============
 Mode   Corner  Checks    Optimistic, ps   Pessimistic, ps
 =====  ======  ========  ===============  ===============
-func   SS      806       0.25             16.97
-func   FF      806       0.10             9.27
-shift  SS      874       1.22             16.97
-shift  FF      874       0.64             9.27
+func   SS      806       0.27             16.18
+func   FF      806       0.18             8.14
+shift  SS      874       0.73             16.18
+shift  FF      874       0.40             8.14
 =====  ======  ========  ===============  ===============
+
+Changes from release 1.2 to 2.0
+-------------------------------
+
+Release 2.0 is a new layout of the 2.0 RTL on every layer, on a smaller
+outline. The function, ports, clocks and modes are those of release 1.2.
+Every view differs from 1.2's, compared on the views of the layout of
+commit 2687d35 and those of the ECO layout of release 1.2.
+
+============================  ==============================================
+View                          From 1.2 to 2.0
+============================  ==============================================
+``plumbline.gds``             new on every layer: cells, macros, fill,
+                              wiring, power grid and pins placed again
+``plumbline.v``               netlist of the new synthesis and layout
+``plumbline_*.spef``          extracted again from the new routing
+``plumbline_*.lib``           written again from the new netlist and SPEF
+``plumbline_*.sdc``           port delays resolved again for the new clock
+                              tree, from new reference registers
+``plumbline.lef``             ``SIZE 238.741 BY 159.161`` in place of
+                              ``SIZE 246.964 BY 164.643``, new pin
+                              positions and new supply straps, M1 to M7
+                              blocked over the outline as before
+============================  ==============================================
+
+The signal pins keep their names, edges, layers and order. This was checked
+in two ways. Grouped by bus along each edge, the pins of the 2.0 LEF give
+exactly the 30 rows of the pin table of release 1.2 (edge, bus and bit
+range, direction, layer and count), and the bits of every bus rise along
+its edge as in 1.2. ``scripts/views/pin_order.py`` compares the 461 signal
+pins of the 1.2 and 2.0 LEFs one by one in their order along each edge
+(202 west, 123 south, 136 east, none north) and finds them equal.
+
+Only the positions along the edges change. The south pins from ``rst_n``
+to ``apb_pslverr`` keep their positions (5.004 to 51.468 um), and
+``wgt_tdata[0]`` stays at 45.084 um on the east edge. The other pins move
+with the smaller outline. The west pins now end at 154.140 um (159.660 um
+in 1.2), the east pins at 113.964 um (119.340 um in 1.2), and ``clk`` is
+at 119.388 um (122.460 um in 1.2). A top built with the 1.2 LEF needs the
+2.0 LEF for its floorplan and pin access, but no change to the order of its
+connections.
 
 Changes from release 1.1 to 1.2
 -------------------------------
@@ -146,9 +189,9 @@ Use at the top
   10 ns, the top must still apply the bound from its own reset sources to
   both pins, as below for a top whose ports drive them. ``make views-check``
   applies exactly these lines at a top that wires the block through, and
-  the model then gives the block's own slack: 559.77 ps on ``rst_n`` against
-  559.76 ps flat, and 651.26 ps on ``apb_rst_n`` against 651.27 ps, at SS
-  of run 11 (commit 0f0e311).
+  the model then gives the block's own slack: 553.32 ps on ``rst_n`` against
+  553.31 ps flat, and 648.03 ps on ``apb_rst_n`` against 648.03 ps, at SS
+  in the sign-off build of release 2.0 (commit 2687d35).
 
   .. code-block:: tcl
 
@@ -173,30 +216,30 @@ Outline and pins
 ==================  ==========================================
 Item                Value
 ==================  ==========================================
-die                 246.964 x 164.643 um
-core                243.702 x 162.270 um, 62% starting utilization
+die                 238.741 x 159.161 um
+core                235.494 x 156.870 um, 62% starting utilization
 signal pins         M4 on the west and east edges, M5 on the south edge
 signal routing      M2 to M7
 power               M8 and M9 straps as the block's power pins
 ==================  ==========================================
 
-The signal pins of run 11 (commit 0f0e311, the same as run 10) are listed
-below, as ``scripts/power/pin_table.py`` prints them from the routed DEF. A
-position is the pin's centre along its edge, counted from the south-west
-corner of the die. The north edge has no pins. ``clk`` enters through a gap
-in covariance bank 1, near the middle of the south edge.
+The signal pins of the layout of commit 2687d35 (``make final``) are
+listed below, as ``scripts/power/pin_table.py`` prints them from the routed
+DEF. A position is the pin's centre along its edge, counted from the
+south-west corner of the die. The north edge has no pins. ``clk`` enters
+through a gap in covariance bank 1, near the middle of the south edge.
 
 =====  =====================  =========  =====  =====  ==================
 Edge   Pins                   Direction  Layer  Count  Along the edge, um
 =====  =====================  =========  =====  =====  ==================
-west   ``sched_data[63:0]``   input      M4     64     5.004 to 53.484
-west   ``sched_ready``        output     M4     1      54.252
-west   ``sched_valid``        input      M4     1      55.020
-west   ``chan_tdata[127:0]``  input      M4     128    55.788 to 153.468
-west   ``chan_tdest[4:0]``    input      M4     5      154.236 to 157.356
-west   ``chan_tlast``         input      M4     1      158.124
-west   ``chan_tready``        output     M4     1      158.892
-west   ``chan_tvalid``        input      M4     1      159.660
+west   ``sched_data[63:0]``   input      M4     64     5.004 to 51.756
+west   ``sched_ready``        output     M4     1      52.476
+west   ``sched_valid``        input      M4     1      53.244
+west   ``chan_tdata[127:0]``  input      M4     128    53.964 to 148.236
+west   ``chan_tdest[4:0]``    input      M4     5      148.956 to 151.932
+west   ``chan_tlast``         input      M4     1      152.700
+west   ``chan_tready``        output     M4     1      153.420
+west   ``chan_tvalid``        input      M4     1      154.140
 south  ``rst_n``              input      M5     1      5.004
 south  ``apb_rst_n``          input      M5     1      5.388
 south  ``apb_clk``            input      M5     1      5.772
@@ -213,26 +256,27 @@ south  ``apb_pstrb[3:0]``     input      M5     4      37.260 to 38.412
 south  ``apb_prdata[31:0]``   output     M5     32     38.796 to 50.700
 south  ``apb_pready``         output     M5     1      51.084
 south  ``apb_pslverr``        output     M5     1      51.468
-south  ``clk``                input      M5     1      122.460
-east   ``wgt_tdata[127:0]``   output     M4     128    45.084 to 114.924
-east   ``wgt_tdest[4:0]``     output     M4     5      115.452 to 117.660
-east   ``wgt_tlast``          output     M4     1      118.236
-east   ``wgt_tready``         input      M4     1      118.764
-east   ``wgt_tvalid``         output     M4     1      119.340
+south  ``clk``                input      M5     1      119.388
+east   ``wgt_tdata[127:0]``   output     M4     128    45.084 to 109.884
+east   ``wgt_tdest[4:0]``     output     M4     5      110.364 to 112.428
+east   ``wgt_tlast``          output     M4     1      112.908
+east   ``wgt_tready``         input      M4     1      113.436
+east   ``wgt_tvalid``         output     M4     1      113.964
 =====  =====================  =========  =====  =====  ==================
 
 The supply pins are the full-length straps of the two upper grid layers.
 VDD and VSS alternate on each layer, 3.6 um apart at their centres, and the
 top's grid must connect to the M9 straps, which are the supply points of the
-drop analysis (see Static IR drop).
+drop analysis (see Static IR drop). The straps below are those of the same
+DEF.
 
 =======  =====  ==========  =====  ========  ========  =================  ==================
 Net      Layer  Straps      Count  Width um  Pitch um  Centres um         Extent um
 =======  =====  ==========  =====  ========  ========  =================  ==================
-``VDD``  M8     horizontal  8      1.600     21.600    8.680 to 159.880   x 1.620 to 245.322
-``VDD``  M9     vertical    11     1.600     21.600    11.220 to 227.220  y 1.071 to 163.359
-``VSS``  M8     horizontal  8      1.600     21.600    5.080 to 156.280   x 1.620 to 246.020
-``VSS``  M9     vertical    12     1.600     21.600    7.620 to 245.220   y 1.071 to 163.359
+``VDD``  M8     horizontal  7      1.600     21.600    8.680 to 138.280   x 1.620 to 237.114
+``VDD``  M9     vertical    11     1.600     21.600    11.220 to 227.220  y 1.071 to 157.959
+``VSS``  M8     horizontal  8      1.600     21.600    5.080 to 156.280   x 1.620 to 237.114
+``VSS``  M9     vertical    11     1.600     21.600    7.620 to 223.620   y 1.071 to 157.959
 =======  =====  ==========  =====  ========  ========  =================  ==================
 
 Clocks and modes
@@ -260,21 +304,21 @@ In mode ``shift`` the tester must:
 * drive ``scan_en`` against ``clk`` within the 4.0 ns budget below,
 * hold ``rst_n`` and ``apb_rst_n`` high while shifting, as the shift
   simulation does,
-* shift at least 1,159 cycles to load or unload the longest chain, and
+* shift at least 1,061 cycles to load or unload the longest chain, and
   expect each chain to invert its data end to end when its length is odd,
   because the scan flops have only an inverting output.
 
-The chain lengths below are traced from the routed netlist of run 11
-(commit 0f0e311) by the scan shift check, which shifted through every chain
-without a mismatch. The 17,449 scan flops are every register except the six
-flops of the two reset synchronizers.
+The chain lengths below are traced from the routed netlist of release 2.0
+(commit 2687d35, ``make signoff``) by the scan shift check, which shifted
+through every chain without a mismatch. The 15,973 scan flops are every
+register except the six flops of the two reset synchronizers.
 
 ===========  ===========  =====  =============  ==========================
 Chains       Clock        Flops  End to end     Ports
 ===========  ===========  =====  =============  ==========================
-0 to 8       ``clk``      1159   inverted       ``scan_in[n]`` to
+0 to 2       ``clk``      1061   inverted       ``scan_in[n]`` to
                                                 ``scan_out[n]``
-9 to 14      ``clk``      1158   not inverted   ``scan_in[n]`` to
+3 to 14      ``clk``      1060   not inverted   ``scan_in[n]`` to
                                                 ``scan_out[n]``
 15           ``apb_clk``  70     not inverted   ``scan_in[15]`` to
                                                 ``scan_out[15]``

@@ -285,9 +285,12 @@ The datapath is a pipeline of units that share the MAC array in turn.
      - start vector, rescale, restart, void groups, norm register file,
        quadratic-form unit, coupling memory writes
    * - Scalar unit (``scalar_unit``)
-     - power balancing with the reciprocal unit
+     - coupling memory, power balancing
    * - Output unit (``out_unit``)
-     - reciprocal square root, in-place scaling, output buffer, weight stream
+     - in-place scaling, output buffer, weight stream
+   * - Shared arithmetic unit (``arith_unit``)
+     - wide multiplier, reciprocal and reciprocal square root, used by the
+       sequencer, the scalar unit and the output unit in turn
    * - Register file and APB bridge (``regfile``, ``apb_bridge``)
      - configuration, status, counters; the only clock crossing
 
@@ -333,6 +336,194 @@ block. Finished rows stream to the sequencer, which rescales them into its
 vector register as they arrive, so no separate row result file is needed.
 The true sums stay within 2^35, so the saturation never acts in a dot pass.
 
+Shared arithmetic unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer, the scalar unit and the output unit never compute at the
+same time: the sequencer forms gains only in phase 1, the scalar unit runs
+only in phase 2 and the output unit scales only in phase 3, and a command
+is accepted only after the previous set is scaled. Their wide products,
+reciprocals and reciprocal square roots are therefore formed on one unit,
+``arith_unit`` (instance ``u_arith_unit``), which serves one client at a
+time. It holds one multiplier of a signed 58-bit operand by an unsigned
+17-bit operand (radix-4 Booth partial products, a counter tree, a
+carry-propagate adder) followed by a floor shift, and one table-plus-Newton
+datapath that forms recip() and rsqrt() as defined above, with its Newton
+products on the same multiplier. The seeds come from the tables RT and ST
+(``recip_table``, ``rsqrt_table``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1
+     - core clock, synchronized core reset, scan enable of the clock gate
+   * - ``cmd_start``
+     - in
+     - 1
+     - start pulse of an accepted command
+   * - ``gain_phase``, ``pm_done``, ``bal_done``, ``scale_finish``
+     - in
+     - 1
+     - phase events: the sequencer's ``gain_phase`` level, the end of the
+       power method, of balancing and of scaling (one-cycle pulses)
+   * - ``C_request``
+     - in
+     - 1
+     - request of client C (``seq``, ``scalar``, ``out``)
+   * - ``C_function``
+     - in
+     - 2
+     - 0 product, 1 reciprocal, 2 reciprocal square root
+   * - ``C_a``, ``C_b``, ``C_shift``
+     - in
+     - 58, 17, 6
+     - operands a (signed) and b (unsigned), and the shift of a product;
+       a reciprocal or reciprocal square root takes x = ``C_a[55:0]``
+   * - ``C_tag``
+     - in
+     - 7
+     - returned with the product
+   * - ``C_product_valid``, ``C_newton_valid``
+     - out
+     - 1
+     - result pulses, to the selected client only
+   * - ``product``, ``product_over``, ``product_tag``
+     - out
+     - 58, 1, 7
+     - bits 57:0 of the shifted product, set when any of its bits 74:58 is
+       set, and the request's tag
+   * - ``newton_mantissa``, ``newton_exponent``
+     - out
+     - 17, 6
+     - r and L of recip(x), or y and u of rsqrt(x)
+
+The register ``client`` (2 bits) selects the client: 0 none
+(``CLIENT_NONE``), 1 sequencer (``CLIENT_SEQUENCER``), 2 scalar unit
+(``CLIENT_SCALAR``), 3 output unit (``CLIENT_OUTPUT``). It changes in the
+cycle after one of these events is seen, the first listed winning:
+
+=========================================================  =================
+Event in cycle t                                           Client from t + 1
+=========================================================  =================
+``rst`` or ``cmd_start`` high                              none
+``gain_phase`` high, and low in cycle t - 1 (it rises)     sequencer
+``pm_done``                                                scalar unit
+``bal_done``                                               output unit
+``scale_finish`` (the output unit's ``scale_done``)        none
+=========================================================  =================
+
+Each of these events also drops every operation in flight, and a dropped
+operation returns no result. A reset or a new command in any phase
+therefore leaves the unit idle with no client selected. The clients have
+nothing in flight when their phase ends, because each waits for its last
+result. The unit takes a request in the cycle its client's ``C_request``
+is high, only from the selected client, and ignores the requests of the
+others. The result pulses ``C_product_valid`` and ``C_newton_valid`` go to
+the selected client only, while the data outputs are shared. ``client``
+and the valid bits of the pipeline are reset by ``rst``.
+
+==========  =======================================================  =======
+Function    Result                                                   Latency
+==========  =======================================================  =======
+product     p = floor(a x b / 2^shift), exact, shift 0 to 63         4
+recip       (r, L) = recip(x), x < 2^56                              11
+rsqrt       (y, u) = rsqrt(x), x < 2^56                              15
+==========  =======================================================  =======
+
+A result is valid for one cycle, latency cycles after its request, and the
+results of one kind come back in request order. A reciprocal uses the
+multiplier twice, for m x r0 and then (2^31 - m r0) x r0 >> 31. A
+reciprocal square root uses it three times, for y0 x y0 >> 16, m x s >> 14
+and (196608 - z) x y0 >> 17. The multiplier takes one operation a cycle: a
+product enters it in the cycle after its request, a reciprocal 3 and 7
+cycles after, and a reciprocal square root 3, 7 and 11 cycles after. A
+later Newton pass goes first, then a first pass, then a product, and the
+operation that loses is lost without a result. The unit does not check for
+this, so the clients keep these rules:
+
+* No two reciprocal or reciprocal square root requests are 4 cycles apart,
+  and none comes 8 cycles after a reciprocal square root request.
+* No product request comes 2 or 6 cycles after a reciprocal or reciprocal
+  square root request, or 10 cycles after a reciprocal square root request.
+
+The unit has its own clock gate, ``u_arith_unit.u_gate``, enabled by
+``rst``, ``gain_phase``, ``pm_done``, ``bal_done``, a selected client or an
+operation in flight. It is low at idle, because scaling has ended before
+the first idle cycle and that leaves no client selected.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer (``pm_seq``) runs the power method of each position, writes
+v_g and n_g, and then forms the coupling gains column by column. The
+register ``gain_phase`` is set when the gains begin and cleared with
+``pm_done``, and the shared unit serves the sequencer only in that time. Each
+column j that is not void starts with one reciprocal request for recip(n_j),
+from a registered copy of n_j, in the cycle after the column starts. The
+result is ready long before the first quadratic form of the column, because
+the vector is read back first. Each finished quadratic form q is then one
+product request with a = max(q, 0), b = r_j and shift L_j + 4 + X - x_i,
+and G_ij = satu of the product to 32 bits, using ``product_over``. A gain
+takes 4 cycles and quadratic forms come at least 32 cycles apart (at
+8 lanes), so at most one gain is in flight, and the last one is back before
+``pm_done``. The first gain of a column is asked for more than 11 cycles
+after the column's reciprocal, so the sequencer keeps the spacing rules.
+
+Scalar unit
+~~~~~~~~~~~
+
+The scalar unit (``scalar_unit``) holds the coupling memory, the powers,
+the own reciprocals (r_i, L_i) and the T file, and forms the interference
+sums A_i with its own gain x power product, one coupling gain a cycle. All
+its other products and its reciprocals are requests to the shared unit from
+one request register, and a product's tag carries its kind (bits 6:5), its
+position (bits 4:1) and whether it is the last of its kind (bit 0).
+
+=====  =====  ============================================  ===========
+Kind   Code   Request                                       Result to
+=====  =====  ============================================  ===========
+T      0      a = A_i, b = r_i, shift L_i                   T file
+f      1      a = T_i, b = r_S, shift L_S                   T file
+c      2      a = f_i, b = P, shift 0                       p_i
+start  3      a = INV[na], b = P, shift 16                  every p_i
+=====  =====  ============================================  ===========
+
+In phase ``DIAG`` the own gains G_ii are read every third cycle, each with
+a reciprocal request, to keep the spacing rules. After the last own
+reciprocal the start power is asked for, and its result sets the powers and
+starts the first iteration (phase ``RUN``). In each iteration a T request
+follows each row, saturated to 48 bits on return, and the last one starts
+the reciprocal of S. Its result starts the f requests, one a cycle, and
+the f values, limited to 65536, take the place of the T values. The c
+requests follow, one a cycle, once the f requests are done and f_0 is back.
+Each c result updates its p_i. The next iteration's reads start 3 cycles
+after c_0 is asked for, so that p_j is read in the cycle after it is
+updated. The product requests of one iteration come one after another, and
+the reciprocals come alone, so no request breaks the spacing rules.
+
+Output unit
+~~~~~~~~~~~
+
+The output unit (``out_unit``) scales a set in frames of 32 cycles: a
+prologue frame, then one frame for each position. The coefficient of a
+position is formed on the shared unit in the frame before its words: a
+product request x = p_i x n_i in slot 1, a reciprocal square root request
+of x in slot 6, and a product request c = p_i x y in slot 22, so that c and
+u are ready by slot 27. The position's words take them at the start of its
+own frame. A word is read every fourth slot, its four values (I and Q of
+two elements) are multiplied by c one a cycle on one 16 x 32 multiplier and
+rounded, and the word is written 9 cycles after its read, in a slot that no
+read takes. The last write leaves in slot 5 of the frame after the last
+position, and ``scale_done`` is high in slot 6. Scaling a set of n
+positions therefore takes (n + 1) x 32 + 7 cycles from ``bal_done``, and the
+stream uses the 16 slots of each frame that scaling leaves free.
+
 Pipeline of a power step at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -361,12 +552,21 @@ Phase                      Count                                 Cycles
 =========================  ====================================  ======
 power method               16 x (8 + 1) x 48                     6,912
 coupling gains             256 x (32 + 2) + 16 x 8               8,832
-power balancing            8 x (256 + 30)                        2,288
-output scaling and stream  16 x 24 + 128                         512
-total                                                            18,544
+power balancing            37 + 8 x (256 + 51)                   2,493
+output scaling and stream  16 x 24 + 128 + 17 x 16               784
+total                                                            19,021
 =========================  ====================================  ======
 
-At 8 lanes the bound would be 20,000 cycles. NPM_MAX = 9 would give 19,312
+The shared arithmetic unit lengthens the last two phases, which do not
+depend on the lanes. In power balancing the own gains are read every third
+cycle and the start power is a product on the shared unit (37 cycles), and
+in each iteration the f and c products pass the one multiplier in turn and
+the reciprocal of S takes 11 cycles instead of 9 (21 cycles). Output
+scaling forms one product a cycle, so each of its 17 frames is 32 cycles
+instead of 16. The gains take their products on the shared unit within the
+32 cycles between quadratic forms, so that phase is unchanged.
+
+At 8 lanes the bound would be 20,000 cycles. NPM_MAX = 9 would give 19,789
 cycles with no margin for the command's own latencies, so both maxima are 8.
 The built 4 lanes are bounded by 36,000 cycles. A row takes 4 cycles and a
 power step 75, and the worst-case set stays within that bound:
@@ -376,37 +576,108 @@ Phase, 4 lanes             Count                                 Cycles
 =========================  ====================================  ======
 power method               16 x (8 + 1) x 75                     10,800
 coupling gains             256 x (64 + 2) + 16 x 8               17,024
-power balancing            8 x (256 + 30)                        2,288
-output scaling and stream  16 x 24 + 128                         512
-total                                                            30,624
+power balancing            37 + 8 x (256 + 51)                   2,493
+output scaling and stream  16 x 24 + 128 + 17 x 16               784
+total                                                            31,101
 =========================  ====================================  ======
 
 Size
 ----
 
-The first synthesis of the full RTL, at the SS corner with registers kept,
-gave these counts. LANES is set to the accepted value that comes nearest
-85,000 placed instances, which is 4.
+Release 2.0 shares one arithmetic unit between the sequencer, the scalar
+unit and the output unit, and forms the output products one a cycle. Its
+first synthesis (commit 0074478, SS corner, registers kept) gave these
+counts. The 8-lane figures come from the same RTL synthesized with LANES = 8.
 
 ============================================  ===========  ===========
 Unit                                          8 lanes      4 lanes
 ============================================  ===========  ===========
-MAC lanes                                     51,700       about 27,000
-update adders                                 18,700       about 9,400
-lane-sum tree and accumulators                3,600        about 2,600
-sequencer with its reciprocal unit            16,600       16,600
-scalar unit with its reciprocal unit          18,200       18,200
-output unit with its reciprocal square root   12,600       12,600
-ingest, register file, bridge, control        3,900        3,900
-total                                         108,019      83,478
+MAC lanes                                     33,068       20,650
+update adders                                 18,966       9,575
+lane-sum tree and accumulators                4,373        3,113
+sequencer                                     13,476       13,017
+scalar unit                                   9,553        9,475
+output unit                                   5,590        5,799
+shared arithmetic unit                        4,779        4,791
+ingest, register file, bridge, control        4,539        4,508
+total                                         94,344       70,928
 ============================================  ===========  ===========
 
-The control units are about three times the first estimate (15,000 cells),
-mainly because of the wide multipliers of the quadratic forms, the power
-balancing and the output scaling, and the parallel rescale of the 32 vector
-components. The cost of 4 lanes is the weight set's length (about 29,400
-cycles in the sustained workload against 36,000 at 4 lanes), which still
-fits the 40 us frame slot at 1.35 GHz (54,000 cycles).
+The three control units with the shared unit come to 33,082 cells at 4
+lanes, against 45,062 for the same units in release 1.2 and a target of
+35,000. LANES is set to the accepted value that comes nearest 85,000 placed
+instances. Release 1.2 placed 1.118 cells for each synthesized cell (taps,
+spares, the clock tree and repair), which gives about 79,300 placed
+instances at 4 lanes and about 105,500 at 8, so LANES stays 4. The
+requirements put 4 lanes about a third below the 8-lane estimate of 85,000;
+release 2.0 at 4 lanes is 25% below its own 8-lane synthesis and 7% below
+85,000 placed. The cost of 4 lanes is the weight set's length (29,880 cycles
+in the sustained workload against 36,000), which still fits the 40 us frame
+slot at 1.35 GHz (54,000 cycles).
+
+The first synthesis of release 1.0 gave 108,019 cells at 8 lanes and 83,478
+at 4. Its control units were about three times the first estimate of 15,000
+cells, mainly because of the wide multipliers of the quadratic forms, the
+power balancing and the output scaling, the three reciprocal units and the
+parallel rescale of the 32 vector components.
+
+Area of the control units in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table splits the control units of the release 1.2 netlist (commit
+e9c07d3, LANES = 4) by part. ``make area-parts`` assigns each register to a
+part by its name and each logic cell to the part whose registers it feeds.
+Logic that feeds registers of several parts is listed as shared, and logic
+that feeds only the unit's outputs (the operand select of the sequencer, for
+example) is listed under outputs. The cost is what the set of the weight set
+budget above would gain in cycles if the part were shared on one multiplier
+or made half as fast.
+
+============================================  ======  ========  ==============  ==============
+Part                                          Cells   um2       Cost, 4 lanes   Cost, 8 lanes
+============================================  ======  ========  ==============  ==============
+sequencer: quadratic form (16 x 37, 58-bit)   2,259   324.3     0               8,192
+sequencer: gain product and shift (serial)    1,063   153.5     0               0
+sequencer: rescale and vector (32 x 16 bits)  4,679   662.1     144 a cycle     144 a cycle
+sequencer: norm registers (16 x 36)           1,719   262.3     0               0
+sequencer: set registers and ports            1,480   250.8     none            none
+sequencer: operand select, shared, control    2,491   276.4     none            none
+sequencer reciprocal: normalize and table     610     93.9      0               0
+sequencer reciprocal: Newton products (2)     1,853   253.3     0               0
+sequencer reciprocal: pipeline, other         268     34.7      0               0
+scalar: gain x power (32 x 16)                1,615   217.4     2,048           2,048
+scalar: T and f products (56 x 17, shift)     4,302   592.4     128             128
+scalar: f x P and INV x P (17 x 16)           887     117.4     128             128
+scalar: T registers and their sum (16 x 48)   2,922   425.4     none            none
+scalar: power registers (16 x 16)             1,069   150.8     none            none
+scalar: own reciprocals (16 x 22)             1,152   171.5     none            none
+scalar: accumulator, ports, tags, control     1,874   249.7     none            none
+scalar reciprocal                             2,731   382.0     0               0
+output: element products (2 of 16 x 32)       3,090   434.6     256             256
+output: rounding (2)                          792     104.1     0 with them     0 with them
+output: coefficient products (16 x 36)        2,180   306.4     0               0
+output: stream stage, header and timer        2,033   300.1     none            none
+output: tags, control, shared                 676     80.7      none            none
+output reciprocal square root                 3,133   439.0     0               0
+total                                         44,878  6,283.0
+============================================  ======  ========  ==============  ==============
+
+The multipliers of the gains, the power balancing and the coefficients are
+each used a few times per group and never in the same phase, so they move
+onto one shared multiplier, and the three reciprocal units become one
+table-plus-Newton datapath. The element products go to one a cycle, which
+costs 16 cycles per group. The rest stays for these reasons:
+
+* The quadratic form is busy on every cycle at 8 lanes, where a row arrives
+  every two cycles and takes the multiplier twice (I, then Q).
+* The rescale shifts the 16 elements in the cycle that the last row arrives.
+  Each further cycle adds to each of the 144 power steps of the set, and the
+  power step has 6 cycles to spare at 8 lanes.
+* The gain x power product takes one gain a cycle. At half rate every
+  iteration of the power balancing would take 256 cycles more.
+* The register arrays hold state that the next phase or iteration reads
+  (norms, powers, T values, own reciprocals) and have no idle memory port
+  to go to.
 
 Order and ownership
 ~~~~~~~~~~~~~~~~~~~
@@ -474,7 +745,8 @@ Clock gating, scan and Vt
 Clock gates are instantiated through one wrapper around an ``ICGx*`` cell,
 with the test enable from ``scan_en``. There is a gate for each lane, the
 lane-sum tree and accumulator, the report buffer, the sequencer, the scalar
-unit, the output unit, the register file and each memory bank. At idle only
+unit, the output unit, the shared arithmetic unit, the register file and
+each memory bank. At idle only
 the interface handshakes, the APB bridge and the gate enables are clocked.
 The enables and the cycle from which each is low are given under
 `Clock gates at idle`_.
@@ -553,6 +825,10 @@ every enable must stay low until the stretch ends.
      - 1
      - sequencer
      - 1
+   * - ``u_arith_unit.u_gate``
+     - 1
+     - shared arithmetic unit
+     - 1
    * - ``u_scalar_unit.u_unit_gate``, ``u_memory_gate``
      - 2
      - scalar unit, coupling memory
@@ -570,7 +846,7 @@ every enable must stay low until the stretch ends.
      - register file
      - 3
 
-That is 17 + 5 x LANES gates, 37 at the built 4 lanes. The ports show the
+That is 18 + 5 x LANES gates, 38 at the built 4 lanes. The ports show the
 datapath's work until it ends. ``chan_tready`` rises one cycle after an
 update pass ends, ``sched_ready`` once the output unit has finished scaling,
 and ``wgt_tvalid`` falls after the last beat. The gates of the datapath, the
@@ -609,19 +885,26 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle at 62% starting utilization, counting cells
-and macros over the core. The netlist of the RTL freeze has 12,264 um2 of
-cells, and with 12,289 um2 of macros this gives the outline below, which is
-fixed from the freeze on (flow/config.mk).
+and macros over the core. ``make outline`` derives it from the first
+synthesis of the frozen RTL of release 2.0 (commit 0074478): 70,910 cells
+of 10,634.5 um2 and 18 macros of 12,289.2 um2 come to 22,923.7 um2, which
+at 62% needs a core of 36,973.7 um2, or 235.501 x 157.001 um at 3:2. The
+core is snapped to the site grid (0.054 x 0.270 um) as 4,361 sites by 581
+rows, and the die adds margins of 1.62 um at the west and east and 1.08 um
+at the south and north. The outline is fixed from the freeze on
+(flow/config.mk).
 
 ======  ==========  ===========  ==========
 Area    Width um    Height um    Area um2
 ======  ==========  ===========  ==========
-die     246.964     164.643      40,661
-core    243.702     162.270      39,546
+die     238.741     159.161      37,998
+core    235.494     156.870      36,942
 ======  ==========  ===========  ==========
 
-The core runs from (1.620, 1.080) to (245.322, 163.350) um in die
-coordinates.
+The core runs from (1.620, 1.080) to (237.114, 157.950) um in die
+coordinates, and its starting utilization is 62.05%. Release 1.2 had a die
+of 246.964 x 164.643 um (40,661 um2), derived in the same way from the
+netlist of its own freeze.
 
 The covariance banks lie flush with the north and south core edges, macro l of bank 0 above lane l and macro l of bank 1 below
 it, as four mirrored pairs per bank whose pin edges face a shared channel.
@@ -630,7 +913,14 @@ rescale sit at the centre of the lane span. The ingest unit and the report
 buffer lie at the west end beside the ``chan_*`` and ``sched_*`` pins. The
 coupling memory and the output buffer close the north and south rows at the
 east end, with the sequencer, scalar unit and output unit between them, next
-to the ``wgt_*`` pins. APB, resets and scan pins are at the west end of the
+to the ``wgt_*`` pins. The placer puts the shared arithmetic unit at mid
+height at the east end (the mean of its cells at x 215, y 79 um in run
+15), between the scalar unit to the north (197, 97) and the output unit to
+the south (186, 50); the sequencer's cells spread over the centre (111,
+71), beside the lane-sum tree whose rows they take. In the smaller core the gaps between the macro pairs of a bank
+are 7.25 um, and the lane band between the banks is 72.8 um high; at
+placement it is 63.0% full against 58.9% over all rows, global routing
+ends without overflow, and the floorplan check holds both figures. APB, resets and scan pins are at the west end of the
 south edge, and ``clk`` enters through a gap in bank 1 near its middle.
 
 Clock tree
@@ -734,11 +1024,16 @@ or a spare input that is open.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that declares it in the README. The
-outline above stays fixed from then on. A later change to the RTL needs a
-reason from a report, a review or a failing test, and the run record that
-follows it names that reason. The one such change so far is the symmetric
-clamp of the rank-1 update in release 1.2, whose reason is the known
-weakness that a covariance at full scale was Hermitian only to one LSB. It
-is made in metal and vias on the layout of release 1.1, and the layout's
-base is built from the RTL with that change reversed (runs/eco-1.2.rst).
+The RTL of release 2.0 is frozen at commit 0074478, after the bench, the
+units' own tests and the weight set budgets passed on it. The outline of
+release 2.0 is derived from the first synthesis of that RTL and stays fixed
+from then on. A later change to the RTL needs a reason from a report, a
+review or a failing test, and the run record that follows it names that
+reason.
+
+Release 1.2 changed the frozen RTL of release 1.1 once, for the symmetric
+clamp of the rank-1 update, whose reason was the known weakness that a
+covariance at full scale was Hermitian only to one LSB. It was made in metal
+and vias on the layout of release 1.1, whose base was built from the RTL
+with that change reversed (runs/eco-1.2.rst). Release 2.0 is a new layout
+from the RTL on every layer, so it has no base and no metal-only stage.

@@ -111,15 +111,148 @@ beats, the first in the first set::
 On that RTL the apb, reset_apb, workload and balance runs fail as well, and
 the other seven pass. ``make bench-fault`` runs both expected failures.
 
+Weight set at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench instantiates the design with its default ``LANES`` of 4, and its
+workload bound of 36,000 cycles is the 4-lane one, so a second build covers
+the binding 8-lane budget. ``make lanes8`` copies ``rtl/`` to
+``build/lanes8/rtl``, sets the top's ``LANES`` to 8 there, builds the
+unchanged ``tb/plumbline_tb.sv`` with the options of ``tb/run.sh`` but
+without ``CLOCK_GATE_CHECKS`` (the gate checks are written for 4 lanes),
+and runs the workload. It passes when the run ends in BENCH PASS and
+``FIGURE weightset_cycles`` is at most ``LANES8_BOUND`` (19,700). The
+workload has no restarts, so the worst case with every group restarting
+comes from the budget table and the power step test below. ``make
+lanes8-fault`` runs the same check with a bound one cycle below the figure
+that it measures and passes only when the check fails on it.
+``make weightset-cycles`` prints the figure of the RTL as built.
+
+The figures of release 1.2 (RTL of commit 193ac23) and of the RTL with the
+shared arithmetic unit (frozen at commit 0074478):
+
+==================  =====  ======  ======  ==============
+Longest weight set  Lanes  1.2     2.0     Bound
+==================  =====  ======  ======  ==============
+workload            4      29,420  29,880  36,000 (bench)
+workload            8      17,132  17,592  19,700
+==================  =====  ======  ======  ==============
+
+Both checks take about 10 s each, build included, and CI runs both.
+
 Unit tests
 ----------
 
 ``tests/unit/`` holds unit testbenches that compare each unit with the
 model: the Booth multiplier, counter trees, accumulator, update adders and
 whole MAC array at 4 and 8 lanes (``mac_array``), the sequencer with a
-behavioural array and with the real one (``pm_seq``), the reciprocal units,
-balancing and output unit (``scalar``), and ingest framing, command check,
-APB bridge and an end-to-end test (``top``). They are not part of CI.
+behavioural array and with the real one (``pm_seq``), the shared
+arithmetic unit with the reciprocal and reciprocal square root vectors and
+random products, balancing and output unit (``scalar``), and ingest framing,
+command check, APB bridge and an end-to-end test (``top``). They are not part of CI.
+
+Three tests run the whole top level from its ports. Each builds with the
+simulator named by ``VERILATE`` (the make targets pass the project's), and
+takes ``RTL_DIR`` for a copy of the RTL. ``tests/unit/expect_fail.sh PATCH
+MESSAGE COMMAND`` runs one on a patched copy and passes only when it fails
+with MESSAGE.
+
+``make unit-pm-step`` (``tests/unit/pm_step``) runs the real MAC array and
+sequencer at 4 and 8 lanes on three sets (16 groups at N_pm = 8, 8 groups at
+N_pm = 3, and 16 more at N_pm = 8) in which every group restarts once. Each
+group is reported with h = a (e_p - e_q) + b (e_r - e_s) on pairs of
+elements where the start vector has equal words, so the first step is
+exactly zero and the group restarts from the unit vector of its lowest
+nonzero diagonal entry. The test compares every operand load of the power
+method, read from the lanes' operand registers, with the model, and also
+every eigenvector word written to the output buffer, every gain written to
+the coupling memory and every weight beat. A power step is timed from the
+clock edge at which bank 0 takes the first covariance read of its pass to
+the edge at which the lanes load the next operand, either the restart's
+unit vector or the rescaled vector. The test fails on a step above 48
+cycles at 8 lanes, and on a weight set above the specification's bound
+(20,000 cycles at 8 lanes, 36,000 at 4), counted from the command's
+handshake to its last beat with the sink always ready. The first set is the
+budget's worst case: 16 groups at N_pm = N_s = 8, each restarting once.
+
+===========================================  ========  ========  ========  ========
+Worst-case set                               1.2, 4    1.2, 8    2.0, 4    2.0, 8
+===========================================  ========  ========  ========  ========
+each of the 280 power steps                  74        42        74        42
+power method, to the rise of ``gain_phase``  11,064    6,456     11,064    6,456
+phase 1, to ``pm_done``                      27,932    15,132    27,917    15,117
+whole set, to the last beat                  30,634    17,834    31,096    18,296
+===========================================  ========  ========  ========  ========
+
+The columns give the release and the lane count. The 1.2 columns are from
+the RTL of commit 193ac23 and the 2.0 columns from the RTL frozen at
+commit 0074478, all counted in cycles from the command's handshake. The test fails on ``tests/cases/pm_restart_highest.patch``,
+which restarts from the highest nonzero diagonal entry (every restart load,
+eigenvector, gain and weight set differs), with ``--step-limit 41`` and with
+``--set-limit 10000`` at 8 lanes (``make unit-pm-step-fault`` runs all
+three).
+
+``make unit-arith`` (``tests/unit/arith``) checks the client select of the
+shared arithmetic unit (``u_arith_unit.client``: 0 none, 1 sequencer, 2
+scalar unit, 3 output unit) in every cycle after the first reset. A core
+reset or an accepted command selects no client from the next cycle. The
+rise of ``u_pm_seq.gain_phase`` selects the sequencer, ``pm_done`` the
+scalar unit, ``bal_done`` the output unit, and the fall of
+``u_out_unit.scaling`` selects none, each no later than the next cycle, and
+each kind of change always with the same latency. The run has back-to-back
+sets, a set with a group never reported, two commands presented while the
+set before them scales (each must be accepted in the first cycle that
+``sched_ready`` is high, within 4 cycles of the end of scaling), and core
+resets at their minimum length twice in each phase (power method, gains,
+balancing, scaling), at its start and part way in. After each reset a new
+configuration is written and new reports are sent, and the next set must
+match the model beat for beat. Where ``arith_unit`` has a product valid
+and a Newton valid output for each client (``seq_``, ``scalar_`` and
+``out_product_valid`` and ``_newton_valid``), each must be high only while
+its own client is selected, and every client must see a result. A command is accepted only after scaling
+ends, so the client is already none when a command clears it, and that
+rule is seen only together with the clear at the end of scaling. The
+shared unit's own clock gate, ``u_arith_unit.u_gate``, which the locked
+bench's idle checks do not name, must be closed in every cycle of an idle
+stretch after each drained set (60 cycles, 280 at the end, each after 20
+cycles of settling) and must have opened while the unit worked; on the RTL
+of release 2.0 it was closed in 820 of 820 idle cycles checked and open in
+52,971 of 109,815 cycles. The test
+fails when the RTL has no ``u_arith_unit``, after running the rest. ``make unit-arith-fault`` runs it on four patched copies, and CI runs it. With
+``tests/cases/scalar_run_no_reset.patch``, in which a reset during the
+balancing iterations leaves the scalar unit running, the set after that
+reset never comes. With ``tests/cases/arith_client_held.patch`` the output
+unit stays selected after scaling (``client 3, expected 0``), and with
+``tests/cases/arith_valid_ungated.patch`` the scalar unit sees the
+sequencer's products. With ``tests/cases/arith_gate_always_on.patch`` the
+shared unit's clock gate is always enabled (``clock gate u_arith_unit.u_gate
+open at idle``).
+
+``make unit-flush`` (``tests/unit/scalar/tb_arith_flush.sv``) raises each
+flush cause of the shared arithmetic unit 0 to 17 cycles after a reciprocal
+or reciprocal square root request of one client, with products of that
+client before and after it. The causes are a reset of one cycle and of 16
+cycles, a command, the rise of ``gain_phase``, ``pm_done``, ``bal_done`` and
+the end of scaling. The next client is selected at once, by the cause
+itself or in the first cycle after it, and asks for a Newton operation and
+two products in its first cycles. Every result valid of every client is
+compared in every cycle with the operations that the flushes leave, so a
+result of a dropped operation fails, as does a missing or wrong result of
+the next client. The bench also reads the valid bits of the pipeline and
+fails when one is set in the cycle after a flush. ``make unit-flush-fault``
+runs it on ``tests/cases/arith_newton_unflushed.patch``, which keeps the
+Newton request taken in the cycle of a flush (sign-off survivor 94). The
+result checks alone (``FLUSH_FLAGS=+ports_only``) see it only where the
+flush selects a client, on ``gain_phase``, ``pm_done`` and ``bal_done``,
+and the valid bit check sees it on every cause.
+
+``make unit-pm-seq`` runs the sequencer's unit test, which also checks
+that ``gain_we``, ``vec_we`` and ``vec_req`` are low from the second reset
+edge until the first command. ``make unit-pm-seq-fault`` runs it on
+``tests/cases/pm_gain_write_in_reset.patch``, in which reset sets the
+coupling memory write enable (sign-off survivor 106). The clock gate of the
+idle sequencer then holds that enable high until the first command, and
+the count of writes to each gain fails as well.
 
 The update adder's test checks the symmetric clamp over 357,966 operand
 sets, 17,302 of them exact values that round to -32768, and fails on the
@@ -146,6 +279,38 @@ expected 3d7d``).
 
 Mutants
 -------
+
+On the RTL of release 2.0 (the sign-off run on commit 2687d35) the mutant
+check catches 26 of 30 mutants over all modules (bar 26) and 14 of 20 in
+control logic (bar 14). The numbers are those of that run's draw:
+
+=====  ========================================================  ===============================================
+No.    Mutant                                                    What catches it
+=====  ========================================================  ===============================================
+6      bit 51 of the scalar unit's saturated noise constant      nothing: the constant is taken only when the
+       inverted                                                  shifted noise overflows 54 bits; whether a
+                                                                 run reaches that was not analysed
+10     the output rounding's sign flag inverted                  nothing: the flag is used only when the
+                                                                 product saturates, and coverage lists those
+                                                                 lines (out_round.v 31 to 34) as never run
+14     the APB bridge's held write flag toggles while idle       as below, no port check at this clock ratio
+26     the reset term of covariance bank 1's clock gate          the idle check of ``tb/run.sh`` (fault
+       enable stuck at 1                                         ``bank_gate_stuck``)
+92     the stage term of the lanes' enable stuck at 1            the idle check (``lane_gates_stuck``)
+94     the shared unit's flush does not clear a Newton           ``make unit-flush-fault``; from the ports a
+       operation in flight                                       stale result reaches no client, since none is
+                                                                 selected soon enough after a flush
+97     the stage term of the MAC array's activity stuck at 1     the idle check (``activity_stuck``)
+101    lane 0's lane gate enable stuck at 1                      the idle check (``lane0_gate_stuck``)
+103    the activity term of the MAC array's control gate         the idle check (``control_gate_stuck``)
+       enable stuck at 1
+106    the coupling memory write enable high in reset            ``make unit-pm-seq-fault``; every set rewrites
+                                                                 each gain before the scalar unit reads it
+=====  ========================================================  ===============================================
+
+The bench is locked for release 2.0, so these survivors got tests in the
+units' own benches where they can be reached, and the sign-off check still
+lists them. The figures below are those of release 1.2.
 
 The sign-off mutant check passes its bars on commit 531af70, catching 27
 of 30 mutants over all modules (bar 26) and 14 of 20 in control logic, which
@@ -213,6 +378,8 @@ catch it.
 Coverage
 --------
 
+On the RTL of release 2.0 the check gives 99.2% of lines and 98.4% of
+branches (1542 of 1554 lines and 846 of 860 branches, commit 2687d35).
 The sign-off coverage check over all twelve runs gives 99.2% of lines and
 98.2% of branches (limit 90% each, 1557 of 1570 lines and 820 of 835
 branches) on commit 531af70, against 1556 and 819 on commit f4aa3d4. CI

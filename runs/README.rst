@@ -24,6 +24,7 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 12   5d17164      4      detailed route  +9.8    0       +9.8  0         0    14,477 um2  :doc:`release-1.1`
 13   d3e3a81      4      ECO, metal      +5.9    0       +9.8  0         0    14,476 um2  :doc:`eco-1.2`
 14   33c804d      4      detailed route  +8.2    0       +7.8  0         0    14,558 um2  :doc:`eco-1.2`
+15   2687d35      4      detailed route  +25.7   0       +9.5  0         0    12,520 um2  :doc:`release-2.0`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -43,3 +44,5 @@ Run 13 is the metal-only change of release 1.2 on run 12 as rebuilt from
 the RTL with the change reversed (``make eco``). Run 14 lays out the 1.2
 RTL without reversing it, only to show that the base check then fails; it
 is not a release.
+Run 15 is the layout of release 2.0, from the RTL on every layer on its
+smaller outline, without the base and the metal-only stage.
