@@ -46,3 +46,6 @@ RTL without reversing it, only to show that the base check then fails; it
 is not a release.
 Run 15 is the layout of release 2.0, from the RTL on every layer on its
 smaller outline, without the base and the metal-only stage.
+It was built three times from the same inputs, by the whole sign-off runs
+on fresh clones of 922d5ee and 2687d35 and by the release run on cb73a49,
+each time with the same figures (:doc:`release-2.0`).

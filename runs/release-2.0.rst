@@ -167,5 +167,20 @@ What failed or went unchecked
 Release run
 -----------
 
-The release run on a fresh clone of the release commit follows the
-record above.
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of cb73a49 (the
+release commit, which adds the record and the documents to 2687d35) with
+an empty HOME rebuilt the layout from the RTL and ended in 47 minutes::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  faults       7 of 7 items passed, 62 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS plumbline: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check holds its figures within 2% of runs/signoff.csv, which
+the run on 2687d35 wrote. ``.ci/run`` on a fresh clone of cb73a49 with an
+empty HOME passed in 21 minutes, with a CI run of release 1.2 beside it:
+``.ci/run`` on a fresh clone of e9c07d3 with an empty HOME rebuilt 1.2's
+base from the RTL, passed its digest check, made the metal-only change and
+passed the layout checks with ``frozen`` 13 of 13, in 25 minutes. Releases
+1.0 and 1.1 were not rebuilt in this release; they build from their own
+commits.
