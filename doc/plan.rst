@@ -631,35 +631,40 @@ Logic that feeds registers of several parts is listed as shared, and logic
 that feeds only the unit's outputs (the operand select of the sequencer, for
 example) is listed under outputs. The cost is what the set of the weight set
 budget above would gain in cycles if the part were shared on one multiplier
-or made half as fast.
+or made half as fast. The figures are from scripts/area/parts.py, which
+``make area-parts`` runs, on a synthesis of e9c07d3 with its own script
+(82,756 cells, the three units with their reciprocal units 45,068 of them
+by instance; the sequencer's reciprocal unit is the module ``recip_unit$1``
+there). The first count of the same RTL, quoted elsewhere as 45,062, split
+6 cells differently between the units.
 
 ============================================  ======  ========  ==============  ==============
 Part                                          Cells   um2       Cost, 4 lanes   Cost, 8 lanes
 ============================================  ======  ========  ==============  ==============
-sequencer: quadratic form (16 x 37, 58-bit)   2,259   324.3     0               8,192
-sequencer: gain product and shift (serial)    1,063   153.5     0               0
-sequencer: rescale and vector (32 x 16 bits)  4,679   662.1     144 a cycle     144 a cycle
-sequencer: norm registers (16 x 36)           1,719   262.3     0               0
-sequencer: set registers and ports            1,480   250.8     none            none
-sequencer: operand select, shared, control    2,491   276.4     none            none
-sequencer reciprocal: normalize and table     610     93.9      0               0
-sequencer reciprocal: Newton products (2)     1,853   253.3     0               0
-sequencer reciprocal: pipeline, other         268     34.7      0               0
-scalar: gain x power (32 x 16)                1,615   217.4     2,048           2,048
-scalar: T and f products (56 x 17, shift)     4,302   592.4     128             128
-scalar: f x P and INV x P (17 x 16)           887     117.4     128             128
-scalar: T registers and their sum (16 x 48)   2,922   425.4     none            none
-scalar: power registers (16 x 16)             1,069   150.8     none            none
-scalar: own reciprocals (16 x 22)             1,152   171.5     none            none
-scalar: accumulator, ports, tags, control     1,874   249.7     none            none
-scalar reciprocal                             2,731   382.0     0               0
-output: element products (2 of 16 x 32)       3,090   434.6     256             256
-output: rounding (2)                          792     104.1     0 with them     0 with them
-output: coefficient products (16 x 36)        2,180   306.4     0               0
-output: stream stage, header and timer        2,033   300.1     none            none
-output: tags, control, shared                 676     80.7      none            none
-output reciprocal square root                 3,133   439.0     0               0
-total                                         44,878  6,283.0
+sequencer: quadratic form (16 x 37, 58-bit)    2,243  323.4     0               8,192
+sequencer: gain product and shift (serial)     1,047  151.2     0               0
+sequencer: rescale and vector (32 x 16 bits)   4,687  662.3     144 a cycle     144 a cycle
+sequencer: norm registers (16 x 36)            1,762  262.9     0               0
+sequencer: set registers and ports             1,500  251.1     none            none
+sequencer: operand select, shared, control     2,480  277.1     none            none
+sequencer reciprocal: normalize and table        603  93.6      0               0
+sequencer reciprocal: Newton products (2)      1,851  252.0     0               0
+sequencer reciprocal: pipeline, other            269  34.7      0               0
+scalar: gain x power (32 x 16)                 1,607  216.7     2,048           2,048
+scalar: T and f products (56 x 17, shift)      4,321  593.5     128             128
+scalar: f x P and INV x P (17 x 16)              876  116.7     128             128
+scalar: T registers and their sum (16 x 48)    2,949  426.1     none            none
+scalar: power registers (16 x 16)              1,103  152.5     none            none
+scalar: own reciprocals (16 x 22)              1,146  171.2     none            none
+scalar: accumulator, ports, tags, control      1,888  251.1     none            none
+scalar reciprocal                              2,736  380.6     0               0
+output: element products (2 of 16 x 32)        3,056  431.2     256             256
+output: rounding (2)                             789  104.0     0 with them     0 with them
+output: coefficient products (16 x 36)         2,174  305.3     0               0
+output: stream stage, header and timer         2,055  302.2     none            none
+output: tags, control, shared                    684  80.7      none            none
+output reciprocal square root                  3,142  440.1     0               0
+total                                         44,968  6,280.2
 ============================================  ======  ========  ==============  ==============
 
 The multipliers of the gains, the power balancing and the coefficients are
