@@ -125,7 +125,7 @@ ci:
 
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
+ci-checks: model-test bench bench-fault lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
 
 routed-scan-shift: final
 	$(MAKE) scan-shift
