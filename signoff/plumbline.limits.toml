@@ -75,4 +75,4 @@ max = 36000
 # outline fixed at RTL freeze, 3:2 at 62% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 40661
+max = 37999
