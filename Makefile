@@ -25,6 +25,7 @@ help:
 	@echo "make power    idle and workload power at TT of the routed layout, and their ratio"
 	@echo "make vt-share cells of the routed netlist by threshold voltage"
 	@echo "make worst-paths  worst setup (SS) and hold (FF) paths by unit of LAYOUT_RESULTS, with PATHS_SPEF"
+	@echo "make ir-layers  drop of the sign-off ir check by layer at its worst pins (IR_DIR, IR_DEF)"
 	@echo "make update-slack slack at the update adders' result registers, after worst-paths"
 
 # Synthesis reruns only when the content of its inputs or the tool's version
@@ -245,6 +246,15 @@ utilization: final
 	@mkdir -p build/power
 	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/power/utilization.txt \
 		$(OPENROAD) -no_init -exit scripts/power/utilization.tcl
+
+# the sign-off drop check's worst pins, with their drop split by layer
+IR_DIR ?= build/signoff/plumbline/ir
+IR_DEF ?= build/flow/final/6_final.def
+
+.PHONY: ir-layers
+
+ir-layers:
+	python3 scripts/ir/drop_by_layer.py $(IR_DIR) --def $(IR_DEF) --top 3
 
 # worst paths by unit, setup at SS and hold at FF, with the FF parasitics
 # from the folder of the SS ones
