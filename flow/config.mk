@@ -46,6 +46,13 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# straps: width, spacing within a pair, pitch of the pairs (um); M9 also its
+# offset (doc/plan.rst "Power grid")
+export PDN_M5 = 0.216 0.072 5.4
+export PDN_M6 = 0.544 0.096 10.8
+export PDN_M7 = 0.544 0.16 21.6
+export PDN_M8 = 2.0 1.0 7.2
+export PDN_M9 = 1.6 2.0 21.6 6.0
 
 # placement
 export MIN_ROUTING_LAYER = M2

@@ -2,10 +2,14 @@ include = "signoff/plumbline.limits.toml"
 design = "design.json"
 patience = 3
 
+# A trial layout in a folder of its own is judged with -D layout=FOLDER.
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/plumbline.v"
-def = "build/flow/final/6_final.def"
-gds = "build/flow/final/6_final.gds"
+def = "$layout/final/6_final.def"
+gds = "$layout/final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -75,6 +79,14 @@ reason = "with the bypass on, the apb reset port reaches the core only through i
 
 [power]
 workload = "test=workload"
+
+# The drop of the chip's grid above the block adds to the block's own, and the
+# specification's 3% per rail covers both. The block keeps at most 2.1% per
+# rail, measured from its M9 pins, so that at least 0.9% stays for the chip's
+# grid (doc/plan.rst "Power grid").
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.1
 
 # Clock gate enables stuck at 1 change no port output, so the sign-off
 # mutants can't catch them. The bench's own idle checks read the enables
