@@ -70,3 +70,52 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
   }
 }
 close $summary
+
+# The spare flip-flops hang on the ungated clk tree, so they cost power at
+# idle (doc/plan.rst "Spare cells"). Their cost is their own power and the
+# charge of their clock pins on the tree's last nets, C V^2 f, which the
+# report books to the tree's buffers. Buffers that would drive only spares do
+# not occur: the tree builder hangs the spares on the register tree's leaves.
+if {[info exists ::env(SPARES_SUMMARY)]} {
+  set flops [get_cells -quiet $::env(SPARE_FLOPS)]
+  if {[llength $flops] == 0} {
+    puts "FAIL no instance matches the spare flip-flops' pattern $::env(SPARE_FLOPS)"
+    exit 1
+  }
+  # internal, switching, leakage and total power of each instance; the
+  # report's -instances form writes past with_output_to_variable
+  set own 0.0
+  foreach flop $flops {
+    set parts [sta::instance_power $flop [sta::cmd_scene]]
+    set total [lindex $parts 3]
+    if {[llength $parts] != 4 || ![string is double -strict $total]} {
+      puts "FAIL cannot read the power of [get_full_name $flop]: $parts"
+      exit 1
+    }
+    set own [expr {$own + $total}]
+  }
+  set period [get_property [get_clocks clk] period]
+  set farads 0.0
+  foreach flop $flops {
+    set clock_pin [get_pins -quiet [get_full_name $flop]/CLK]
+    if {[llength $clock_pin] != 1} {
+      puts "FAIL spare flip-flop [get_full_name $flop] has no pin CLK"
+      exit 1
+    }
+    set port [get_lib_pins -quiet */[get_property $flop ref_name]/CLK]
+    if {[llength $port] != 1} {
+      puts "FAIL no single Liberty pin CLK of [get_property $flop ref_name]"
+      exit 1
+    }
+    set cap [get_property $port capacitance]
+    set farads [expr {$farads + [sta::capacitance_ui_sta $cap]}]
+  }
+  set volts $::env(SUPPLY_V)
+  set load [expr {$farads * $volts * $volts / [sta::time_ui_sta $period]}]
+  set out [open $::env(SPARES_SUMMARY) w]
+  puts $out "spare_flops [llength $flops]"
+  puts $out "spare_own_w $own"
+  puts $out "spare_clock_pins_f $farads"
+  puts $out "spare_clock_load_w $load"
+  close $out
+}

@@ -48,6 +48,9 @@ liberty="$liberty $macros"
 for file in $netlist $spef $sdc $liberty sim/models/*.v "$kit"/asap7sc7p5t_*.v; do
   [ -s "$file" ] || fail "missing input $file"
 done
+# the supply of the TT Liberty, for the spare flip-flops' clock pin load
+supply=$(grep -h -o -E "nom_voltage *: *[0-9.]+" $(echo "$liberty" | awk '{ print $1 }') | head -n 1 | grep -o -E "[0-9.]+$")
+[ -n "$supply" ] || fail "no nom_voltage in the TT Liberty"
 limit=${IDLE_MAX_PCT:?set IDLE_MAX_PCT to the limit of idle against workload power}
 
 # the bench runs clk at the constraints' period
@@ -168,6 +171,7 @@ for run in "${runs[@]}"; do
   rm -f "$build/${run}_summary.txt"
   LIBERTY="$liberty" NETLIST=$build/netlist.v SPEF=$build/parasitics.spef SDC=$sdc \
     SAIF=$build/$run.saif SCOPE=TOP/plumbline_tb/dut SUMMARY=$build/${run}_summary.txt \
+    SPARES_SUMMARY=$build/${run}_spares.txt SPARE_FLOPS='spare_*_dff_*' SUPPLY_V=$supply \
     ${STA:-sta} -no_splash -exit scripts/power/power.tcl > "$build/${run}_power.txt" 2>&1 &
   analyses[$run]=$!
   children+=($!)
@@ -180,9 +184,21 @@ for run in "${runs[@]}"; do
 done
 
 # figures, and idle against workload
-rm -f "$build/figures.txt" "$build/figures.csv"
+rm -f "$build/figures.txt" "$build/figures.csv" "$build/spares.txt"
 python3 scripts/power/figures.py "$build" "$limit" --netlist "$netlist" --spef "$spef" --macro-liberty $macros
 status=$?
+# the spare flip-flops' idle cost, measured on this netlist
+for run in "${runs[@]}"; do
+  awk -v run=$run '
+    { value[$1] = $2 }
+    END {
+      if (!("spare_flops" in value) || !("spare_own_w" in value) || !("spare_clock_load_w" in value)) exit 1
+      printf "spare flip-flops, %s: %d flops, %.4f mW (own %.4f mW, clock pins %.2f fF on the tree %.4f mW)\n", \
+        run, value["spare_flops"], (value["spare_own_w"] + value["spare_clock_load_w"]) * 1e3, \
+        value["spare_own_w"] * 1e3, value["spare_clock_pins_f"] * 1e15, value["spare_clock_load_w"] * 1e3
+    }' "$build/${run}_spares.txt" >> "$build/spares.txt" || fail "no spare flip-flop figures for $run"
+done
+cat "$build/spares.txt"
 echo "run time $(( $(date +%s) - start )) s, figures in $build/figures.txt and $build/figures.csv"
 [ $status -eq 0 ] || fail "see $build/figures.txt"
 echo "POWER PASS"
