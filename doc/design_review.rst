@@ -16,7 +16,11 @@ way (E1 to E5), and so was the plan for release 2.0, which shares one
 arithmetic unit between the control units on a smaller outline (F1 to F5).
 That review confirmed that the three control units never use their
 arithmetic in the same cycle, and recomputed the weight set figures and the
-fit of the macro rows in the smaller outline. Each finding below
+fit of the macro rows in the smaller outline. The plan for the 8-lane
+derivative was reviewed by reading it against the requirements, the design
+of release 2.0 and the sign-off command's rules (G1 to G4); G2 and G4 led
+to release 2.1, which restores the chip's share of the drop, and G1 and G3
+belong to the derivative, which is not built yet. Each finding below
 gives the failing case, the fix now in the specification and the test or run
 that covers it. Bench runs are named by their ``+test`` argument, and model
 tests by their name in ``model/test_model.py``.
@@ -279,3 +283,50 @@ against the requirements and the design of release 1.0.
      - :doc:`plan` ("Size"): 70,928 cells at 4 lanes and 94,344 at 8 from
        the 2.0 RTL, about 79,300 and 105,500 placed
 
+Release 2.1 and the 8-lane derivative
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix in the specification
+     - Test or run
+   * - G1
+     - high
+     - Only the derivative's design file would set LANES = 8, while the
+       project's scripts compile the RTL without it and would pass on a
+       4-lane build.
+     - Every script that elaborates the RTL takes the configuration as one
+       input and checks the lane count it elaborated (release 2.2).
+     - open: belongs to release 2.2, not built
+   * - G2
+     - high
+     - The block's drop and the chip grid's drop add against one 3% per
+       rail. Release 2.0 dropped 2.48% on VDD and 2.96% on VSS, leaving the
+       chip 0.04% on VSS.
+     - The block keeps at most 2.1% per rail from its M9 pins, as a goal in
+       ``signoff/plumbline.toml`` beside the limit; the grid is planned
+       again (:doc:`plan`, "Power grid") and judged with the sign-off ir
+       check on the routed layout.
+     - the goal fails on 2.0's layout (2.9554, at most 2.1); the ir check
+       and goal of release 2.1's release run (runs/release-2.1.rst); the
+       drop table of :doc:`integration`
+   * - G3
+     - medium
+     - Views renamed after sign-off are not what sign-off judged, and a
+       define applied at a chip top would turn every instance into 8 lanes.
+     - The derivative keeps the name ``plumbline`` and is handed over as a
+       library of its own (release 2.2).
+     - open: belongs to release 2.2, not built
+   * - G4
+     - high
+     - The integration notes of release 2.0 gave the power table and the
+       drop split of release 1.2.
+     - Every figure of the integration notes comes from the release run of
+       the release they describe and names it.
+     - :doc:`integration` of release 2.1, each table naming the release
+       run of 2.1 (runs/release-2.1.rst)

@@ -96,6 +96,42 @@ shift  SS      874       0.73             16.18
 shift  FF      874       0.40             8.14
 =====  ======  ========  ===============  ===============
 
+Changes from release 2.0 to 2.1
+-------------------------------
+
+Release 2.1 is a new layout of the 2.0 RTL (freeze 0074478) on the same
+outline, with a new power grid (:doc:`plan`, "Power grid"). The function,
+ports, clocks, modes, outline, pins, floorplan, spare plan and clock tree
+plan are those of release 2.0. Every view is written again, compared on the
+views of the layout of release 2.0 (run 15's layout rebuilt from commit
+2687d35) and those of release 2.1.
+
+============================  ==============================================
+View                          From 2.0 to 2.1
+============================  ==============================================
+``plumbline.gds``             new power grid on M5 to M9 and its vias; cells
+                              placed and wired again
+``plumbline.v``               netlist of the new layout (same synthesis)
+``plumbline_*.spef``          extracted again from the new routing
+``plumbline_*.lib``           written again from the new netlist and SPEF
+``plumbline_*.sdc``           port delays resolved again for the new clock
+                              tree
+``plumbline.lef``             the pins ``VDD`` and ``VSS`` only: 22 M8 straps
+                              a net in place of 7 and 8, 2.0 um wide in
+                              place of 1.6; the 11 M9 straps of each net
+                              keep their places and width, and those of
+                              ``VSS`` now reach down to y = 0.415 um (1.071
+                              in 2.0). Size, obstructions and every signal
+                              pin are unchanged.
+============================  ==============================================
+
+``scripts/views/same_lef.py`` on the two LEFs finds only ``VDD`` and
+``VSS`` different, and a comparison of their shapes by layer shows the M9
+straps of both nets at the same x positions and widths as in 2.0. The signal
+pins keep their names, edges, layers, order and positions, so a top built
+with the 2.0 LEF needs the 2.1 LEF only for its supply connections, and a
+chip grid that meets the M9 straps of 2.0 meets those of 2.1.
+
 Changes from release 1.2 to 2.0
 -------------------------------
 

@@ -948,6 +948,102 @@ the supply as the block's power pins. Signals route on M2 to M7. The static
 drop is at most 3% per rail at the workload's power, with 2 mW for each SRAM
 macro.
 
+**The block's share of the 3%.** The limit of 3% per rail holds at the
+cells, and between the chip's supply and the cells lie two grids in series:
+the chip's grid down to the block's M9 pins, and the block's own grid from
+the M9 pins to the cells. Their drops add. The block keeps at most 2.1% per
+rail, measured from its M9 pins as the sign-off ir check measures it, and
+the chip's grid gets at least 0.9%, the split that the integration notes of
+release 1.2 gave (0.89% and 1.10% left to the chip). The chip's grid carries
+the current of every block over longer straps than the block's, so it gets
+the larger share of the two that a block can give without its grid taking
+signal tracks it needs. ``signoff/plumbline.toml`` carries the share as a
+goal on ``ir_drop_pct`` (at most 2.1) beside the locked limit of 3%.
+
+**Current.** At the workload's power of release 2.0 (run 15: 86.5 mW at
+0.70 V, with 2 mW added to each SRAM macro) each rail carries 123.6 mA:
+58.5 mA for the standard cells (41.0 mW) and 65.1 mA for the 18 macros
+(45.6 mW, 3.6 mA a macro). Over the 24,650 um2 of the core outside the
+macros the cells draw 2.4 uA/um2 on average; the densest 21.6 um square,
+at the centre of the lane span, draws 1.45 mW, about 2.8 times the average.
+
+**Where 2.0's drop arises.** ``make ir-layers`` splits the drop of the
+sign-off ir check by layer at the worst pins. On release 2.0's layout
+(``signoff run --only ir`` on run 15's layout rebuilt, worst VDD 17.37 mV,
+2.48%, at lane 0's mantissa registers in the north-west corner; worst VSS
+20.69 mV, 2.96%, at the coupling memory in the north-east corner):
+
+=====  =====================================================================
+Layer  VDD at the worst pin, mV, and the cause
+=====  =====================================================================
+M1-M2  M1 0.83, V1 1.77, M2 0.36: rails between M5 straps 5.4 um apart
+V2-V4  0.67: the via stacks from the rails to M5
+M5     2.37: 0.12 um straps, fed by M6 every 10.8 um
+V5     2.15: two cuts per M5-M6 crossing
+M6     1.07, V6 0.27
+M7     3.44: the last VDD M8 strap lay 23 um below the north edge, so M7
+       carried the north rows' current that far
+M8     3.19: 1.6 um straps every 21.6 um, each feeding a 21.6 um band
+=====  =====================================================================
+
+On VSS the coupling memory had no VSS M7 strap within 37 um: the M7 pairs
+started at the west edge of the core at a pitch that left the east end
+without one, so its current ran on M6 and M5. Two faults stand out, edges
+without straps and thin M5 to V5, and the rest is the long feed distance
+on M7 and M8.
+
+**Plan.** Every layer's straps are centred on the core, so that each net
+has a strap within half a pitch of every edge. M8 and M9 carry no signals,
+so they take the widening at no cost in tracks. M9 keeps its straps and
+places, because they are the block's supply pins and a chip grid that met
+them in 2.0 meets them in 2.1.
+
+=====  ===========  ========  ========  =====  ==============================
+Layer  Direction    Width um  Pitch um  Pairs  Vias to the layer above
+=====  ===========  ========  ========  =====  ==============================
+M1/M2  horizontal   0.018     0.54      rails  V1 along the rails
+M5     vertical     0.216     5.4       44     V5: 24 cuts at each M6 crossing
+                    (0.12)                     (2)
+M6     horizontal   0.544     10.8      15     V6: 7 x 7 cuts (4 x 7)
+                    (0.288)
+M7     vertical     0.544     21.6      11     V7: 26 x 7 cuts (21 x 7)
+M8     horizontal   2.0       7.2       22     V8: 17 x 14 cuts (14 x 14)
+                    (1.6)     (21.6)    (7)
+M9     vertical     1.6       21.6      11     the block's pins, unchanged
+=====  ===========  ========  ========  =====  ==============================
+
+2.0's values are in brackets. Each pair is a VDD and a VSS strap; the cut
+counts are those the layout tool drew in the via arrays (DEF ``VIAS``).
+The pitch of M8 falls to 7.2 um, so that M7 is fed every 7.2 um and no row
+lies more than 3.6 um of M7 from an M8 strap; M8 widens to 2.0 um, the
+widest the layer allows. M5 widens to 0.216 um, the next width the layer's
+width table allows, which also lets the M5-M6 vias take many cuts in place
+of two; M6 widens to 0.544 um, its widest. The rails and the M2 to M5 stacks
+stay as they are, so their 3.6 mV in the north-west corner of 2.0 stays in
+the estimate. Extra straps at the two peaks are not needed once the edges
+are covered: the peak in the north-east corner came from the missing M7
+strap, and the one in the north-west from the missing M8 strap.
+
+**Tracks.** M5 to M7 straps take tracks from the signals. By the global
+router's resources, M5 loses 4.2% of its capacity (1,039,551 to 995,558)
+and M6 5.1% (740,247 to 702,670), M7 none (the pitch and width stay);
+signals used 18% of M5 and 24% of M6 in 2.0, so the margin stays wide.
+
+**Expected drop.** Scaling the layers of 2.0's worst VDD pin by the plan
+(M5 by its width, V5 by a fourfold cut count, M6 by its width, M7 to about
+0.3 mV with a strap every 7.2 um, M8 by its width and a third of the
+current per strap, the rails and stacks unchanged) gives about 7.5 mV, 1.1%
+of 0.70 V, and the coupling memory's VSS pin about the same once it has an
+M7 strap. The plan therefore expects about 1.1% per rail, against the share
+of 2.1%.
+
+**Judged routed.** runs/release-2.1.rst gives each grid run. The plan
+above (trial g2, then the release layout) reads 0.72% on VDD and 0.86% on
+VSS with the sign-off ir check on the routed layout: the V5 arrays got 24
+cuts, six times the estimate's. A second plan that kept M5 at 0.12 um and
+halved its pitch to 2.7 um, with M6 as in 2.0 (trial g1), read 0.89% and
+1.03% and left the flow's hold estimate at 5.1 ps; it was not taken.
+
 Spare cells
 -----------
 

@@ -4,16 +4,16 @@ plumbline,bench_idle_start_ns,360
 plumbline,bench_weightset_cycles,29880
 plumbline,bench_workload_end_ns,72198
 plumbline,bench_workload_start_ns,6016
-plumbline,cell_area_um2,12519.7
+plumbline,cell_area_um2,12549.6
 plumbline,core_area_um2,36941.9
 plumbline,die_area_um2,37998.3
 plumbline,excepted_endpoints,353
 plumbline,exceptions,15
-plumbline,hold_slack_ns,0.009499
+plumbline,hold_slack_ns,0.007483
 plumbline,max_delays_ns,0.7407
 plumbline,period_ns,0.7407
-plumbline,power_mw,86.549
-plumbline,setup_slack_ns,0.025724
+plumbline,power_mw,87.0794
+plumbline,setup_slack_ns,0.033993
 plumbline,synth_cells,70910
 plumbline,timed_endpoints,81337
-plumbline,wire_length_um,652813
+plumbline,wire_length_um,649382
