@@ -69,17 +69,16 @@ read in OpenSTA with the views' netlist and SPEF and the kit's Liberty, beside
 the project's own constraints on the same files, and the two must agree to
 0.5 ps in the worst setup and hold slack and in the worst slack through every
 port. A constraint file that sources another file fails the check. The
-results of the sign-off build of release 2.0 (``make signoff`` on commit
-2687d35) are:
+results of the whole sign-off build of release 2.1 (run 16: ``make signoff`` with ``--record`` on a fresh clone of commit 120e97d, which the release run on commit b830840 repeats) are:
 
 =====  ======  ===================  ===================  ===========  ============
 Mode   Corner  Setup, ps            Hold, ps             Port slacks  Largest port
                project / hand-off   project / hand-off   compared     gap, ps
 =====  ======  ===================  ===================  ===========  ============
-func   SS      19.078 / 19.078      28.737 / 28.737      856          0.001
-func   FF      176.222 / 176.222    9.959 / 9.958        856          0.001
-shift  SS      161.377 / 161.377    28.737 / 28.737      922          0.001
-shift  FF      445.937 / 445.937    9.959 / 9.958        922          0.001
+func   SS      22.962 / 22.962      32.198 / 32.198      856          0.001
+func   FF      171.074 / 171.074    9.425 / 9.425        856          0.001
+shift  SS      107.628 / 107.628    32.198 / 32.198      922          0.001
+shift  FF      419.628 / 419.628    8.309 / 8.309        922          0.001
 =====  ======  ===================  ===================  ===========  ============
 
 Each model is compared with flat timing of the routed netlist and its
@@ -90,10 +89,10 @@ flat timing. The results of the same build are:
 =====  ======  ========  ===============  ===============
 Mode   Corner  Checks    Optimistic, ps   Pessimistic, ps
 =====  ======  ========  ===============  ===============
-func   SS      806       0.27             16.18
-func   FF      806       0.18             8.14
-shift  SS      874       0.73             16.18
-shift  FF      874       0.40             8.14
+func   SS      806       0.21             17.31
+func   FF      806       0.12             9.63
+shift  SS      874       0.84             17.31
+shift  FF      874       0.58             9.63
 =====  ======  ========  ===============  ===============
 
 Changes from release 2.0 to 2.1
@@ -225,9 +224,9 @@ Use at the top
   10 ns, the top must still apply the bound from its own reset sources to
   both pins, as below for a top whose ports drive them. ``make views-check``
   applies exactly these lines at a top that wires the block through, and
-  the model then gives the block's own slack: 553.32 ps on ``rst_n`` against
-  553.31 ps flat, and 648.03 ps on ``apb_rst_n`` against 648.03 ps, at SS
-  in the sign-off build of release 2.0 (commit 2687d35).
+  the model then gives the block's own slack: 579.09 ps on ``rst_n`` against
+  579.09 ps flat, and 650.52 ps on ``apb_rst_n`` against 650.53 ps, at SS
+  in the sign-off build of release 2.1 (run 16, commit 120e97d).
 
   .. code-block:: tcl
 
@@ -259,8 +258,8 @@ signal routing      M2 to M7
 power               M8 and M9 straps as the block's power pins
 ==================  ==========================================
 
-The signal pins of the layout of commit 2687d35 (``make final``) are
-listed below, as ``scripts/power/pin_table.py`` prints them from the routed
+The signal pins of the layout of release 2.1 (run 16, commit 120e97d,
+``make final``) are the same as those of release 2.0 and are listed below, as ``scripts/power/pin_table.py`` prints them from the routed
 DEF. A position is the pin's centre along its edge, counted from the
 south-west corner of the die. The north edge has no pins. ``clk`` enters
 through a gap in covariance bank 1, near the middle of the south edge.
@@ -300,20 +299,25 @@ east   ``wgt_tready``         input      M4     1      113.436
 east   ``wgt_tvalid``         output     M4     1      113.964
 =====  =====================  =========  =====  =====  ==================
 
-The supply pins are the full-length straps of the two upper grid layers.
-VDD and VSS alternate on each layer, 3.6 um apart at their centres, and the
-top's grid must connect to the M9 straps, which are the supply points of the
-drop analysis (see Static IR drop). The straps below are those of the same
-DEF.
+The supply pins are the full-length straps of the two upper grid layers,
+and the top's grid must connect to the M9 straps, which are the supply
+points of the drop analysis (see Static IR drop). The M9 straps keep the
+places and width of release 2.0: VDD and VSS alternate 3.6 um apart at their
+centres, a pair every 21.6 um. The M8 straps below them are pins too, but
+not supply points. The straps below are those of the layout of run 16.
 
 =======  =====  ==========  =====  ========  ========  =================  ==================
 Net      Layer  Straps      Count  Width um  Pitch um  Centres um         Extent um
 =======  =====  ==========  =====  ========  ========  =================  ==================
-``VDD``  M8     horizontal  7      1.600     21.600    8.680 to 138.280   x 1.620 to 237.114
+``VDD``  M8     horizontal  22     2.000     7.200     4.415 to 155.615   x 1.620 to 237.114
 ``VDD``  M9     vertical    11     1.600     21.600    11.220 to 227.220  y 1.071 to 157.959
-``VSS``  M8     horizontal  8      1.600     21.600    5.080 to 156.280   x 1.620 to 237.114
-``VSS``  M9     vertical    11     1.600     21.600    7.620 to 223.620   y 1.071 to 157.959
+``VSS``  M8     horizontal  22     2.000     7.200     1.415 to 152.615   x 1.620 to 237.114
+``VSS``  M9     vertical    11     1.600     21.600    7.620 to 223.620   y 0.415 to 157.959
 =======  =====  ==========  =====  ========  ========  =================  ==================
+
+The grid below the pins (:doc:`plan`, "Power grid"): M5 straps 0.216 um
+wide in pairs every 5.4 um, M6 0.544 um every 10.8 um, M7 0.544 um every
+21.6 um, each layer centred on the core, and M1 and M2 rails on every row.
 
 Clocks and modes
 ----------------
@@ -344,8 +348,8 @@ In mode ``shift`` the tester must:
   expect each chain to invert its data end to end when its length is odd,
   because the scan flops have only an inverting output.
 
-The chain lengths below are traced from the routed netlist of release 2.0
-(commit 2687d35, ``make signoff``) by the scan shift check, which shifted
+The chain lengths below are traced from the routed netlist of release 2.1
+(run 16, commit 120e97d, ``make signoff``) by the scan shift check, which shifted
 through every chain without a mismatch. The 15,973 scan flops are every
 register except the six flops of the two reset synchronizers.
 
@@ -411,39 +415,40 @@ by ``apb_clk``, and in mode ``shift`` it is 160 ns. ``test_mode`` and
 Power
 -----
 
-The figures below are at TT (0.7 V, 25 C) for the routed netlist of the
-release run of 1.2 (``make signoff`` on a fresh clone of commit e9c07d3,
-layout of run 13) with the layout's own extraction. The activity comes from the
+The figures below are at TT (0.7 V, 25 C) for the routed netlist of
+the whole sign-off build of release 2.1 (run 16: ``make signoff`` with ``--record`` on a fresh clone of commit 120e97d, which the release run on commit b830840 repeats), with the layout's own extraction. The activity comes from the
 testbench's runs ``idle`` and ``workload`` on that netlist, with ``clk`` at
 the constraints' period, over the windows that the testbench marks. The
 idle window is 20,000 cycles without traffic (14.8 us), and the load window
-(65.2 us) holds three back-to-back weight sets of 16 groups with channel
+(66.2 us) holds three back-to-back weight sets of 16 groups with channel
 reports between them. ``make power`` prints the table and writes it to
 ``build/power/figures.txt`` and ``build/power/figures.csv``.
 
 =======================================  ========  ========
 Power at TT, mW                          Idle      Load
 =======================================  ========  ========
-standard cells, clock tree included      1.305     42.238
-clock tree alone                         0.863     7.377
-SRAM macros, estimate                    2.320     9.177
-total                                    3.625     51.416
-leakage, standard cells                  0.176     0.134
+standard cells, clock tree included      1.362     43.234
+clock tree alone                         0.873     7.276
+SRAM macros, estimate                    2.320     9.075
+total                                    3.683     52.309
+leakage, standard cells                  0.237     0.173
 leakage, SRAM macros, estimate           2.320     2.320
-leakage, total                           2.496     2.454
+leakage, total                           2.557     2.493
 =======================================  ========  ========
 
-The idle standard-cell power, clock tree included, is 3.09% of the load's,
-against the specification's limit of 15%. Release 1.0 gave 1.78% (0.746
-mW against 41.987 mW): the 92 spare flops of release 1.1 are clocked from
-the ungated ``clk`` tree, which doubled the idle clock tree power. The SRAM figures come from the
-kit's fakeram Liberty views (``fakeram_256x64.lib`` and
-``fakeram7_256x32.lib``), which are typical only and model no real memory,
-so they are estimates. Their leakage of 0.129 mW a macro is most of the
-idle power. Glitches are not counted, because the simulation has no cell
-delays.
+The idle standard-cell power, clock tree included, is 3.15% of the load's,
+against the specification's limit of 15%. The 84 spare flip-flops are
+clocked from the ungated ``clk`` tree; ``make power`` measures their cost
+on this netlist as 0.166 mW at idle: 0.138 mW of their own and 0.027 mW
+for the 41.2 fF of their clock pins on the tree's nets (C V^2 f at 0.7 V).
+The tree buffers that reach them also drive other registers and are not
+counted. The SRAM figures come from the kit's fakeram Liberty views
+(``fakeram_256x64.lib`` and ``fakeram7_256x32.lib``), which are typical only
+and model no real memory, so they are estimates. Their leakage of 0.129 mW
+a macro is most of the idle power. Glitches are not counted, because the
+simulation has no cell delays.
 
-The sign-off run's own power check on the same layout gives 86.2 mW for
+The sign-off run's own power check on the same layout gives 87.1 mW for
 the workload. It takes the activity over the whole run and adds 2 mW to
 each of the 18 macros (36 mW), and the drop analysis below rests on it. A
 chip supply budget should use that figure until real memory views exist.
@@ -453,40 +458,46 @@ Static IR drop
 
 The specification's limit of 3% per rail covers the block's own drop and
 the drop of the chip's grid above it together, because the two add. The
-block's share comes from the drop check of the release run of 1.2 on run 13
-(commit e9c07d3).
+block keeps at most 2.1% per rail as its share, a goal of the project's
+sign-off configuration, so that every release leaves the chip's grid at
+least 0.9%. The figures below are the drop check of the whole sign-off build of release 2.1 (run 16: ``make signoff`` with ``--record`` on a fresh clone of commit 120e97d, which the release run on commit b830840 repeats).
 
-======  ================  ==============  =========================
-Rail    Block drop        Limit           Left for the chip's grid
-======  ================  ==============  =========================
-VDD     2.11% (14.8 mV)   3% (21.0 mV)    0.89% (6.2 mV)
-VSS     1.90% (13.3 mV)   3% (21.0 mV)    1.10% (7.7 mV)
-======  ================  ==============  =========================
+======  ================  ==============  ==============  =========================
+Rail    Block drop        Block share     Limit           Left for the chip's grid
+======  ================  ==============  ==============  =========================
+VDD     0.72% (5.06 mV)   2.1% (14.7 mV)  3% (21.0 mV)    2.28% (15.94 mV)
+VSS     0.86% (5.99 mV)   2.1% (14.7 mV)  3% (21.0 mV)    2.14% (15.01 mV)
+======  ================  ==============  ==============  =========================
+
+A chip grid planned for this release may lose the last column. One planned
+to serve later releases of the block as well should keep to 0.9% per rail,
+which the block's share guarantees.
 
 The analysis is static and ran at a supply of 0.70 V, the TT supply of the
 power figures, so the millivolts above are of 0.70 V. At the SS timing
 corner's 0.63 V the limit is 18.9 mV. The drop at 0.63 V was not computed.
 Switching current scales with the supply, so its part of the drop keeps its
-percentage, and if the block's whole percentage held, about 5.6 mV would be
-left on VDD and 6.9 mV on VSS. Leakage at SS and 100 C was not analyzed, so
-these two figures are estimates.
+percentage. Leakage at SS and 100 C was not analyzed, so figures at 0.63 V
+are estimates.
 
 The drop was measured under these conditions:
 
-* 86.2 mW in all, each instance at its own power in the workload, and each
+* 87.1 mW in all, each instance at its own power in the workload, and each
   SRAM macro at its Liberty power plus 2 mW.
-* Ideal supplies on the block's M9 pins, VDD on its 11 straps and VSS on
-  its 12, each held at the supply over its whole length. The sign-off
+* Ideal supplies on the block's M9 pins, VDD and VSS each on its 11
+  straps, each held at the supply over its whole length. The sign-off
   configuration names no supply points of its own, so the check feeds
-  each net over its block pins on their highest layer, and flow/pdn.tcl
-  makes the M8 and M9 straps the pins. The M8 straps are not supply points.
+  each net over its block pins on their highest layer. The M8 straps are
+  not supply points.
 * The kit's resistance of each layer and via.
 
-The worst VDD drop is at lane 2's update adder at (171.0, 162.3) um, on
-the north edge of the core, and the worst VSS drop next to it (170.8,
-162.0). The chip's grid must therefore bring each
-rail to every M9 strap of the block along its length, and may lose at most
-0.89% of the supply on VDD and 1.10% on VSS on the way. A grid that meets
+The worst VDD drop is at lane 0's partial-sum registers at (22.9, 121.2) um,
+and the worst VSS drop at lane 0's mantissa registers at (22.8, 132.8), both
+between the west column and the first macro of bank 0, about 10 um from the
+nearest M9 strap of their net. ``make ir-layers`` splits them by layer:
+about 1.1 mV in the rails and their V1 vias, 1 mV in M6, 0.5 to 0.8 mV in
+M7, and less in each other layer. The chip's grid must therefore bring each
+rail to every M9 strap of the block along its length. A grid that meets
 only some straps, or meets them at a few points, adds drop inside the block
 that this analysis does not include. Dynamic drop and current density were
 not checked.

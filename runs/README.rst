@@ -25,6 +25,7 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 13   d3e3a81      4      ECO, metal      +5.9    0       +9.8  0         0    14,476 um2  :doc:`eco-1.2`
 14   33c804d      4      detailed route  +8.2    0       +7.8  0         0    14,558 um2  :doc:`eco-1.2`
 15   2687d35      4      detailed route  +25.7   0       +9.5  0         0    12,520 um2  :doc:`release-2.0`
+16   120e97d      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-2.1`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -49,3 +50,6 @@ smaller outline, without the base and the metal-only stage.
 It was built three times from the same inputs, by the whole sign-off runs
 on fresh clones of 922d5ee and 2687d35 and by the release run on cb73a49,
 each time with the same figures (:doc:`release-2.0`).
+Run 16 is the layout of release 2.1: release 2.0's netlist and outline with
+the new power grid, the same files as the trial layout g2
+(:doc:`release-2.1`).
