@@ -110,7 +110,12 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit b830840
-with an empty HOME: see the README, section "Release 2.1".
+with an empty HOME, beside the lock, about 49 minutes: ``SIGNOFF PASS
+plumbline: 30 passed; not applicable: frozen, antenna, rebuilt, levels``,
+with lock 3 of 3, goals 3 of 3, faults 7 of 7 and record 20 of 20. It
+rebuilt the same layout (the DEF's checksum equals run 16's), the same
+power table, and the figures of the record: drop 0.855%, setup +34.0 ps,
+hold +7.5 ps, 87.1 mW, wire 649,382 um.
 
 Unchecked and open
 ------------------
