@@ -1,5 +1,11 @@
+// LANES is 4 unless the configuration defines PLUMBLINE_LANES (the 8-lane
+// derivative's design file sets it to 8).
 module plumbline #(
+`ifdef PLUMBLINE_LANES
+    parameter LANES = `PLUMBLINE_LANES
+`else
     parameter LANES = 4
+`endif
 ) (
     input  wire         clk,
     input  wire         rst_n,
