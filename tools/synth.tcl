@@ -1,5 +1,6 @@
-# words: OUT_DIR TOP LANES SDC RTL_FILES
-lassign $argv out top lanes sdc
+# words: OUT_DIR TOP DEFINES SDC RTL_FILES
+# DEFINES is the configuration's defines, NAME=VALUE joined by commas, or -
+lassign $argv out top defines sdc
 set rtl_files [lrange $argv 4 end]
 file mkdir $out
 
@@ -37,7 +38,13 @@ read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib]
 set_dont_use {DFFHQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 unset_dont_use ICGx1_ASAP7_75t_R
 
-read_rtl -top $top -parameter LANES=$lanes $rtl_files
+set define_words {}
+if {$defines ne "-"} {
+    foreach define [split $defines ,] {
+        lappend define_words -define $define
+    }
+}
+read_rtl -top $top {*}$define_words $rtl_files
 
 # one module for each unit, so that cells count by unit
 set units {
