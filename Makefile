@@ -4,6 +4,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := help
 
 LANES     ?= 4
+SYNTH_DEFINES ?= -
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SYNTH_DIR := build/synth
 NETLIST   ?= $(SYNTH_DIR)/plumbline.v
@@ -40,7 +41,7 @@ synth:
 	else \
 		rm -f $(SYNTH_DIR)/inputs.sha256; \
 		echo "synthesis of plumbline, LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"; \
-		$(SYNTH_RUN) $(SYNTH_DIR) plumbline $(LANES) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		$(SYNTH_RUN) $(SYNTH_DIR) plumbline $(SYNTH_DEFINES) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 			|| { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 		tclsh scripts/count_cells.tcl $(SYNTH_DIR)/plumbline.v plumbline > $(SYNTH_DIR)/cells.txt; \
 		cp constraints/func.sdc $(SYNTH_DIR)/plumbline.sdc; \
