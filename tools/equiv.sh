@@ -1,22 +1,31 @@
 #!/usr/bin/env bash
-# usage: tools/equiv.sh NETLIST LANES RTL_FILES..
-# The check runs in build/synth beside the stages of the synthesis run, with
-# its inputs one folder below, because eqcheck refuses inputs in its working
-# folder and any path through a symbolic link.
+# usage: tools/equiv.sh NETLIST SYNTH_DIR DEFINES RTL_FILES..
+# DEFINES is the configuration's defines, NAME=VALUE joined by commas, or -.
+# The check runs in the configuration's synthesis folder beside the stages of
+# its synthesis run, with its inputs one folder below, because eqcheck refuses
+# inputs in its working folder and any path through a symbolic link.
 set -euo pipefail
 
 netlist=$(realpath "$1")
-lanes=$2
-shift 2
-work=$(realpath build/synth)
+work=$(realpath "$2")
+defines=$3
+shift 3
 mkdir -p "$work/equiv"
+
+define_words=()
+if [ "$defines" != - ]; then
+    IFS=, read -ra names <<< "$defines"
+    for name in "${names[@]}"; do
+        define_words+=(-D "$name")
+    done
+fi
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=$(ls $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT,RVT}_SS_nldm_*.lib* $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib)
 
 # reference without the scan outputs, which the layout rewires
 lib_words=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
-"${SYNTH:-gatesyn}" ref --top plumbline -G LANES=$lanes $lib_words --remove-port scan_out \
+"${SYNTH:-gatesyn}" ref --top plumbline "${define_words[@]}" $lib_words --remove-port scan_out \
     --findings "$work/equiv/ref.found" -o "$work/equiv/ref.v" "$@"
 
 # netlist copy with scan_out as a plain wire
