@@ -1,27 +1,46 @@
 include tools/tools.mk
+
+# Every target builds one configuration of the RTL, signoff/$(CONFIG).toml,
+# in a folder of its own. Its design file gives the defines, the lane count
+# (PLUMBLINE_LANES, or 4) and the flow settings. The lane checks compare
+# netlists and simulation logs with the configuration's lane count.
+CONFIG ?= plumbline
+CONFIG_VALUES := $(shell python3 scripts/config/config.py $(CONFIG))
+ifneq ($(.SHELLSTATUS),0)
+$(error configuration $(CONFIG) cannot be read)
+endif
+override LANES   := $(word 1,$(CONFIG_VALUES))
+override DEFINES := $(word 2,$(CONFIG_VALUES))
+override BUILD   := build/$(CONFIG)
+DESIGN_FLOW_CONFIG := $(word 4,$(CONFIG_VALUES))
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+NETLIST_LANES := python3 scripts/config/lanes.py $(CONFIG) netlist
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   ?= $(abspath $(SYNTH_DIR)/plumbline.v)
+
 -include flow/flow.mk
 
 .DEFAULT_GOAL := help
-
-LANES     ?= 4
-SYNTH_DEFINES ?= -
-RTL_FILES := $(sort $(wildcard rtl/*.v))
-SYNTH_DIR := build/synth
-NETLIST   ?= $(SYNTH_DIR)/plumbline.v
 
 .PHONY: help synth cells equiv clean-synth
 
 help:
 	@echo "make ci       the test command of CI"
-	@echo "make lanes8   workload at 8 lanes on a copy of the RTL, weight set within LANES8_BOUND"
-	@echo "make weightset-cycles  workload figure of the RTL as built"
+	@echo "make CONFIG=NAME TARGET  TARGET for configuration NAME (signoff/NAME.toml) in build/NAME,"
+	@echo "              now $(CONFIG) with $(LANES) lanes in $(BUILD)"
+	@echo "make bench    the bench on the RTL of the configuration"
+	@echo "make lanes8   workload of $(LANES8_CONFIG), weight set within LANES8_BOUND"
+	@echo "make weightset-cycles  workload figure of the configuration"
+	@echo "make config-fault  builds that do not match their configuration, seen to fail the lane checks"
 	@echo "make synth    netlist, cell counts and timing at SS in $(SYNTH_DIR)"
 	@echo "make cells    cell counts by unit of NETLIST"
 	@echo "make area-parts  cells and area of the control units by part"
 	@echo "make equiv    prove NETLIST (default $(NETLIST)) equal to the RTL"
 	@echo "make outline  outline at 62% starting utilization and 3:2 for NETLIST"
-	@echo "make final    routed layout and GDS in build/flow/final"
-	@echo "make views    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block in build/views"
+	@echo "make final    routed layout and GDS in $(BUILD)/flow/final"
+	@echo "make views    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block in $(BUILD)/views"
 	@echo "make signoff  layout, views, own checks and the whole sign-off run"
 	@echo "make power    idle and workload power at TT of the routed layout, and their ratio"
 	@echo "make vt-share cells of the routed netlist by threshold voltage"
@@ -35,21 +54,23 @@ SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc scripts/count_c
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
-	@digest=$$( { echo "$(SYNTH_VERSION) LANES=$(LANES)"; sha256sum $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1 ); \
+	@digest=$$( { echo "$(SYNTH_VERSION) LANES=$(LANES) DEFINES=$(DEFINES)"; sha256sum $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(SYNTH_DIR)/plumbline.v ] && [ "$$digest" = "$$(cat $(SYNTH_DIR)/inputs.sha256 2>/dev/null)" ]; then \
 		echo "synthesis inputs unchanged, keeping $(SYNTH_DIR)/plumbline.v"; \
 	else \
 		rm -f $(SYNTH_DIR)/inputs.sha256; \
-		echo "synthesis of plumbline, LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"; \
-		$(SYNTH_RUN) $(SYNTH_DIR) plumbline $(SYNTH_DEFINES) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		echo "synthesis of plumbline, configuration $(CONFIG), defines $(DEFINES), log in $(SYNTH_DIR)/synth.log"; \
+		$(SYNTH_RUN) $(SYNTH_DIR) plumbline $(DEFINES) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 			|| { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 		tclsh scripts/count_cells.tcl $(SYNTH_DIR)/plumbline.v plumbline > $(SYNTH_DIR)/cells.txt; \
 		cp constraints/func.sdc $(SYNTH_DIR)/plumbline.sdc; \
 		echo $$digest > $(SYNTH_DIR)/inputs.sha256; \
 	fi
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+	@$(NETLIST_LANES) $(SYNTH_DIR)/plumbline.v
 
 cells:
+	@$(NETLIST_LANES) $(NETLIST)
 	@tclsh scripts/count_cells.tcl $(NETLIST) plumbline
 
 # cells and area of the control units by part, from the registers each
@@ -59,6 +80,7 @@ AREA_UNITS ?= $(basename $(notdir $(wildcard scripts/area/*.parts)))
 .PHONY: area-parts
 
 area-parts: synth
+	@$(NETLIST_LANES) $(NETLIST)
 	@for unit in $(AREA_UNITS); do \
 		echo "$$unit"; \
 		python3 scripts/area/parts.py $(NETLIST) $$unit scripts/area/$$unit.parts \
@@ -67,7 +89,8 @@ area-parts: synth
 	done
 
 equiv: synth
-	$(EQUIV_RUN) $(NETLIST) $(LANES) $(RTL_FILES)
+	@$(NETLIST_LANES) $(NETLIST)
+	$(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR) $(DEFINES) $(RTL_FILES)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
@@ -78,35 +101,48 @@ clean-synth:
 model-test:
 	python3 model/test_model.py
 
+# The bench script builds the RTL without defines and with the clock gate
+# checks, which cover 4 lanes and fail on a design of another count. A
+# configuration with defines runs the same bench file in the build that
+# sign-off uses, which leaves those checks out.
 bench:
-	VERILATE='$(SIM_VERILATE)' tb/run.sh
+ifeq ($(DEFINES),-)
+	BENCH_DIR=$(BUILD)/bench VERILATE='$(SIM_VERILATE)' tb/run.sh
+else
+	VERILATE='$(SIM_VERILATE)' scripts/bench/run.sh --config $(CONFIG) --out $(BUILD)/bench
+endif
 
 # the idle clock gate checks, seen to fail on a gate that is always on, and
 # the saturate run, seen to fail on the update clamp of release 1.1, and a
 # weight set, seen to stall with the shared unit held on the sequencer
 bench-fault:
-	BENCH_DIR=build/bench_fault VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/gate_enable_stuck.patch \
+ifneq ($(DEFINES),-)
+	@echo "bench-fault: the fault runs build the RTL without the defines of $(CONFIG) ($(DEFINES))"
+	@exit 1
+endif
+	BENCH_DIR=$(BUILD)/bench_fault VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/gate_enable_stuck.patch \
 		"clock gate u_mac_array.u_control_gate" idle
-	BENCH_DIR=build/bench_fault_clamp VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/sat16_asymmetric.patch \
+	BENCH_DIR=$(BUILD)/bench_fault_clamp VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/sat16_asymmetric.patch \
 		"expected tdata" saturate
-	BENCH_DIR=build/bench_fault_client VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/arith_client_stuck.patch \
+	BENCH_DIR=$(BUILD)/bench_fault_client VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/arith_client_stuck.patch \
 		"did not finish within" reports_sets
 
 signoff-function:
-	signoff run signoff/plumbline.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/function
 
 placed-netlist: place
-	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(abspath build/flow/placed.v) \
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(FLOW_BUILD)/placed.v \
 		$(PNR_EXE) -exit flow/write_netlist.tcl
 
 equiv-placed: placed-netlist
-	$(MAKE) equiv NETLIST=build/flow/placed.v
+	$(MAKE) CONFIG=$(CONFIG) equiv NETLIST=$(FLOW_BUILD)/placed.v
 
 equiv-final: final
-	$(MAKE) equiv NETLIST=$(FINAL_DIR)/6_final.v
+	$(MAKE) CONFIG=$(CONFIG) equiv NETLIST=$(FINAL_DIR)/6_final.v
 
 early: place
-	signoff run signoff/plumbline.toml --early build/flow/placed.def -j 4 --out build/signoff/early
+	@$(NETLIST_LANES) $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out $(BUILD)/signoff/early
 
 # The routed layout fails here on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro, an unconnected supply, an unrouted
@@ -115,7 +151,7 @@ early: place
 LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,constrained,exceptions,sdc,slack,electrical,clocks
 
 layout-check: final
-	signoff run signoff/plumbline.toml --only $(LAYOUT_CHECKS) -j 8 --out build/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j 8 --out $(BUILD)/signoff/layout
 
 # CI runs the checks side by side: the function checks beside the layout,
 # and the early run beside the clock tree and routing. Output is kept whole
@@ -125,103 +161,144 @@ CI_JOBS := 6
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 
+# the 8-lane derivative's checks on its RTL, each in a make of its own
+DERIVATIVE := plumbline_l8
+DERIVATIVE_CHECKS := bench unit-arith unit-pm-step unit-pm-seq four-state
+DERIVATIVE_TARGETS := $(addprefix $(DERIVATIVE)-,$(DERIVATIVE_CHECKS))
+
+.PHONY: $(DERIVATIVE_TARGETS) config-fault
+
+$(DERIVATIVE_TARGETS):
+	$(MAKE) CONFIG=$(DERIVATIVE) $(patsubst $(DERIVATIVE)-%,%,$@)
+
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
+ci-checks: model-test bench bench-fault lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold $(DERIVATIVE_TARGETS) config-fault
 
 routed-scan-shift: final
-	$(MAKE) scan-shift
+	$(MAKE) CONFIG=$(CONFIG) scan-shift
+
+# Inputs of this configuration, presented as a configuration of another lane
+# count, must fail the lane checks: the synthesized netlist in its scan shift
+# run, and the bench built with this configuration's defines.
+FAULT_CONFIG ?= $(if $(filter 4,$(LANES)),plumbline_l8,plumbline)
+
+config-fault: synth
+	FAULT_DIR=$(BUILD)/config_fault SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' \
+		tests/unit/expect_fail.sh - "has $(LANES) lanes, configuration $(FAULT_CONFIG) has" \
+		scripts/scan_shift/run.sh --config $(FAULT_CONFIG) --netlist $(SYNTH_DIR)/plumbline.v --out $(BUILD)/config_fault/scan_shift
+	FAULT_DIR=$(BUILD)/config_fault VERILATE='$(SIM_VERILATE)' \
+		tests/unit/expect_fail.sh - "elaborated $(LANES) lanes, configuration $(FAULT_CONFIG) has" \
+		scripts/bench/run.sh --config $(FAULT_CONFIG) --defines $(DEFINES) --out $(BUILD)/config_fault/bench apb
 
 # The weight set at 8 lanes binds the cycle budget, but the bench's own
 # build is at 4 lanes with clock gate checks written for 4. A second build
-# of the unchanged bench file runs the workload on an 8-lane copy of the
-# RTL. The fault run checks the figure against a bound one cycle below it.
+# of the unchanged bench file runs the workload in the 8-lane configuration,
+# whatever CONFIG is. The fault run checks the figure against a bound one
+# cycle below it.
 LANES8_BOUND ?= 19700
+LANES8_CONFIG ?= plumbline_l8
 
 .PHONY: lanes8 lanes8-fault weightset-cycles
 
 lanes8:
-	VERILATE='$(SIM_VERILATE)' scripts/lanes8/run.sh --bound $(LANES8_BOUND)
+	VERILATE='$(SIM_VERILATE)' scripts/lanes8/run.sh --config $(LANES8_CONFIG) --bound $(LANES8_BOUND)
 
 lanes8-fault:
-	VERILATE='$(SIM_VERILATE)' scripts/lanes8/run.sh --build build/lanes8_fault --expect-over
+	VERILATE='$(SIM_VERILATE)' scripts/lanes8/run.sh --config $(LANES8_CONFIG) \
+		--build build/$(LANES8_CONFIG)/lanes8_fault --expect-over
 
-# the workload figure of the RTL as built
+# The workload figure of the configuration. Either build checks the lane
+# count (the clock gate checks of the bench script, or the lane check).
 weightset-cycles:
-	VERILATE='$(SIM_VERILATE)' BENCH_DIR=build/workload tb/run.sh workload > /dev/null
-	@grep -E "^FIGURE weightset_cycles [0-9]+$$" build/workload/workload.log | \
-		awk -v lanes=$$(sed -nE 's/^    parameter LANES = ([0-9]+)$$/\1/p' rtl/plumbline.v) \
-		'{ print "weightset_cycles " $$3 " at " lanes " lanes"; found = 1 } END { exit !found }'
+ifeq ($(DEFINES),-)
+	VERILATE='$(SIM_VERILATE)' BENCH_DIR=$(BUILD)/workload tb/run.sh workload > /dev/null
+else
+	VERILATE='$(SIM_VERILATE)' scripts/bench/run.sh --config $(CONFIG) --out $(BUILD)/workload workload > /dev/null
+endif
+	@grep -E "^FIGURE weightset_cycles [0-9]+$$" $(BUILD)/workload/workload.log | \
+		awk -v lanes=$(LANES) '{ print "weightset_cycles " $$3 " at " lanes " lanes"; found = 1 } END { exit !found }'
 
 # unit tests on the top level, and the faults that each is seen to fail on
 .PHONY: unit-pm-step unit-pm-step-fault unit-arith unit-arith-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault
 
+UNIT_FAULT_DIR := $(BUILD)/unit_fault
+UNIT_FAULT := FAULT_DIR=$(UNIT_FAULT_DIR) tests/unit/expect_fail.sh
+
 unit-arith:
-	VERILATE='$(SIM_VERILATE)' python3 tests/unit/arith/run.py
+	VERILATE='$(SIM_VERILATE)' python3 tests/unit/arith/run.py --config $(CONFIG) --work $(BUILD)/arith
 
 unit-arith-fault:
-	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/scalar_run_no_reset.patch "weight beats never came" \
-		python3 tests/unit/arith/run.py --work build/unit_fault/arith
-	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/arith_client_held.patch "client 3, expected 0" \
-		python3 tests/unit/arith/run.py --work build/unit_fault/arith_held
-	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/arith_valid_ungated.patch "reaches the scalar unit while client 1" \
-		python3 tests/unit/arith/run.py --work build/unit_fault/arith_ungated
-	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/arith_gate_always_on.patch "clock gate u_arith_unit.u_gate open at idle" \
-		python3 tests/unit/arith/run.py --work build/unit_fault/arith_gate
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/scalar_run_no_reset.patch "weight beats never came" \
+		python3 tests/unit/arith/run.py --config $(CONFIG) --work $(UNIT_FAULT_DIR)/arith
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/arith_client_held.patch "client 3, expected 0" \
+		python3 tests/unit/arith/run.py --config $(CONFIG) --work $(UNIT_FAULT_DIR)/arith_held
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/arith_valid_ungated.patch "reaches the scalar unit while client 1" \
+		python3 tests/unit/arith/run.py --config $(CONFIG) --work $(UNIT_FAULT_DIR)/arith_ungated
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/arith_gate_always_on.patch "clock gate u_arith_unit.u_gate open at idle" \
+		python3 tests/unit/arith/run.py --config $(CONFIG) --work $(UNIT_FAULT_DIR)/arith_gate
 
 # flushes of the shared unit with operations in flight, and the sequencer's
 # own test with its memory enables held low through reset
+# the shared unit alone, the same in every configuration
 unit-flush:
-	$(MAKE) -C tests/unit/scalar flush
+	$(MAKE) -C tests/unit/scalar flush BUILD=$(abspath $(BUILD))/scalar
 
 unit-flush-fault:
-	tests/unit/expect_fail.sh tests/cases/arith_newton_unflushed.patch "dropped by" \
-		$(MAKE) -s -C tests/unit/scalar flush BUILD=$(abspath build/unit_fault/flush_ports) FLUSH_FLAGS=+ports_only
-	tests/unit/expect_fail.sh tests/cases/arith_newton_unflushed.patch "operation in flight after a flush by" \
-		$(MAKE) -s -C tests/unit/scalar flush BUILD=$(abspath build/unit_fault/flush)
+	$(UNIT_FAULT) tests/cases/arith_newton_unflushed.patch "dropped by" \
+		$(MAKE) -s -C tests/unit/scalar flush BUILD=$(abspath $(UNIT_FAULT_DIR))/flush_ports FLUSH_FLAGS=+ports_only
+	$(UNIT_FAULT) tests/cases/arith_newton_unflushed.patch "operation in flight after a flush by" \
+		$(MAKE) -s -C tests/unit/scalar flush BUILD=$(abspath $(UNIT_FAULT_DIR))/flush
 
 unit-pm-seq:
-	VERILATE='$(SIM_VERILATE)' python3 tests/unit/pm_seq/run.py
+	VERILATE='$(SIM_VERILATE)' python3 tests/unit/pm_seq/run.py --config $(CONFIG) --work $(BUILD)/pm_seq
 
 unit-pm-seq-fault:
-	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/pm_gain_write_in_reset.patch "ERROR write enable during reset" \
-		python3 tests/unit/pm_seq/run.py --work build/unit_fault/pm_seq
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/pm_gain_write_in_reset.patch "ERROR write enable during reset" \
+		python3 tests/unit/pm_seq/run.py --config $(CONFIG) --work $(UNIT_FAULT_DIR)/pm_seq
 
 unit-pm-step:
-	VERILATE='$(SIM_VERILATE)' python3 tests/unit/pm_step/run.py
+	VERILATE='$(SIM_VERILATE)' python3 tests/unit/pm_step/run.py --config $(CONFIG) --work $(BUILD)/pm_step
 
+# The power step limit holds at 8 lanes, so these faults run at 8 lanes in
+# every configuration.
 unit-pm-step-fault:
-	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh tests/cases/pm_restart_highest.patch "(unit) holds" \
-		python3 tests/unit/pm_step/run.py --lanes 8 --work build/unit_fault/pm_step
-	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh - "above the limit of 41" \
-		python3 tests/unit/pm_step/run.py --lanes 8 --step-limit 41 --work build/unit_fault/pm_step_limit
-	VERILATE='$(SIM_VERILATE)' tests/unit/expect_fail.sh - "above the limit of 10000" \
-		python3 tests/unit/pm_step/run.py --lanes 8 --set-limit 10000 --work build/unit_fault/pm_set_limit
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/pm_restart_highest.patch "(unit) holds" \
+		python3 tests/unit/pm_step/run.py --lanes 8 --work $(UNIT_FAULT_DIR)/pm_step
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) - "above the limit of 41" \
+		python3 tests/unit/pm_step/run.py --lanes 8 --step-limit 41 --work $(UNIT_FAULT_DIR)/pm_step_limit
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) - "above the limit of 10000" \
+		python3 tests/unit/pm_step/run.py --lanes 8 --set-limit 10000 --work $(UNIT_FAULT_DIR)/pm_set_limit
 
 # simulations that the sign-off command does not run
 .PHONY: four-state scan-shift
 
 four-state:
-	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' scripts/four_state/run.sh
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' \
+		scripts/four_state/run.sh --config $(CONFIG) --out $(BUILD)/four_state
 
 # The routed netlist is not rebuilt here, so that a check never restarts the
 # layout. make final writes it.
-SCAN_NETLIST ?= build/flow/final/6_final.v
+SCAN_NETLIST ?= $(FINAL_DIR)/6_final.v
 
 scan-shift:
-	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' scripts/scan_shift/run.sh --netlist $(SCAN_NETLIST)
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' FLOW_HOME='$(FLOW_HOME)' \
+		scripts/scan_shift/run.sh --config $(CONFIG) --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_shift
 
 # hand-off views of the routed block
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD)/views
 
 .PHONY: views views-check
 
 views: final
+	@$(NETLIST_LANES) $(VIEWS_RESULTS)/6_final.v
 	PNR_EXE=$(PNR_EXE) FLOW_HOME=$(FLOW_HOME) scripts/views/build.sh \
 		$(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)
+	@$(NETLIST_LANES) $(VIEWS_DIR)/plumbline.v
 
 views-check: views
+	@$(NETLIST_LANES) $(VIEWS_DIR)/plumbline.v
 	FLOW_HOME=$(FLOW_HOME) scripts/views/check.sh $(VIEWS_DIR)
 
 # targets that the sign-off command does not measure, on the routed layout
@@ -236,43 +313,47 @@ POWER_FLAGS    ?=
 # POWER_FLAGS takes the script's options, such as --spef FILE or --out DIR
 power: final
 	SIM_VERILATE='$(SIM_VERILATE)' FLOW_HOME='$(FLOW_HOME)' STA='$(STA)' IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
-		scripts/power/run.sh --results $(LAYOUT_RESULTS) $(POWER_FLAGS)
+		scripts/power/run.sh --config $(CONFIG) --results $(LAYOUT_RESULTS) --out $(BUILD)/power $(POWER_FLAGS)
 
 vt-share: final
-	@mkdir -p build/power
+	@mkdir -p $(BUILD)/power
+	@$(NETLIST_LANES) $(LAYOUT_RESULTS)/6_final.v
 	LEFS='$(PLATFORM_LEFS)' NETLIST=$(LAYOUT_RESULTS)/6_final.v SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
-		REPORT=build/power/vt_share.txt $(OPENROAD) -no_init -exit scripts/power/vt_share.tcl
+		REPORT=$(BUILD)/power/vt_share.txt $(OPENROAD) -no_init -exit scripts/power/vt_share.tcl
 
 utilization: final
-	@mkdir -p build/power
-	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/power/utilization.txt \
+	@mkdir -p $(BUILD)/power
+	@$(NETLIST_LANES) $(LAYOUT_RESULTS)/6_final.def
+	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=$(BUILD)/power/utilization.txt \
 		$(OPENROAD) -no_init -exit scripts/power/utilization.tcl
 
 # the sign-off drop check's worst pins, with their drop split by layer
-IR_DIR ?= build/signoff/plumbline/ir
-IR_DEF ?= build/flow/final/6_final.def
+IR_DIR ?= build/signoff/$(CONFIG)/ir
+IR_DEF ?= $(FINAL_DIR)/6_final.def
 
 .PHONY: ir-layers
 
 ir-layers:
+	@$(NETLIST_LANES) $(IR_DEF)
 	python3 scripts/ir/drop_by_layer.py $(IR_DIR) --def $(IR_DEF) --top 3
 
 # worst paths by unit, setup at SS and hold at FF, with the FF parasitics
 # from the folder of the SS ones
-PATHS_SPEF ?= build/signoff/plumbline/parasitics/SS.spef
+PATHS_SPEF ?= build/signoff/$(CONFIG)/parasitics/SS.spef
 
 .PHONY: worst-paths
 
 worst-paths:
 	FLOW_HOME='$(FLOW_HOME)' LEFS='$(PLATFORM_LEFS)' OPENROAD='$(OPENROAD)' \
-		scripts/paths/run.sh --results $(LAYOUT_RESULTS) --setup-spef $(PATHS_SPEF) --out build/paths
+		scripts/paths/run.sh --config $(CONFIG) --results $(LAYOUT_RESULTS) --setup-spef $(PATHS_SPEF) --out $(BUILD)/paths
 
 # setup and hold at the D pins of the update adders' result registers, where
 # the saturation fix of release 1.2 adds logic
 .PHONY: update-slack
 
 update-slack: worst-paths
-	tclsh scripts/paths/update_slack.tcl build/paths/func_setup.tsv build/paths/func_hold.tsv build/paths/update_slack.txt
+	tclsh scripts/paths/update_slack.tcl $(BUILD)/paths/func_setup.tsv $(BUILD)/paths/func_hold.tsv \
+		$(BUILD)/paths/update_slack.txt
 
 # Chains are stitched along the clock tree so that shift needs few hold
 # buffers of its own.
@@ -281,9 +362,10 @@ SCAN_HOLD_MAX := 1000
 .PHONY: scan-hold
 
 scan-hold: final
-	@mkdir -p build/scan
-	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=build/scan/hold_buffers.txt SCAN_HOLD_MAX=$(SCAN_HOLD_MAX) \
-		$(OPENROAD) -no_init -exit scripts/scan/hold_buffers.tcl
+	@mkdir -p $(BUILD)/scan
+	@$(NETLIST_LANES) $(LAYOUT_RESULTS)/6_final.def
+	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=$(BUILD)/scan/hold_buffers.txt \
+		SCAN_HOLD_MAX=$(SCAN_HOLD_MAX) $(OPENROAD) -no_init -exit scripts/scan/hold_buffers.tcl
 
 # The whole sign-off run, after the layout, the views and the checks of our
 # own. Sign-off proves the routed netlist equal to the synthesized netlist
@@ -296,8 +378,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-checks
 
 signoff:
-	$(MAKE) -j 4 --output-sync=target signoff-checks
-	signoff run signoff/plumbline.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) worst-paths
+	$(MAKE) CONFIG=$(CONFIG) -j 4 --output-sync=target signoff-checks
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) CONFIG=$(CONFIG) worst-paths
 
 signoff-checks: synth final views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold

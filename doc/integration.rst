@@ -4,7 +4,8 @@ Integration notes
 The block is a flat ASAP7 macro with two asynchronous clocks, ``clk`` at
 740.7 ps and ``apb_clk`` at 10 ns. Its ports, registers and reset rules are in
 :doc:`interface`. ``make views`` writes the hand-off views of the routed
-layout into ``build/views``, and ``make views-check`` reads each of them back.
+layout into ``build/plumbline/views``, and ``make views-check`` reads each of
+them back.
 
 Views
 -----
@@ -422,7 +423,8 @@ the constraints' period, over the windows that the testbench marks. The
 idle window is 20,000 cycles without traffic (14.8 us), and the load window
 (66.2 us) holds three back-to-back weight sets of 16 groups with channel
 reports between them. ``make power`` prints the table and writes it to
-``build/power/figures.txt`` and ``build/power/figures.csv``.
+``build/plumbline/power/figures.txt`` and
+``build/plumbline/power/figures.csv``.
 
 =======================================  ========  ========
 Power at TT, mW                          Idle      Load

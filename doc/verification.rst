@@ -114,19 +114,21 @@ the other seven pass. ``make bench-fault`` runs both expected failures.
 Weight set at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The bench instantiates the design with its default ``LANES`` of 4, and its
-workload bound of 36,000 cycles is the 4-lane one, so a second build covers
-the binding 8-lane budget. ``make lanes8`` copies ``rtl/`` to
-``build/lanes8/rtl``, sets the top's ``LANES`` to 8 there, builds the
-unchanged ``tb/plumbline_tb.sv`` with the options of ``tb/run.sh`` but
-without ``CLOCK_GATE_CHECKS`` (the gate checks are written for 4 lanes),
-and runs the workload. It passes when the run ends in BENCH PASS and
-``FIGURE weightset_cycles`` is at most ``LANES8_BOUND`` (19,700). The
-workload has no restarts, so the worst case with every group restarting
-comes from the budget table and the power step test below. ``make
-lanes8-fault`` runs the same check with a bound one cycle below the figure
-that it measures and passes only when the check fails on it.
-``make weightset-cycles`` prints the figure of the RTL as built.
+The bench instantiates the design without parameters, and its workload
+bound of 36,000 cycles is the 4-lane one, so a second build covers the
+binding 8-lane budget. ``make lanes8`` builds the unchanged
+``tb/plumbline_tb.sv`` in the 8-lane configuration (``LANES8_CONFIG``,
+``plumbline_l8`` by default, see Configurations below) with the options of
+``tb/run.sh`` but without ``CLOCK_GATE_CHECKS`` (the gate checks are
+written for 4 lanes), and runs the workload in
+``build/plumbline_l8/lanes8``. It passes when the run elaborated 8 lanes,
+ends in BENCH PASS and ``FIGURE weightset_cycles`` is at most
+``LANES8_BOUND`` (19,700). The workload has no restarts, so the worst case
+with every group restarting comes from the budget table and the power step
+test below. ``make lanes8-fault`` runs the same check with a bound one
+cycle below the figure that it measures and passes only when the check
+fails on it. ``make weightset-cycles`` prints the workload figure of the
+configuration with its lane count.
 
 The figures of release 1.2 (RTL of commit 193ac23) and of the RTL with the
 shared arithmetic unit (frozen at commit 0074478):
@@ -140,6 +142,56 @@ workload            8      17,132  17,592  19,700
 
 Both checks take about 10 s each, build included, and CI runs both.
 
+Configurations
+--------------
+
+The RTL is built in two configurations, each named by its file in
+``signoff/``: ``plumbline`` (``design.json``, 4 lanes) and ``plumbline_l8``
+(``design_l8.json``, which defines ``PLUMBLINE_LANES=8``). The top keeps
+the name ``plumbline`` in both. Every target takes the configuration as
+``CONFIG`` (``make CONFIG=plumbline_l8 bench``, ``plumbline`` by default)
+and builds in ``build/CONFIG/``, so the two never share a folder.
+``scripts/config/config.py`` reads the configuration's design file and
+gives its defines, its lane count (the value of ``PLUMBLINE_LANES``, or 4)
+and its flow settings, and fails on an unknown configuration or a value it
+cannot read.
+
+Every build prints the lane count that it elaborated and fails when it is
+not the configuration's (``scripts/config/lanes.py``):
+
+=================================  ==========================================
+Build                              Lane count
+=================================  ==========================================
+netlist or DEF: synthesis,         distinct indices of the ``g_lane[N]``
+equivalence, scan shift, power,    names (``NETLIST: N lanes``)
+the flow before the floorplan,
+views and every target that
+reads one
+RTL simulation: bench, lanes8,     ``LANES`` of the top, printed by
+four-state, the RTL runs of        ``sim/config/lanes_report.sv``, which is
+power, unit tests                  bound into ``plumbline`` (``RTL: N
+                                   lanes``), or into ``pm_seq`` in its own
+                                   unit test
+``tb/run.sh``                      the clock gate checks of the idle and
+                                   workload runs, which fail when the
+                                   design's ``LANES`` is not 4
+=================================  ==========================================
+
+``tb/run.sh`` builds without defines, so ``make bench`` uses it only for a
+configuration without defines. For any other, ``scripts/bench/run.sh``
+builds the same bench file as the sign-off command does, with the
+configuration's defines and without ``CLOCK_GATE_CHECKS``, and runs the
+twelve runs with the seeds and pass rule of ``tb/run.sh``. ``make
+bench-fault`` runs ``tb/run.sh`` and therefore fails for a configuration
+with defines.
+
+``make config-fault`` presents the inputs of one configuration as those of
+the other and passes only when the lane checks fail on them: the
+synthesized 4-lane netlist in the scan shift run of ``plumbline_l8``, and
+the bench of ``plumbline_l8`` built without its define. CI runs it, and
+runs the bench, the unit tests of the top level and the four-state
+simulation of ``plumbline_l8`` beside those of ``plumbline``.
+
 Unit tests
 ----------
 
@@ -152,13 +204,14 @@ random products, balancing and output unit (``scalar``), and ingest framing,
 command check, APB bridge and an end-to-end test (``top``). They are not part of CI.
 
 Three tests run the whole top level from its ports. Each builds with the
-simulator named by ``VERILATE`` (the make targets pass the project's), and
-takes ``RTL_DIR`` for a copy of the RTL. ``tests/unit/expect_fail.sh PATCH
+simulator named by ``VERILATE`` (the make targets pass the project's), with
+the defines and at the lane count of ``--config``, and takes ``RTL_DIR``
+for a copy of the RTL. ``tests/unit/expect_fail.sh PATCH
 MESSAGE COMMAND`` runs one on a patched copy and passes only when it fails
 with MESSAGE.
 
 ``make unit-pm-step`` (``tests/unit/pm_step``) runs the real MAC array and
-sequencer at 4 and 8 lanes on three sets (16 groups at N_pm = 8, 8 groups at
+sequencer at the configuration's lane count on three sets (16 groups at N_pm = 8, 8 groups at
 N_pm = 3, and 16 more at N_pm = 8) in which every group restarts once. Each
 group is reported with h = a (e_p - e_q) + b (e_r - e_s) on pairs of
 elements where the start vector has equal words, so the first step is
@@ -204,7 +257,8 @@ sets, a set with a group never reported, two commands presented while the
 set before them scales (each must be accepted in the first cycle that
 ``sched_ready`` is high, within 4 cycles of the end of scaling), and core
 resets at their minimum length twice in each phase (power method, gains,
-balancing, scaling), at its start and part way in. After each reset a new
+balancing, scaling), at its start and part way in (a quarter to half of
+the phase's length, reckoned from the lane count and N_pm of that set). After each reset a new
 configuration is written and new reports are sent, and the next set must
 match the model beat for beat. Where ``arith_unit`` has a product valid
 and a Newton valid output for each client (``seq_``, ``scalar_`` and
@@ -271,9 +325,9 @@ component came from R times the previous operand, whose norm is at most
 R y is a nonzero even vector. The ``pm_seq`` unit test covers the rule with
 the behavioural array and matrices that are not Hermitian: a zero second
 step, a zero third step and a zero step after a restart, each with a nonzero
-diagonal so that a wrong restart gives a live vector. It found 44 such
-groups over 68 commands at 8 and 4 lanes (16 over 20 commands with the real
-array), and fails when none occurs. With the first-step flag never cleared
+diagonal so that a wrong restart gives a live vector. It finds 22 such
+groups over 34 commands at either lane count (8 over 10 commands with the
+real array), and fails when none occurs. With the first-step flag never cleared
 in a copy of ``rtl/pm_seq.v``, 22 commands failed (``set_void 317d,
 expected 3d7d``).
 

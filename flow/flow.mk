@@ -2,12 +2,13 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 FLOW_THREADS ?= 4
 
-# A trial can run beside the main layout in a folder and with settings of its
-# own (FLOW_BUILD, FLOW_CONFIG).
-FLOW_BUILD ?= $(abspath build/flow)
-FLOW_CONFIG ?= $(abspath flow/config.mk)
+# The layout of the configuration is built in its folder with the settings
+# that its design file names. A trial can run beside it in a folder and with
+# settings of its own (FLOW_BUILD, FLOW_CONFIG).
+FLOW_BUILD ?= $(abspath $(BUILD)/flow)
+FLOW_CONFIG ?= $(abspath $(DESIGN_FLOW_CONFIG))
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/base
-NETLIST ?= $(abspath build/synth/plumbline.v)
+NETLIST ?= $(abspath $(BUILD)/synth/plumbline.v)
 FLOW_SDC ?= $(abspath constraints/flow.sdc)
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 LAYOUT_PICTURE ?= doc/layout.png
@@ -46,6 +47,7 @@ OUTLINE_MARGINS := 1.08 1.08 1.62 1.62
 OUTLINE_CELL_AREA ?=
 
 outline:
+	@$(NETLIST_LANES) $(NETLIST)
 	tclsh scripts/outline.tcl $(NETLIST) plumbline 62 '$(OUTLINE_MARGINS)' '$(OUTLINE_CELL_AREA)' -- $(PLATFORM_LEFS)
 
 
@@ -62,11 +64,13 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.v
 # The netlist is copied in only once synthesis has finished, also under
 # make -j.
 floorplan: synth
-	$(MAKE) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(MAKE) CONFIG=$(CONFIG) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(NETLIST_LANES) $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) floorplan
 
 place: synth
-	$(MAKE) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(MAKE) CONFIG=$(CONFIG) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(NETLIST_LANES) $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) place
 	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DEF)
 
@@ -88,6 +92,7 @@ maps: $(PLACED_DEF)
 	python3 scripts/maps/heat.py $(MAPS_DIR)/congestion.csv $(MAPS_DIR)/congestion.png
 
 check-floorplan: final
+	$(NETLIST_LANES) $(FLOW_RESULTS)/1_2_yosys.v
 	LEFS='$(PLATFORM_LEFS)' DEF=$(PLACED_DEF) NETLIST=$(FLOW_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(FLOW_CONFIG) \
 		FLOORPLAN_EDIT=$(FLOORPLAN_EDIT) \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

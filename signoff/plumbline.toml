@@ -4,10 +4,10 @@ patience = 3
 
 # A trial layout in a folder of its own is judged with -D layout=FOLDER.
 [vars]
-layout = "build/flow"
+layout = "build/plumbline/flow"
 
 [files]
-synth = "build/synth/plumbline.v"
+synth = "build/plumbline/synth/plumbline.v"
 def = "$layout/final/6_final.def"
 gds = "$layout/final/6_final.gds"
 

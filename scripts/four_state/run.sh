@@ -1,23 +1,33 @@
 #!/usr/bin/env bash
-# usage: scripts/four_state/run.sh [--replace FILE ...]
+# usage: scripts/four_state/run.sh [--config NAME] [--out DIR] [--replace FILE ...]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
 
+config=plumbline
+build=
 replacements=()
 while [ $# -gt 0 ]; do
   case "$1" in
+    --config) config=$2; shift 2 ;;
+    --out) build=$2; shift 2 ;;
     --replace) replacements+=("$(realpath "$2")"); shift 2 ;;
     *) echo "unknown option $1"; exit 2 ;;
   esac
 done
+lanes=$(python3 scripts/config/config.py "$config" lanes) || exit 1
+flags=$(python3 scripts/config/config.py "$config" define_flags) || exit 1
 
-build=build/four_state
+build=${build:-build/$config/four_state}
 mkdir -p "$build"
+echo "four-state run of configuration $config ($lanes lanes) in $build"
 start=$(date +%s)
 
 # a replacement takes the place of the RTL file of its name
 {
+  for flag in $flags; do
+    echo "$flag"
+  done
   echo "$root/scripts/four_state/four_state_tb.v"
   for file in rtl/*.v; do
     source_file=$root/$file
@@ -32,6 +42,7 @@ start=$(date +%s)
   for file in sim/models/*.v; do
     echo "$root/$file"
   done
+  echo "$root/sim/config/lanes_report.sv"
 } > "$build/files.f"
 
 # every register starts unknown, since no start value is given
@@ -46,6 +57,10 @@ if [ $status -ne 0 ] || [ -z "$result" ]; then
   echo "FOUR STATE FAIL: the simulation did not finish (exit $status)"
   exit 1
 fi
+python3 scripts/config/lanes.py "$config" log "$build/sim.log" || {
+  echo "FOUR STATE FAIL: the simulation did not elaborate the configuration's $lanes lanes"
+  exit 1
+}
 echo "$result"
 case "$result" in
   "FOUR STATE PASS"*) exit 0 ;;

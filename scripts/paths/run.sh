@@ -1,15 +1,18 @@
 #!/usr/bin/env bash
-# usage: scripts/paths/run.sh [--results DIR] [--setup-spef FILE] [--hold-spef FILE] [--out DIR] [--count N]
+# usage: scripts/paths/run.sh [--config NAME] [--results DIR] [--setup-spef FILE] [--hold-spef FILE] [--out DIR]
+#                             [--count N]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-results=build/flow/results/asap7/plumbline/base
-setup_spef=build/signoff/plumbline/parasitics/SS.spef
+config=plumbline
+results=
+setup_spef=
 hold_spef=
-out=build/paths
+out=
 count=20
 while [ $# -gt 0 ]; do
   case "$1" in
+    --config) config=$2; shift 2 ;;
     --results) results=$2; shift 2 ;;
     --setup-spef) setup_spef=$2; shift 2 ;;
     --hold-spef) hold_spef=$2; shift 2 ;;
@@ -18,7 +21,10 @@ while [ $# -gt 0 ]; do
     *) echo "unknown option $1"; exit 2 ;;
   esac
 done
+results=${results:-build/$config/flow/results/asap7/plumbline/base}
+setup_spef=${setup_spef:-build/signoff/$config/parasitics/SS.spef}
 hold_spef=${hold_spef:-$(dirname "$setup_spef")/FF.spef}
+out=${out:-build/$config/paths}
 netlist=$results/6_final.v
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 lefs=${LEFS:-$(ls "$flow_home"/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -37,6 +43,7 @@ fail() {
 for file in "$netlist" "$setup_spef" "$hold_spef" constraints/func.sdc constraints/shift.sdc $lefs; do
   [ -s "$file" ] || fail "missing input $file"
 done
+python3 scripts/config/lanes.py "$config" netlist "$netlist" || fail "$netlist is not a netlist of configuration $config"
 mkdir -p "$out"
 rm -f "$out"/*.tsv "$out/worst_paths.txt"
 

@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
-# usage: scripts/power/run.sh [--results DIR] [--netlist FILE] [--spef FILE] [--sdc FILE]
+# usage: scripts/power/run.sh [--config NAME] [--results DIR] [--netlist FILE] [--spef FILE] [--sdc FILE]
 #                             [--out DIR] [--keep-activity]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-results=build/flow/results/asap7/plumbline/base
+config=plumbline
+results=
 netlist=
 spef=
 sdc=constraints/func.sdc
-build=build/power
+build=
 keep_activity=0
 while [ $# -gt 0 ]; do
   case "$1" in
+    --config) config=$2; shift 2 ;;
     --results) results=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
@@ -21,8 +23,13 @@ while [ $# -gt 0 ]; do
     *) echo "unknown option $1"; exit 2 ;;
   esac
 done
+lanes=$(python3 scripts/config/config.py "$config" lanes) || exit 1
+flags=$(python3 scripts/config/config.py "$config" define_flags) || exit 1
+read -ra define_flags <<< "$flags"
+results=${results:-build/$config/flow/results/asap7/plumbline/base}
 netlist=${netlist:-$results/6_final.v}
 spef=${spef:-$results/6_final.spef}
+build=${build:-build/$config/power}
 
 mkdir -p "$build"
 start=$(date +%s)
@@ -51,6 +58,7 @@ done
 # the supply of the TT Liberty, for the spare flip-flops' clock pin load
 supply=$(grep -h -o -E "nom_voltage *: *[0-9.]+" $(echo "$liberty" | awk '{ print $1 }') | head -n 1 | grep -o -E "[0-9.]+$")
 [ -n "$supply" ] || fail "no nom_voltage in the TT Liberty"
+python3 scripts/config/lanes.py "$config" netlist "$netlist" || fail "$netlist is not a netlist of configuration $config"
 limit=${IDLE_MAX_PCT:?set IDLE_MAX_PCT to the limit of idle against workload power}
 
 # the bench runs clk at the constraints' period
@@ -65,19 +73,22 @@ declare -A seeds=([workload]=9 [idle]=10)
 if [ $keep_activity -eq 0 ]; then
   verilate=${SIM_VERILATE:?set SIM_VERILATE to the simulator command with Verilator options}
 
-  # The bench marks each window with FIGURE lines. The RTL run gives their
-  # times, and the netlist run must print the same ones.
-  echo "RTL bench for the windows, log in $build/rtl_build.log"
+  # The bench marks each window with FIGURE lines. The RTL run of the
+  # configuration gives their times, and the netlist run must print the same
+  # ones.
+  echo "RTL bench of configuration $config for the windows, log in $build/rtl_build.log"
   $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --x-initial unique --x-assign unique \
+    --timescale 1ns/1ps --x-initial unique --x-assign unique "${define_flags[@]}" \
     --top-module plumbline_tb --Mdir "$build/rtl" -o bench \
-    tb/plumbline_tb.sv rtl/*.v sim/models/*.v > "$build/rtl_build.log" 2>&1 \
+    tb/plumbline_tb.sv rtl/*.v sim/models/*.v sim/config/lanes_report.sv > "$build/rtl_build.log" 2>&1 \
     || fail "the RTL bench does not build, see $build/rtl_build.log"
 
   declare -A from_ns to_ns
   for run in "${runs[@]}"; do
     "$build/rtl/bench" +test=$run +verilator+seed+${seeds[$run]} "${plusargs[@]}" > "$build/rtl_$run.log" 2>&1
     grep -q "^BENCH PASS" "$build/rtl_$run.log" || fail "RTL run $run does not pass, see $build/rtl_$run.log"
+    python3 scripts/config/lanes.py "$config" log "$build/rtl_$run.log" | sed 's/^/  /'
+    [ "${PIPESTATUS[0]}" -eq 0 ] || fail "RTL run $run is not of the configuration's $lanes lanes"
     from_ns[$run]=$(awk -v name="${run}_start_ns" '$1 == "FIGURE" && $2 == name { print $3 }' "$build/rtl_$run.log")
     to_ns[$run]=$(awk -v name="${run}_end_ns" '$1 == "FIGURE" && $2 == name { print $3 }' "$build/rtl_$run.log")
     [ -n "${from_ns[$run]}" ] && [ -n "${to_ns[$run]}" ] || fail "RTL run $run prints no window"

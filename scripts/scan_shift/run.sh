@@ -1,20 +1,24 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_shift/run.sh [--netlist FILE] [--swap CHAIN CHAIN]
+# usage: scripts/scan_shift/run.sh [--config NAME] [--netlist FILE] [--out DIR] [--swap CHAIN CHAIN]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
 
-netlist=build/flow/placed.v
+config=plumbline
+netlist=
+build=
 plusargs=()
 while [ $# -gt 0 ]; do
   case "$1" in
+    --config) config=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
+    --out) build=$2; shift 2 ;;
     --swap) plusargs+=("+swap_first=$2" "+swap_second=$3"); shift 3 ;;
     *) echo "unknown option $1"; exit 2 ;;
   esac
 done
-
-build=build/scan_shift
+netlist=${netlist:-build/$config/flow/placed.v}
+build=${build:-build/$config/scan_shift}
 mkdir -p "$build"
 start=$(date +%s)
 
@@ -23,6 +27,10 @@ if [ ! -f "$netlist" ]; then
   echo "SCAN SHIFT FAIL"
   exit 1
 fi
+python3 scripts/config/lanes.py "$config" netlist "$netlist" || {
+  echo "SCAN SHIFT FAIL: $netlist is not a netlist of configuration $config"
+  exit 1
+}
 
 # chain lengths and polarity from the netlist
 tclsh scripts/scan_shift/trace_chains.tcl "$netlist" "$build" || {
@@ -48,8 +56,8 @@ done
 
 cat > "$build/files.f" <<EOF
 $root/scripts/scan_shift/scan_shift_tb.v
-$root/$netlist
-$root/$cells
+$(realpath "$netlist")
+$(realpath "$cells")
 $root/sim/models/fakeram_256x64.v
 $root/sim/models/fakeram7_256x32.v
 EOF

@@ -2,6 +2,7 @@
 # usage: tests/unit/expect_fail.sh PATCH MESSAGE COMMAND ...
 # passes when COMMAND, run with RTL_DIR on a copy of rtl/ with PATCH applied, fails and prints MESSAGE
 # PATCH - leaves the copy unchanged, for a fault given by COMMAND's own options
+# FAULT_DIR holds the copies, build/unit_fault by default
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -16,7 +17,7 @@ name=$(basename "$patch_file" .patch)
 if [ "$patch_file" = - ]; then
   name=unpatched
 fi
-build=build/unit_fault/$name
+build=${FAULT_DIR:-build/unit_fault}/$name
 
 rm -rf "$build"
 mkdir -p "$build"

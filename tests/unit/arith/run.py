@@ -10,22 +10,26 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "scripts", "config"))
 
+import config  # noqa: E402
+import lanes as lane_check  # noqa: E402
 import plumbline as model  # noqa: E402
 
 
-def phase_cycles(phase, groups, npm, ns):
-    """A rough length of each phase at 4 lanes, for a reset well inside it."""
+def phase_cycles(phase, groups, npm, ns, lanes):
+    """A rough length of each phase, for a reset well inside it."""
+    # a power step and a quadratic form read 16 rows of 16 / lanes cycles each
     if phase == "power":
-        return groups * npm * 75
+        return groups * npm * (11 + 256 // lanes)
     if phase == "gains":
-        return groups * groups * 66
+        return groups * groups * (2 + 256 // lanes)
     if phase == "balance":
         return ns * (groups * groups + 30)
     return 16 * (groups + 1)
 
 
-def make_case(seed):
+def make_case(seed, lanes):
     rng = random.Random(seed)
     block = model.Plumbline()
     lines = []
@@ -73,8 +77,10 @@ def make_case(seed):
     for group in groups:
         report(group)
     for phase in ("power", "gains", "balance", "scale"):
-        length = phase_cycles(phase, len(groups), block.npm, block.ns)
-        for delay in (0, rng.randint(length // 4, length // 2)):
+        for early in (True, False):
+            # the length of the command about to run, after the last CONFIG write
+            length = phase_cycles(phase, len(groups), block.npm, block.ns, lanes)
+            delay = 0 if early else rng.randint(length // 4, length // 2)
             command(groups, completes=False)
             reset(phase, delay)
             config(rng.randint(0, 6), rng.randint(2, 8), rng.randint(2, 8))
@@ -115,23 +121,32 @@ def has_arith_unit(rtl):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "arith"))
+    parser.add_argument("--config", default="plumbline")
+    parser.add_argument("--work")
     args = parser.parse_args()
+    try:
+        values = config.read(args.config)
+    except config.ConfigError as error:
+        print("FAIL: %s" % error)
+        return 1
+    args.work = args.work or os.path.join(ROOT, "build", args.config, "arith")
     os.makedirs(args.work, exist_ok=True)
 
     rtl = os.path.abspath(os.environ.get("RTL_DIR", os.path.join(ROOT, "rtl")))
     client = has_arith_unit(rtl)
     case = os.path.join(args.work, "case.in")
     with open(case, "w") as f:
-        f.write("\n".join(make_case(args.seed)) + "\n")
+        f.write("\n".join(make_case(args.seed, values["lanes"])) + "\n")
 
     folder = os.path.join(args.work, "obj")
     files = [os.path.join(HERE, "tb_arith.sv")]
     files += sorted(os.path.join(rtl, name) for name in os.listdir(rtl) if name.endswith(".v"))
     files += sorted(os.path.join(ROOT, "sim", "models", name) for name in os.listdir(os.path.join(ROOT, "sim", "models")))
+    files.append(os.path.join(ROOT, "sim", "config", "lanes_report.sv"))
     command = shlex.split(os.environ.get("VERILATE", "verilator"))
     command += ["--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                 "--x-assign", "unique", "--x-initial", "unique", "--top-module", "tb_arith", "-Mdir", folder, "-o", "sim"]
+    command += values["define_flags"].split()
     if client:
         command.append("-DARITH_CLIENT")
         if client_valids(rtl):
@@ -151,6 +166,8 @@ def main():
         if line.startswith(("ERROR", "core reset", "command presented", "client", "clock gate", "results", "FAIL", "PASS")) or "weight beats" in line:
             print(line)
     passed = done.returncode == 0 and "PASS tb_arith" in text
+    if lane_check.check_logs(values["lanes"], [log_name], "configuration %s" % args.config):
+        passed = False
     if not client:
         print("FAIL: %s has no arith_unit instance u_arith_unit, so the client select was not checked" % rtl)
         passed = False

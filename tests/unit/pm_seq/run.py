@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Unit test of pm_seq against the reference model, at 8 and 4 lanes."""
+"""Unit test of pm_seq against the reference model, at the lane count of a configuration."""
 import argparse
 import cmath
 import os
@@ -11,7 +11,10 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "scripts", "config"))
 
+import config  # noqa: E402
+import lanes as lane_check  # noqa: E402
 import plumbline as model  # noqa: E402
 
 MODELS = ["ICGx1_ASAP7_75t_R.v", "fakeram_256x64.v"]
@@ -295,6 +298,12 @@ def build(lanes, work, array):
     folder = os.path.join(work, "obj%d%s" % (lanes, "_array" if array else ""))
     files = [os.path.join(ROOT, "sim", "models", name) for name in MODELS]
     files += [os.path.join(HERE, "mac_model.v"), os.path.join(HERE, "tb_pm_seq.v")]
+
+    # the sequencer has no top above it here, so the lane report is bound to it
+    bind = os.path.join(work, "lanes_bind.sv")
+    with open(bind, "w") as f:
+        f.write("bind pm_seq lanes_report #(.LANES(LANES)) u_lanes_report ();\n")
+    files += [os.path.join(ROOT, "sim", "config", "lanes_report.sv"), bind]
     rtl = os.path.abspath(os.environ.get("RTL_DIR", os.path.join(ROOT, "rtl")))
     command = shlex.split(os.environ.get("VERILATE", "verilator"))
     command += ["--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -313,6 +322,8 @@ def run_case(binary, path, stall, seed):
     done = subprocess.run([binary, "+cov=%s.cov" % path, "+in=%s.in" % path, "+out=%s.out" % path,
                            "+stall=%d" % stall, "+seed=%d" % seed, "+verilator+rand+reset+2",
                            "+verilator+seed+%d" % seed], stdout=subprocess.PIPE, text=True)
+    with open(path + ".log", "w") as log:
+        log.write(done.stdout)
     messages = [line for line in done.stdout.splitlines() if "ERROR" in line]
     results, tail = parse(path + ".out")
     if tail is not None:
@@ -336,17 +347,28 @@ def random_commands(rng, count):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--config", default="plumbline")
+    parser.add_argument("--lanes", type=int, nargs="+", help="lane counts in place of the configuration's")
     parser.add_argument("--sets", type=int, default=4, help="random case files per lane count")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "pm_seq"))
+    parser.add_argument("--work")
     parser.add_argument("--array", action="store_true", help="use rtl/mac_array.v instead of the stand-in")
     args = parser.parse_args()
+    try:
+        values = config.read(args.config)
+    except config.ConfigError as error:
+        print("FAIL: %s" % error)
+        return 1
+    args.lanes = args.lanes or [values["lanes"]]
+    args.work = args.work or os.path.join(ROOT, "build", args.config, "pm_seq")
     os.makedirs(args.work, exist_ok=True)
+    print("configuration %s, lanes %s" % (args.config, " ".join(str(lanes) for lanes in args.lanes)))
 
     passed = 0
     failed = 0
     late = 0
-    for lanes in (8, 4):
+    for lanes in args.lanes:
         binary = build(lanes, args.work, int(args.array))
+        logs = []
         rng = random.Random(args.seed * 100 + lanes)
         cases = []
         cases.append(("restart", build_groups(rng, "restart"), [(0xFFFF0000, 8, 0), (0x0000FFFF, 8, 1)], 0))
@@ -363,6 +385,7 @@ def main():
             path = os.path.join(args.work, "l%d_%s%s" % (lanes, name, "_array" if args.array else ""))
             write_case(path, covs, exps, empties, commands)
             results, tail = run_case(binary, path, stall, rng.randint(1, 1 << 30))
+            logs.append(path + ".log")
             if tail is None or tail["errors"] or len(results) != len(commands):
                 print("FAIL lanes %d %s: simulation errors %s" % (lanes, name, tail))
                 failed += 1
@@ -389,6 +412,9 @@ def main():
             if lanes == 8 and stall == 0 and tail["max"] > 48:
                 print("FAIL lanes 8 %s: power step of %d cycles exceeds 48" % (name, tail["max"]))
                 failed += 1
+        if lane_check.check_logs(lanes, logs, "this run"):
+            print("FAIL lanes %d: the build does not have the lanes of this run" % lanes)
+            failed += 1
     # the ports can no longer reach this rule, so this test must keep it
     if late == 0:
         print("FAIL no group was voided by a zero step after a live one")

@@ -10,7 +10,10 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "scripts", "config"))
 
+import config  # noqa: E402
+import lanes as lane_check  # noqa: E402
 import plumbline as model  # noqa: E402
 
 E = model.ELEMENTS
@@ -108,16 +111,17 @@ def make_case(seed):
     return lines, commands
 
 
-def build(lanes, work):
+def build(lanes, work, define_flags):
     folder = os.path.join(work, "obj%d" % lanes)
     rtl = os.path.abspath(os.environ.get("RTL_DIR", os.path.join(ROOT, "rtl")))
     files = [os.path.join(HERE, "tb_pm_step.sv")]
     files += sorted(os.path.join(rtl, name) for name in os.listdir(rtl) if name.endswith(".v"))
     files += sorted(os.path.join(ROOT, "sim", "models", name) for name in os.listdir(os.path.join(ROOT, "sim", "models")))
+    files.append(os.path.join(ROOT, "sim", "config", "lanes_report.sv"))
     command = shlex.split(os.environ.get("VERILATE", "verilator"))
     command += ["--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                 "--x-assign", "unique", "--x-initial", "unique", "--top-module", "tb_pm_step", "-GLANES=%d" % lanes,
-                "-Mdir", folder, "-o", "sim"] + files
+                "-Mdir", folder, "-o", "sim"] + define_flags + files
     with open(os.path.join(work, "build%d.log" % lanes), "w") as log:
         done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if done.returncode:
@@ -209,17 +213,20 @@ def check_set(number, want, seen, faults, steps):
     return seen["gain_phase"] - seen["handshake"], seen["pm_done"] - seen["handshake"]
 
 
-def run(lanes, work, lines, commands, step_limit, set_limit):
-    binary = build(lanes, work)
+def run(lanes, work, lines, commands, step_limit, set_limit, define_flags):
+    binary = build(lanes, work, define_flags)
     case = os.path.join(work, "case.in")
     with open(case, "w") as f:
         f.write("\n".join(lines) + "\n")
     out = os.path.join(work, "lanes%d.out" % lanes)
     command = [binary, "+in=%s" % case, "+out=%s" % out, "+sets=%d" % len(commands), "+verilator+rand+reset+2",
                "+verilator+seed+%d" % lanes]
-    with open(os.path.join(work, "lanes%d.log" % lanes), "w") as log:
+    log_name = os.path.join(work, "lanes%d.log" % lanes)
+    with open(log_name, "w") as log:
         done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
     faults = []
+    if lane_check.check_logs(lanes, [log_name], "this run"):
+        faults.append("the build does not have the %d lanes of this run" % lanes)
     if done.returncode:
         faults.append("simulation exit %d" % done.returncode)
     events = parse(out) if os.path.exists(out) else []
@@ -268,11 +275,20 @@ def run(lanes, work, lines, commands, step_limit, set_limit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--lanes", type=int, nargs="+", default=[4, 8])
+    parser.add_argument("--config", default="plumbline")
+    parser.add_argument("--lanes", type=int, nargs="+", help="lane counts in place of the configuration's")
     parser.add_argument("--step-limit", type=int, default=STEP_LIMIT, help="power step limit at 8 lanes")
     parser.add_argument("--set-limit", type=int, help="weight set limit, in place of the specification's")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "pm_step"))
+    parser.add_argument("--work")
     args = parser.parse_args()
+    try:
+        values = config.read(args.config)
+    except config.ConfigError as error:
+        print("FAIL: %s" % error)
+        return 1
+    args.lanes = args.lanes or [values["lanes"]]
+    args.work = args.work or os.path.join(ROOT, "build", args.config, "pm_step")
+    print("configuration %s, lanes %s" % (args.config, " ".join(str(lanes) for lanes in args.lanes)))
 
     lines, commands = make_case(args.seed)
     failed = 0
@@ -280,7 +296,7 @@ def main():
         work = os.path.join(args.work, "lanes%d" % lanes)
         os.makedirs(work, exist_ok=True)
         faults = run(lanes, work, lines, commands, args.step_limit if lanes == 8 else None,
-                     args.set_limit or SET_LIMIT[lanes])
+                     args.set_limit or SET_LIMIT[lanes], values["define_flags"].split())
         for fault in faults[:12]:
             print("FAIL lanes %d: %s" % (lanes, fault))
         failed += bool(faults)
