@@ -1122,6 +1122,84 @@ edits, and lifts dont-touch on that spare alone. The floorplan check
 type, and fails on an incomplete group, a missing lane group at an adder
 or a spare input that is open.
 
+8-lane derivative
+-----------------
+
+The requirements plan 8 lanes and accept 4. The block is released at 4
+lanes, and the derivative ``plumbline_l8`` is the same RTL built with the
+define ``PLUMBLINE_LANES`` = 8, which its design file (design_l8.json)
+sets. That define is the one change to the frozen RTL of release 2.0. The
+4-lane netlist synthesized from the RTL with the hook is byte-identical to
+release 2.1's (md5 3b05961b...), and the equivalence check proves it equal
+to the RTL of commit cb73a49. The block keeps the name ``plumbline`` in its
+RTL, netlist, GDS and views, with the pins, clocks, modes and constraints of
+the 4-lane block. Each configuration builds in a folder of its own.
+
+**Size.** The first synthesis of the derivative counts 94,344 cells
+(94,326 without the 18 macros, 14,195 um2), the 8-lane column of the Size
+table, which is 11% above the requirements' estimate of about 85,000.
+Placed with taps, spares, the clock tree and repair it counts 106,761 cells
+and 7,993 taps, 26% above the estimate. The design is neither padded nor
+cut to meet the estimate, since the estimate is what sets the lane count,
+and the derivative exists to give the planned lane count its own figures.
+
+**Outline.** ``make outline`` derives the derivative's outline from its
+first synthesis by the rule of the 4-lane block: 14,195.1 um2 of cells and
+12,289.2 um2 of macros come to 26,484.3 um2, which at 62% needs a core of
+42,716.6 um2, or 253.130 x 168.754 um at 3:2. Snapped to the site grid the
+core is 4,687 sites by 625 rows, and the die adds the margins of the 4-lane
+block.
+
+======  ==========  ===========  ==========
+Area    Width um    Height um    Area um2
+======  ==========  ===========  ==========
+die     256.370     170.914      43,817
+core    253.098     168.750      42,710
+======  ==========  ===========  ==========
+
+The core runs from (1.620, 1.080) to (254.718, 169.830) um, and its starting
+utilization is 62.01% (flow/config_l8.mk).
+
+**Floorplan.** The floorplan scripts find the banks, pairs and gaps by
+query, so the 4-lane floorplan carries over: the banks are four mirrored
+pairs flush with the north and south edges, 11.65 um apart in place of
+7.25, the ingest unit at the west end and the control units with the shared
+unit at the east end. Macro l of bank 0 lies above macro l of bank 1, and
+the placer keeps the lanes in that order from west to east. It does not
+hold each lane within its own column. The mean of each lane's cells lies 8
+to 65 um west of its column's centre: lanes 0 and 1 fill the west column,
+which the ingest unit leaves mostly free, and lanes 6 and 7 are drawn
+towards the centre by the control units that crowd the east end. Fencing each lane into its column was tried and
+dropped, because the global placer of the layout tool treats a region as
+exclusive and the rest of the logic would not fit outside the columns
+(runs/layout-8-lanes.rst). At placement the lane band (200.7 x 84.7 um) is
+64.0% full against 61.0% over all rows, and the global router leaves one
+overflow on M4 at (210, 85) um, beside lane 7 and the sequencer, which
+detailed routing clears.
+
+**Timing.** The transport from the lanes to the lane-sum registers has
++70.9 ps at placement and +57.8 ps after the tree, and the accumulator
+loop +58.9 and +29.2 ps, at SS with scan flops, clock gates, OCV and
+uncertainty. No register stage is needed on the transport, so the power
+step (42 cycles) and the weight set budget at 8 lanes stay as simulated.
+The derivative's layout reads constraints/flow_l8.sdc after the block's
+flow constraints. It bounds the paths from ``rst_n`` through the reset
+bypass select by the 10 ns shift period in place of one clk period, since
+these paths exist only in test mode. With the bound of one period, repair
+built a reset tree of some twenty stages that still missed by 141 ps and
+gave up on the control units' paths with it. Sign-off times both modes with
+their own constraints, which this file does not change.
+
+**Power grid.** The derivative takes release 2.1's grid, centred on its
+wider core, with 12 M9 strap pairs in place of 11. The sign-off ir check on
+its first routed layout reads 0.81% on VDD (5.64 mV, at lane 2's update
+adder) and 0.76% on VSS (5.30 mV), within the block's share of 2.1%.
+
+**Spares.** The spare plan carries over by query: the 20 um grid over the
+larger core, three groups at each update adder and one group per 4,000
+cells of the control units give 116 groups and 1,740 spare cells (1.66% of
+the cells), each group with a plain flip-flop on the ungated ``clk`` tree.
+
 RTL freeze
 ----------
 

@@ -1,0 +1,81 @@
+First layout of the 8-lane derivative
+=====================================
+
+The derivative ``plumbline_l8`` is the 2.0 RTL with ``PLUMBLINE_LANES`` =
+8 and nothing else changed. Its first synthesis counts 94,344 cells, the
+same figure as the 8-lane synthesis of 2.0 in doc/plan.rst ("Size"), and
+``make outline`` gives a die of 256.370 x 170.914 um at 62% starting
+utilization and 3:2. The floorplan scripts of the 4-lane block serve
+unchanged: they find the banks, the pairs and the gaps by query and spread
+the pairs over the wider core, with gaps of 11.65 um between pairs in place
+of 7.25. The trials ran the flow from that netlist in folders of their own,
+with six threads.
+
+Run 17: the 4-lane settings
+---------------------------
+
+With flow/config.mk and the outline alone, placement ended at +16.9 ps
+(SS, ideal clocks, placement parasitics). After the tree, repair stopped
+far short: the laypnr repair judged the target out of reach and left
+-140.9 ps and a TNS of -12.3 ns.
+
+::
+
+    u_pm_seq/state[1]$_SDFFE_PP0P_/D   required 718.05  actual 858.96  -140.92  (path delay)
+    u_out_unit/m_1[26]$_DFF_P_/D       required 1010.89 actual 1121.80 -110.91  (clk)
+
+The worst group is the bound on the reset ports. Its paths run from
+``rst_n`` through the bypass select of ``u_core_reset`` to every core
+register, a path that exists only in test mode. Its input delay sits at
+the mean clock arrival (332 ps at 8 lanes against 293 at 4), so the one
+clk period of ``set_max_delay`` leaves about 408 ps for a reset tree that
+repair had built into some twenty buffer and inverter stages. The repair
+set these ends apart as out of reach and then took fewer steps, so the
+control units' paths were left short too. Sign-off does not time these
+paths in ``func`` (``test_mode`` is held at 0) and times them at the 10 ns
+shift period in ``shift``.
+
+Run 18: lanes held in their columns
+-----------------------------------
+
+Regions of the placer were tried to hold lane l in the column between
+macro l of each bank, with other logic allowed in the columns. The layout
+tool's global placer treats such a region as a fence: the density check
+of the flow then read more than 1.0 (FLW-0024) before any cell was placed,
+since the rest of the logic would have had only the west and east ends.
+The attempt was dropped. Without it the placer keeps the lanes in their
+order from west to east, with lanes 0 and 1 drawn into the west column
+and lanes 6 and 7 drawn westwards by the control units at the east end.
+
+Run 19: the derivative's reset bypass bound
+-------------------------------------------
+
+constraints/flow_l8.sdc, which the derivative's layout reads after
+constraints/flow.sdc, gives the paths from ``rst_n`` through the bypass
+select the bound of shift (5 ns). The bound on ``rst_n`` to the
+synchronizers stays one clk period. The 4-lane block's constraints are
+unchanged.
+
+===============================  ==============  ==============
+Figure                           Run 17          Run 19
+===============================  ==============  ==============
+placed setup, SS, ideal clocks   +16.9 ps        +22.5 ps
+after the tree and repair        -140.9 ps       +7.1 ps
+hold after the tree, FF          +10.0 ps        +10.1 ps
+global-route overflow, M2 to M7  not routed      1 (M4)
+routed, router DRC               not routed      0
+===============================  ==============  ==============
+
+The transport from the lanes to the lane-sum registers and the accumulator
+loop were read first, on run 19's placement and after its tree:
+
+===============================================  ============  ============
+Paths                                            placed        after tree
+===============================================  ============  ============
+lane registers to lane-sum and accumulator       +70.9 ps      +57.8 ps
+accumulator loop                                 +58.9 ps      +29.2 ps
+every path from a lane register                  +28.7 ps      +8.3 ps
+===============================================  ============  ============
+
+Both have margin, so the derivative needs no register stage on the
+transport, and the cycle budget at 8 lanes stays as simulated.
