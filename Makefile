@@ -112,20 +112,46 @@ else
 	VERILATE='$(SIM_VERILATE)' scripts/bench/run.sh --config $(CONFIG) --out $(BUILD)/bench
 endif
 
-# the idle clock gate checks, seen to fail on a gate that is always on, and
-# the saturate run, seen to fail on the update clamp of release 1.1, and a
-# weight set, seen to stall with the shared unit held on the sequencer
+# The idle clock gate checks, seen to fail on a gate that is always on, the
+# saturate run, seen to fail on the update clamp of release 1.1, and a weight
+# set, seen to stall with the shared unit held on the sequencer. The bench
+# script's clock gate checks cover 4 lanes, so a configuration with defines
+# runs the same faults on the gate check of every gate and on the bench in
+# its sign-off build.
 bench-fault:
-ifneq ($(DEFINES),-)
-	@echo "bench-fault: the fault runs build the RTL without the defines of $(CONFIG) ($(DEFINES))"
-	@exit 1
-endif
+ifeq ($(DEFINES),-)
 	BENCH_DIR=$(BUILD)/bench_fault VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/gate_enable_stuck.patch \
 		"clock gate u_mac_array.u_control_gate" idle
 	BENCH_DIR=$(BUILD)/bench_fault_clamp VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/sat16_asymmetric.patch \
 		"expected tdata" saturate
 	BENCH_DIR=$(BUILD)/bench_fault_client VERILATE='$(SIM_VERILATE)' tb/expect_fail.sh tests/cases/arith_client_stuck.patch \
 		"did not finish within" reports_sets
+else
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/gate_enable_stuck.patch "clock gate u_mac_array.u_control_gate" \
+		scripts/gate_idle/run.sh --config $(CONFIG) --build $(UNIT_FAULT_DIR)/bench_gate
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/sat16_asymmetric.patch "expected tdata" \
+		scripts/bench/run.sh --config $(CONFIG) --out $(UNIT_FAULT_DIR)/bench_clamp saturate
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/arith_client_stuck.patch "did not finish within" \
+		scripts/bench/run.sh --config $(CONFIG) --out $(UNIT_FAULT_DIR)/bench_client reports_sets
+endif
+
+# idle clock gate check of every gate, the shared unit's included, at the
+# configuration's lane count, and the gates held open that it must catch
+.PHONY: gate-idle gate-idle-fault
+
+gate-idle:
+	VERILATE='$(SIM_VERILATE)' scripts/gate_idle/run.sh --config $(CONFIG) --build $(BUILD)/gate_idle
+
+gate-idle-fault:
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/gate_arith_stuck.patch "clock gate u_arith_unit.u_gate" \
+		scripts/gate_idle/run.sh --config $(CONFIG) --build $(UNIT_FAULT_DIR)/gate_arith
+ifeq ($(LANES),8)
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/gate_lane5_stuck.patch "clock gate u_mac_array.g_lane[5].u_lane.u_lane_gate" \
+		scripts/gate_idle/run.sh --config $(CONFIG) --build $(UNIT_FAULT_DIR)/gate_lane5
+else
+	VERILATE='$(SIM_VERILATE)' $(UNIT_FAULT) tests/cases/gate_lane0_stuck.patch "clock gate u_mac_array.g_lane[0].u_lane.u_lane_gate" \
+		scripts/gate_idle/run.sh --config $(CONFIG) --build $(UNIT_FAULT_DIR)/gate_lane0
+endif
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/function
@@ -163,7 +189,7 @@ ci:
 
 # the 8-lane derivative's checks on its RTL, each in a make of its own
 DERIVATIVE := plumbline_l8
-DERIVATIVE_CHECKS := bench unit-arith unit-pm-step unit-pm-seq four-state
+DERIVATIVE_CHECKS := bench bench-fault gate-idle gate-idle-fault unit-arith unit-pm-step unit-pm-seq four-state
 DERIVATIVE_TARGETS := $(addprefix $(DERIVATIVE)-,$(DERIVATIVE_CHECKS))
 
 .PHONY: $(DERIVATIVE_TARGETS) config-fault
@@ -171,9 +197,18 @@ DERIVATIVE_TARGETS := $(addprefix $(DERIVATIVE)-,$(DERIVATIVE_CHECKS))
 $(DERIVATIVE_TARGETS):
 	$(MAKE) CONFIG=$(DERIVATIVE) $(patsubst $(DERIVATIVE)-%,%,$@)
 
+# The derivative's layout and its checks run in one make, which builds the
+# layout once for all of them.
+DERIVATIVE_LAYOUT_CHECKS := layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
+
+.PHONY: $(DERIVATIVE)-layout
+
+$(DERIVATIVE)-layout:
+	$(MAKE) CONFIG=$(DERIVATIVE) -j 3 --output-sync=target $(DERIVATIVE_LAYOUT_CHECKS)
+
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold $(DERIVATIVE_TARGETS) config-fault
+ci-checks: model-test bench bench-fault gate-idle gate-idle-fault lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault
 
 routed-scan-shift: final
 	$(MAKE) CONFIG=$(CONFIG) scan-shift

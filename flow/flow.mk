@@ -9,7 +9,21 @@ FLOW_BUILD ?= $(abspath $(BUILD)/flow)
 FLOW_CONFIG ?= $(abspath $(DESIGN_FLOW_CONFIG))
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/base
 NETLIST ?= $(abspath $(BUILD)/synth/plumbline.v)
+# The derivative's layout reads its own addition after the block's flow
+# constraints. The joined file is written again only when its content
+# changes, so that a checkout does not restart the layout.
+FLOW_SDC_EXTRA_plumbline_l8 := constraints/flow_l8.sdc
+FLOW_SDC_EXTRA := $(FLOW_SDC_EXTRA_$(CONFIG))
+ifeq ($(FLOW_SDC_EXTRA),)
 FLOW_SDC ?= $(abspath constraints/flow.sdc)
+else
+FLOW_SDC ?= $(abspath $(BUILD)/flow.sdc)
+FLOW_SDC_JOINED := $(shell mkdir -p $(BUILD) && cat constraints/flow.sdc $(FLOW_SDC_EXTRA) | \
+	{ cmp -s - $(FLOW_SDC) || cat constraints/flow.sdc $(FLOW_SDC_EXTRA) > $(FLOW_SDC); } && echo joined)
+ifneq ($(FLOW_SDC_JOINED),joined)
+$(error cannot join the flow constraints of $(CONFIG) into $(FLOW_SDC))
+endif
+endif
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 LAYOUT_PICTURE ?= doc/layout.png
 FLOORPLAN_EDIT ?=

@@ -87,3 +87,62 @@ workload = "test=workload"
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.1
+
+# The derivative's faults fail its own checks: the idle clock gate check of
+# scripts/gate_idle at 8 lanes, which covers every gate, and the locked bench
+# in its sign-off build at 8 lanes. The bench's own idle checks cover 4 lanes
+# only and are left out of that build.
+[[fault]]
+name = "bank_gate_stuck"
+patch = "tests/cases/gate_bank_stuck.patch"
+command = "scripts/gate_idle/run.sh --config plumbline_l8"
+says = "clock gate u_mac_array.u_store.u_bank1_gate"
+
+[[fault]]
+name = "lane_gates_stuck"
+patch = "tests/cases/gate_lanes_stuck.patch"
+command = "scripts/gate_idle/run.sh --config plumbline_l8"
+says = "u_lane.u_lane_gate enabled"
+
+[[fault]]
+name = "lane0_gate_stuck"
+patch = "tests/cases/gate_lane0_stuck.patch"
+command = "scripts/gate_idle/run.sh --config plumbline_l8"
+says = "clock gate u_mac_array.g_lane[0].u_lane.u_lane_gate"
+
+# lane 5 exists only at 8 lanes
+[[fault]]
+name = "lane5_gate_stuck"
+patch = "tests/cases/gate_lane5_stuck.patch"
+command = "scripts/gate_idle/run.sh --config plumbline_l8"
+says = "clock gate u_mac_array.g_lane[5].u_lane.u_lane_gate"
+
+[[fault]]
+name = "activity_stuck"
+patch = "tests/cases/gate_activity_stuck.patch"
+command = "scripts/gate_idle/run.sh --config plumbline_l8"
+says = "clock gate u_mac_array.u_control_gate"
+
+[[fault]]
+name = "control_gate_stuck"
+patch = "tests/cases/gate_enable_stuck.patch"
+command = "scripts/gate_idle/run.sh --config plumbline_l8"
+says = "clock gate u_mac_array.u_control_gate"
+
+[[fault]]
+name = "arith_gate_stuck"
+patch = "tests/cases/gate_arith_stuck.patch"
+command = "scripts/gate_idle/run.sh --config plumbline_l8"
+says = "clock gate u_arith_unit.u_gate"
+
+[[fault]]
+name = "sat16_asymmetric"
+patch = "tests/cases/sat16_asymmetric.patch"
+command = "scripts/bench/run.sh --config plumbline_l8 saturate"
+says = "expected tdata"
+
+[[fault]]
+name = "arith_client_stuck"
+patch = "tests/cases/arith_client_stuck.patch"
+command = "scripts/bench/run.sh --config plumbline_l8 reports_sets"
+says = "did not finish within"
