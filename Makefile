@@ -412,9 +412,13 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-checks
 
+# The derivative's whole run takes four jobs, since its 107,000 cells at
+# eight jobs would come near the machine's memory.
+SIGNOFF_JOBS ?= $(if $(filter 4,$(LANES)),8,4)
+
 signoff:
 	$(MAKE) CONFIG=$(CONFIG) -j 4 --output-sync=target signoff-checks
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) CONFIG=$(CONFIG) worst-paths
 
-signoff-checks: synth final views-check bench bench-fault four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold
+signoff-checks: synth final views-check bench bench-fault gate-idle four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold

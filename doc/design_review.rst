@@ -20,7 +20,7 @@ fit of the macro rows in the smaller outline. The plan for the 8-lane
 derivative was reviewed by reading it against the requirements, the design
 of release 2.0 and the sign-off command's rules (G1 to G4); G2 and G4 led
 to release 2.1, which restores the chip's share of the drop, and G1 and G3
-belong to the derivative, which is not built yet. Each finding below
+belong to the derivative of release 2.2. Each finding below
 gives the failing case, the fix now in the specification and the test or run
 that covers it. Bench runs are named by their ``+test`` argument, and model
 tests by their name in ``model/test_model.py``.
@@ -301,8 +301,17 @@ Release 2.1 and the 8-lane derivative
        project's scripts compile the RTL without it and would pass on a
        4-lane build.
      - Every script that elaborates the RTL takes the configuration as one
-       input and checks the lane count it elaborated (release 2.2).
-     - open: belongs to release 2.2, not built
+       input (``make CONFIG=NAME``), builds in ``build/NAME`` and checks
+       the lane count it elaborated. The derivative runs the locked bench in
+       its sign-off build, and the idle clock gate check of every gate
+       (``make gate-idle``) at its own lane count. The define hook is the one
+       RTL change, and the 4-lane netlist is byte-identical to release
+       2.1's and proved equal to the RTL of cb73a49.
+     - ``make CONFIG=plumbline_l8`` of the bench, unit tests, four-state,
+       gate check, synthesis, equivalence and layout, each printing 8 lanes
+       (CI); ``make config-fault``, in which each configuration's netlist and
+       defines fail the other's lane checks; the derivative's sign-off
+       faults, which fail its own checks
    * - G2
      - high
      - The block's drop and the chip grid's drop add against one 3% per
@@ -321,7 +330,11 @@ Release 2.1 and the 8-lane derivative
        define applied at a chip top would turn every instance into 8 lanes.
      - The derivative keeps the name ``plumbline`` and is handed over as a
        library of its own (release 2.2).
-     - open: belongs to release 2.2, not built
+     - the views check of the derivative's first routed layout (run 19),
+       whose LEF, netlist, GDS and Liberty name ``plumbline`` and whose
+       pins keep the 4-lane LEF's names, edges and order
+       (``scripts/views/pin_order.py``); the library's name and the
+       integration notes remain open until its release run
    * - G4
      - high
      - The integration notes of release 2.0 gave the power table and the

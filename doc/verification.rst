@@ -181,9 +181,45 @@ power, unit tests                  bound into ``plumbline`` (``RTL: N
 configuration without defines. For any other, ``scripts/bench/run.sh``
 builds the same bench file as the sign-off command does, with the
 configuration's defines and without ``CLOCK_GATE_CHECKS``, and runs the
-twelve runs with the seeds and pass rule of ``tb/run.sh``. ``make
-bench-fault`` runs ``tb/run.sh`` and therefore fails for a configuration
-with defines.
+twelve runs with the seeds and pass rule of ``tb/run.sh``. For such a
+configuration ``make bench-fault`` plants the same three faults and expects
+the idle gate check below and that build of the bench to fail on them, and
+the derivative's sign-off faults do the same (``signoff/plumbline_l8.toml``).
+
+Idle clock gates at any lane count
+----------------------------------
+
+The locked bench checks 37 named gates at idle and only at 4 lanes, and
+leaves out the shared unit's gate. ``make gate-idle`` runs a testbench of
+its own (``tests/gate_idle``) that binds a probe into every instance of
+``clock_gate``, so that no gate is listed by name. It expects 18 + 5 x
+LANES gates (38 at 4 lanes, 58 at 8): four report buffer beat gates, the
+ingest group gate, two in the core control, the MAC control gate, two
+covariance bank gates, the sequencer, the shared unit, two in the scalar
+unit, three in the output unit and the register file, and five in each
+lane. It drives nine of the bench's cases through the ports (reports and
+sets, back-pressure, malformed input, APB, workload, idle, balance,
+arithmetic and saturate), compares every weight beat with the case file,
+and in every idle stretch checks each enable low from its settle cycle on
+(3 for the output unit's two gates and the register file, 1 for the rest),
+by the idle rule of the locked bench. It also fails when a gate was never
+enabled in traffic, when no idle stretch was checked, and when the design
+elaborated another lane count than the configuration's. It takes about 15 s
+at either lane count.
+
+=================  ==========  ====================  ======================
+Configuration      Gates       Idle cycles checked   Result
+=================  ==========  ====================  ======================
+plumbline          38 of 38    23,888                pass
+plumbline_l8       58 of 58    23,963                pass
+=================  ==========  ====================  ======================
+
+``make gate-idle-fault`` holds the shared unit's gate open and, at 8 lanes,
+lane 5's lane gate (a lane that the 4-lane checks cannot see), or at 4
+lanes lane 0's, and passes only when the check fails naming that gate.
+Resets in mid-traffic are outside this testbench (it refuses the runs that
+hold them), and a clock gate cell placed outside the ``clock_gate`` wrapper
+would not be seen.
 
 ``make config-fault`` presents the inputs of one configuration as those of
 the other and passes only when the lane checks fail on them: the
@@ -270,8 +306,10 @@ shared unit's own clock gate, ``u_arith_unit.u_gate``, which the locked
 bench's idle checks do not name, must be closed in every cycle of an idle
 stretch after each drained set (60 cycles, 280 at the end, each after 20
 cycles of settling) and must have opened while the unit worked; on the RTL
-of release 2.0 it was closed in 820 of 820 idle cycles checked and open in
-52,971 of 109,815 cycles. The test
+of release 2.0 it is closed in 820 of 820 idle cycles checked and open in
+53,848 of 104,633 cycles at 4 lanes, and in 33,454 of 65,029 cycles at 8
+lanes, where the phase lengths of the test scale with the lane count. The
+test
 fails when the RTL has no ``u_arith_unit``, after running the rest. ``make unit-arith-fault`` runs it on four patched copies, and CI runs it. With
 ``tests/cases/scalar_run_no_reset.patch``, in which a reset during the
 balancing iterations leaves the scalar unit running, the set after that

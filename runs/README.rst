@@ -26,6 +26,9 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 14   33c804d      4      detailed route  +8.2    0       +7.8  0         0    14,558 um2  :doc:`eco-1.2`
 15   2687d35      4      detailed route  +25.7   0       +9.5  0         0    12,520 um2  :doc:`release-2.0`
 16   120e97d      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-2.1`
+17   uncommitted  8      clock tree      -140.9  -12.27  n/a   0.0996    n/a  16,305 um2  :doc:`layout-8-lanes`
+18   uncommitted  8      floorplan       n/a     n/a     n/a   n/a       n/a  n/a         :doc:`layout-8-lanes`
+19   cf5d19d      8      detailed route  +27.2   0       +9.5  1         0    16,738 um2  :doc:`layout-8-lanes`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -53,3 +56,11 @@ each time with the same figures (:doc:`release-2.0`).
 Run 16 is the layout of release 2.1: release 2.0's netlist and outline with
 the new power grid, the same files as the trial layout g2
 (:doc:`release-2.1`).
+Runs 17 to 19 are the 8-lane derivative ``plumbline_l8``, from its first
+synthesis on its own outline. Run 17 is timed after the tree and repair,
+where repair stopped on the reset bypass paths; run 18 stopped at the
+floorplan, with the lanes fenced into their columns; run 19 adds the
+derivative's reset bypass bound and is its first routed layout, made in a
+trial folder from the settings of commit cf5d19d. Its setup and hold are
+sign-off's (``--only slack,electrical,routing,clocks``), its overflow the
+global router's (the detailed router left no DRC).

@@ -79,3 +79,36 @@ every path from a lane register                  +28.7 ps      +8.3 ps
 
 Both have margin, so the derivative needs no register stage on the
 transport, and the cycle budget at 8 lanes stays as simulated.
+
+Sign-off checks on run 19
+-------------------------
+
+``signoff run signoff/plumbline_l8.toml`` with ``-D layout=`` the trial
+folder, by groups:
+
+============================================  ==============================
+Check                                          Result
+============================================  ==============================
+slack, electrical, routing, clocks            pass: setup +27.2 ps (SS),
+                                              hold +9.5 ps (FF), wire
+                                              803,740 um
+ir                                            pass: VDD 0.81% (5.64 mV,
+                                              lane 2's update adder), VSS
+                                              0.76% (5.30 mV), within the
+                                              share of 2.1%
+design, bench, mutants, coverage              pass: weight set 17,592 cycles;
+                                              mutants 26 of 30 and 15 of 20;
+                                              lines 99.2%, branches 98.4%
+============================================  ==============================
+
+The views of run 19 (``make views``) pass their check, and their LEF has
+the 4-lane LEF's 461 signal pins with the same names, edges and order
+(``scripts/views/pin_order.py``). The floorplan, chain and spare checks
+pass on it: 62.01% starting utilization, the lane band 64.0% full against
+61.0%, 15 chains of 1,364 to 1,365 flops on ``clk`` and one on
+``apb_clk``, 116 spare groups with 116 flip-flops on the ungated tree.
+Placed, the derivative counts 106,761 cells and 7,993 taps, 67.96% of the
+core with taps and macros. The control survivors are 92, 94, 97, 103 and
+105, as listed in the mutant report; the whole sign-off run of the
+derivative, its power table, its release run and its integration notes
+are still to come.
