@@ -29,6 +29,7 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 17   uncommitted  8      clock tree      -140.9  -12.27  n/a   0.0996    n/a  16,305 um2  :doc:`layout-8-lanes`
 18   uncommitted  8      floorplan       n/a     n/a     n/a   n/a       n/a  n/a         :doc:`layout-8-lanes`
 19   cf5d19d      8      detailed route  +27.2   0       +9.5  1         0    16,738 um2  :doc:`layout-8-lanes`
+20   3b87500      8      detailed route  +27.2   0       +9.5  1         0    16,738 um2  :doc:`layout-8-lanes`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -64,3 +65,5 @@ derivative's reset bypass bound and is its first routed layout, made in a
 trial folder from the settings of commit cf5d19d. Its setup and hold are
 sign-off's (``--only slack,electrical,routing,clocks``), its overflow the
 global router's (the detailed router left no DRC).
+Run 20 is the derivative's whole sign-off run with ``--record`` on a fresh
+clone of 3b87500: the same DEF as run 19 (same checksum), ``SIGNOFF PASS``.

@@ -109,6 +109,38 @@ pass on it: 62.01% starting utilization, the lane band 64.0% full against
 ``apb_clk``, 116 spare groups with 116 flip-flops on the ungated tree.
 Placed, the derivative counts 106,761 cells and 7,993 taps, 67.96% of the
 core with taps and macros. The control survivors are 92, 94, 97, 103 and
-105, as listed in the mutant report; the whole sign-off run of the
-derivative, its power table, its release run and its integration notes
-are still to come.
+105, as listed in the mutant report.
+
+Run 20: the whole sign-off run
+------------------------------
+
+``make CONFIG=plumbline_l8 signoff SIGNOFF_FLAGS=--record`` on a fresh clone
+of 3b87500 built the layout again from the RTL (its DEF has the checksum of
+run 19's), ran the project's own checks and the whole sign-off run at four
+jobs, in about 85 minutes::
+
+    SIGNOFF PASS plumbline_l8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Goals 3 of 3 (weight set 17,592 of 20,000, drop 0.81% of 2.1%, die 43,817
+of 43,818 um2), faults 9 of 9, crossings, gate simulation of the
+synthesized and routed netlists, equivalence, DRC and LVS pass. The
+project's checks in the same run:
+
+=========================================  ==============================
+Check                                      Result
+=========================================  ==============================
+views and their check                      pass
+power at TT, standard cells, idle and      1.464 and 61.540 mW, 2.38%
+load                                       (clock tree 0.945 and 9.902)
+spare flip-flops at idle                   116, 0.2285 mW (0.1909 own,
+                                           56.89 fF of clock pins)
+SLVT share                                 9.02% of cells
+hold buffers serving only scan paths       478 of 1,367
+scan shift through every chain             pass, 16 chains
+four-state after reset, idle gate check    pass, 58 of 58 gates
+=========================================  ==============================
+
+Still open: the release run of both configurations, the derivative's
+section of the integration notes and its library name, runs/release-2.2.rst
+with the comparison against release 2.1, and a placement that holds each
+lane in its column.
