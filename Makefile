@@ -41,6 +41,7 @@ help:
 	@echo "make outline  outline at 62% starting utilization and 3:2 for NETLIST"
 	@echo "make final    routed layout and GDS in $(BUILD)/flow/final"
 	@echo "make views    GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block in $(BUILD)/views"
+	@echo "make handoff  the checked views as library $(CONFIG) in $(BUILD)/handoff (make handoff-fault: under another name it fails)"
 	@echo "make signoff  layout, views, own checks and the whole sign-off run"
 	@echo "make power    idle and workload power at TT of the routed layout, and their ratio"
 	@echo "make vt-share cells of the routed netlist by threshold voltage"
@@ -324,17 +325,32 @@ scan-shift:
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: views views-check
+HANDOFF_DIR := $(BUILD)/handoff
 
+.PHONY: views views-check handoff handoff-fault
+
+# The Liberty libraries carry the configuration's name, the cell is plumbline.
 views: final
 	@$(NETLIST_LANES) $(VIEWS_RESULTS)/6_final.v
-	PNR_EXE=$(PNR_EXE) FLOW_HOME=$(FLOW_HOME) scripts/views/build.sh \
+	VIEWS_LIBRARY=$(CONFIG) PNR_EXE=$(PNR_EXE) FLOW_HOME=$(FLOW_HOME) scripts/views/build.sh \
 		$(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)
 	@$(NETLIST_LANES) $(VIEWS_DIR)/plumbline.v
 
 views-check: views
 	@$(NETLIST_LANES) $(VIEWS_DIR)/plumbline.v
-	FLOW_HOME=$(FLOW_HOME) scripts/views/check.sh $(VIEWS_DIR)
+	VIEWS_LIBRARY=$(CONFIG) FLOW_HOME=$(FLOW_HOME) scripts/views/check.sh $(VIEWS_DIR)
+
+# the checked views as a library of their own, $(HANDOFF_DIR)/$(CONFIG)
+handoff: views-check
+	scripts/views/handoff.sh $(CONFIG) $(VIEWS_DIR) $(HANDOFF_DIR)
+
+# The views of this configuration handed over under another configuration's
+# name (HANDOFF_OTHER) must fail: lane count and library names differ.
+HANDOFF_OTHER ?= $(if $(filter 4,$(LANES)),plumbline_l8,plumbline)
+handoff-fault: handoff
+	@if scripts/views/handoff.sh $(HANDOFF_OTHER) $(VIEWS_DIR) $(BUILD)/handoff_fault; then \
+		echo "HANDOFF FAULT MISSED: the views of $(CONFIG) were handed over as $(HANDOFF_OTHER)"; exit 1; \
+	else echo "handoff-fault: the views of $(CONFIG) fail as $(HANDOFF_OTHER), as they should"; fi
 
 # targets that the sign-off command does not measure, on the routed layout
 LAYOUT_RESULTS ?= $(FLOW_RESULTS)
@@ -421,4 +437,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) CONFIG=$(CONFIG) worst-paths
 
-signoff-checks: synth final views-check bench bench-fault gate-idle four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold
+signoff-checks: synth final views-check handoff handoff-fault bench bench-fault gate-idle four-state routed-scan-shift check-floorplan power vt-share utilization scan-hold

@@ -5,7 +5,21 @@ The block is a flat ASAP7 macro with two asynchronous clocks, ``clk`` at
 740.7 ps and ``apb_clk`` at 10 ns. Its ports, registers and reset rules are in
 :doc:`interface`. ``make views`` writes the hand-off views of the routed
 layout into ``build/plumbline/views``, and ``make views-check`` reads each of
-them back.
+them back. ``make handoff`` then puts the checked views into a library of
+their own, ``build/plumbline/handoff/plumbline`` and
+``build/plumbline/handoff/plumbline.tar.gz``, with a ``MANIFEST`` of the
+library's name, lane count, commit and the checksum of every file. Each
+configuration is handed over as the library of its name: the 4-lane block
+as ``plumbline``, the 8-lane derivative (``make CONFIG=plumbline_l8``) as
+``plumbline_l8`` (see "The 8-lane derivative" below). The files, the cell
+and the netlist's module keep the name ``plumbline`` in both, and the
+Liberty libraries are named after the configuration, mode and corner
+(``plumbline_func_SS``, ``plumbline_l8_func_SS``), so that a top that
+links both reads two libraries of one cell. The hand-off fails unless the
+views passed their check unchanged since, the netlist has the
+configuration's lane count, and every Liberty library carries the
+configuration's name; ``make handoff-fault`` hands one configuration's
+views over under the other's name and must see it fail.
 
 Views
 -----

@@ -13,6 +13,9 @@ out=$(realpath -m "$3")
 layout_tool=${PNR_EXE:?set PNR_EXE to the layout tool}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 design=plumbline
+# The Liberty libraries are named after the configuration, which a top
+# links as a library of its own; the cell stays plumbline.
+library=${VIEWS_LIBRARY:-plumbline}
 modes="func shift"
 corners="SS FF"
 
@@ -21,6 +24,7 @@ fail() {
   exit 1
 }
 
+[[ $library =~ ^[A-Za-z0-9_]+$ ]] || fail "'$library' is not a library name"
 for input in "$odb" "$gds" constraints/func.sdc constraints/shift.sdc "$platform/rcx_patterns.rules"; do
   [ -s "$input" ] || fail "missing or empty input $input"
 done
@@ -55,7 +59,7 @@ bounded_resets="rst_n apb_rst_n"
 run_layout_tool() {
   local log=$1 script=$2
   shift 2
-  env "$@" VIEWS_ODB="$odb" VIEWS_DIR="$out" PLATFORM_DIR="$platform" \
+  env "$@" VIEWS_ODB="$odb" VIEWS_LIBRARY="$library" VIEWS_DIR="$out" PLATFORM_DIR="$platform" \
     "$layout_tool" -threads 1 -exit "$script" > "$out/logs/$log.log" 2>&1
 }
 

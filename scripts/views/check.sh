@@ -11,6 +11,7 @@ views=$(realpath -m "$1")
 export VIEWS_DIR=$views
 export PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 design=plumbline
+library=${VIEWS_LIBRARY:-plumbline}
 modes="func shift"
 corners="SS FF"
 here=scripts/views
@@ -28,6 +29,24 @@ for view in "${expected[@]}"; do
     exit 1
   fi
 done
+# Each Liberty file holds one library named after the configuration, mode
+# and corner, with the one cell plumbline.
+for mode in $modes; do
+  for corner in $corners; do
+    lib=$views/${design}_${mode}_$corner.lib
+    names=$(sed -n 's/^library *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *) *{.*$/\1/p' "$lib" | tr '\n' ' ')
+    cells=$(sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *) *{.*$/\1/p' "$lib" | tr '\n' ' ')
+    if [ "$names" != "${library}_${mode}_$corner " ]; then
+      echo "views: $lib names library '${names% }', expected ${library}_${mode}_$corner" >&2
+      exit 1
+    fi
+    if [ "$cells" != "$design " ]; then
+      echo "views: $lib holds cells '${cells% }', expected $design" >&2
+      exit 1
+    fi
+  done
+done
+echo "views: libraries ${library}_{func,shift}_{SS,FF}, cell $design"
 rm -rf "$check"
 mkdir -p "$check"
 start=$(date +%s)
@@ -155,4 +174,6 @@ if [ ${#failed[@]} -gt 0 ]; then
   echo "VIEWS FAIL: ${failed[*]}, logs in $check"
   exit 1
 fi
+# the checksums of the views that passed, which the hand-off compares
+(cd "$views" && md5sum "${expected[@]}") > "$check/passed"
 echo "VIEWS PASS"

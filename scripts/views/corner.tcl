@@ -6,6 +6,8 @@ set out_dir $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
 set bounded_ports $::env(VIEWS_RESET_PORTS)
 set design plumbline
+# the library that holds the cell: the configuration's name
+set library $::env(VIEWS_LIBRARY)
 
 source [file join [file dirname [info script]] libraries.tcl]
 
@@ -53,7 +55,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
 set lib $out_dir/${design}_${mode}_$corner.lib
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib
+write_timing_model -library_name ${library}_${mode}_$corner -cell_name $design $lib
 
 proc read_text {file_name} {
   set channel [open $file_name]
@@ -104,7 +106,7 @@ if {[llength $bounded_ports]} {
   puts "reset stages clocked as ideal: [lmap pin $sinks { get_full_name $pin }]"
   set_clock_latency 0 $sinks
   set reset_lib $out_dir/work/${design}_${mode}_${corner}_reset.lib
-  write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $reset_lib
+  write_timing_model -library_name ${library}_${mode}_$corner -cell_name $design $reset_lib
 
   set text [read_text $lib]
   set reset_text [read_text $reset_lib]
