@@ -31,6 +31,7 @@ help:
 	@echo "make CONFIG=NAME TARGET  TARGET for configuration NAME (signoff/NAME.toml) in build/NAME,"
 	@echo "              now $(CONFIG) with $(LANES) lanes in $(BUILD)"
 	@echo "make bench    the bench on the RTL of the configuration"
+	@echo "make phases   cycles by phase of each weight set in the bench's workload run"
 	@echo "make lanes8   workload of $(LANES8_CONFIG), weight set within LANES8_BOUND"
 	@echo "make weightset-cycles  workload figure of the configuration"
 	@echo "make config-fault  builds that do not match their configuration, seen to fail the lane checks"
@@ -106,6 +107,11 @@ model-test:
 # checks, which cover 4 lanes and fail on a design of another count. A
 # configuration with defines runs the same bench file in the build that
 # sign-off uses, which leaves those checks out.
+# cycles of each phase of every weight set in the bench's workload run
+.PHONY: phases
+phases:
+	VERILATE='$(SIM_VERILATE)' scripts/phases/run.sh --config $(CONFIG) --out $(BUILD)/phases
+
 bench:
 ifeq ($(DEFINES),-)
 	BENCH_DIR=$(BUILD)/bench VERILATE='$(SIM_VERILATE)' tb/run.sh
