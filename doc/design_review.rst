@@ -330,11 +330,15 @@ Release 2.1 and the 8-lane derivative
        define applied at a chip top would turn every instance into 8 lanes.
      - The derivative keeps the name ``plumbline`` and is handed over as a
        library of its own (release 2.2).
-     - the views check of the derivative's first routed layout (run 19),
-       whose LEF, netlist, GDS and Liberty name ``plumbline`` and whose
-       pins keep the 4-lane LEF's names, edges and order
-       (``scripts/views/pin_order.py``); the library's name and the
-       integration notes remain open until its release run
+     - the views check of the derivative's release run (run 21), whose
+       LEF, netlist, GDS and Liberty cell name ``plumbline`` and whose pins
+       keep the 4-lane LEF's names, edges and order
+       (``scripts/views/pin_order.py``); ``make handoff`` in the same run,
+       which hands the views over as the library ``plumbline_l8`` with
+       Liberty libraries ``plumbline_l8_*`` and a MANIFEST of 8 lanes, and
+       ``make handoff-fault``, which fails on them handed over as
+       ``plumbline``; the section "The 8-lane derivative" of
+       :doc:`integration`
    * - G4
      - high
      - The integration notes of release 2.0 gave the power table and the

@@ -518,6 +518,192 @@ only some straps, or meets them at a few points, adds drop inside the block
 that this analysis does not include. Dynamic drop and current density were
 not checked.
 
+The 8-lane derivative
+---------------------
+
+``plumbline_l8`` is the same RTL as the 4-lane block with eight MAC lanes
+(design_l8.json sets ``PLUMBLINE_LANES`` = 8), laid out on its own outline
+and signed off as a block of its own. ``make CONFIG=plumbline_l8 handoff``
+builds and checks its views in ``build/plumbline_l8/views`` and hands them
+over as the library ``plumbline_l8`` in ``build/plumbline_l8/handoff``.
+Its files, its cell and its netlist's module are named ``plumbline`` like
+the 4-lane block's, so a top uses one of the two libraries for an instance,
+never both; the Liberty libraries inside are ``plumbline_l8_func_SS``,
+``plumbline_l8_func_FF``, ``plumbline_l8_shift_SS`` and
+``plumbline_l8_shift_FF``, and the ``MANIFEST`` states 8 lanes. Every
+figure in this section is from the derivative's release run, run 21
+(``make CONFIG=plumbline_l8 signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of commit 6de2ddc with an empty HOME), whose layout is the same DEF as
+run 20's.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+The ports, their names, directions, layers, edges and order, the clocks and
+modes, the port budgets, the resets and the register map are those of the
+4-lane block, and the rules of "Use at the top", "Clocks and modes",
+"Timing budgets" and "Resets" above hold as written, the reset bound of
+740.7 ps included. ``scripts/views/pin_order.py`` compares the 461 signal
+pins of the derivative's LEF with the 4-lane LEF one by one in their order
+along each edge and finds them equal. The function differs only in speed:
+the derivative forms a weight set of the workload in 17,592 cycles against
+29,880 (runs/release-2.2.rst gives the phases).
+
+Outline, pins and supply straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ==========================================
+Item                Value
+==================  ==========================================
+die                 256.370 x 170.914 um (43,817 um2)
+core                253.098 x 168.750 um, 62.01% starting utilization
+signal pins         M4 on the west and east edges, M5 on the south edge
+signal routing      M2 to M7
+power               M8 and M9 straps as the block's power pins
+==================  ==========================================
+
+Only the positions along the edges differ from the 4-lane block, as
+``scripts/power/pin_table.py`` prints them from run 21's routed DEF:
+
+=====  =====================  =========  =====  =====  ==================
+Edge   Pins                   Direction  Layer  Count  Along the edge, um
+=====  =====================  =========  =====  =====  ==================
+west   ``sched_data[63:0]``   input      M4     64     5.004 to 55.452
+west   ``sched_ready``        output     M4     1      56.220
+west   ``sched_valid``        input      M4     1      57.036
+west   ``chan_tdata[127:0]``  input      M4     128    57.852 to 159.516
+west   ``chan_tdest[4:0]``    input      M4     5      160.332 to 163.500
+west   ``chan_tlast``         input      M4     1      164.316
+west   ``chan_tready``        output     M4     1      165.132
+west   ``chan_tvalid``        input      M4     1      165.900
+south  ``rst_n``              input      M5     1      5.004
+south  ``apb_rst_n``          input      M5     1      5.388
+south  ``apb_clk``            input      M5     1      5.772
+south  ``test_mode``          input      M5     1      6.156
+south  ``scan_en``            input      M5     1      6.540
+south  ``scan_in[15:0]``      input      M5     16     6.924 to 12.684
+south  ``scan_out[15:0]``     output     M5     16     13.068 to 18.828
+south  ``apb_psel``           input      M5     1      19.212
+south  ``apb_penable``        input      M5     1      19.596
+south  ``apb_pwrite``         input      M5     1      19.980
+south  ``apb_paddr[11:0]``    input      M5     12     20.364 to 24.588
+south  ``apb_pwdata[31:0]``   input      M5     32     24.972 to 36.876
+south  ``apb_pstrb[3:0]``     input      M5     4      37.260 to 38.412
+south  ``apb_prdata[31:0]``   output     M5     32     38.796 to 50.700
+south  ``apb_pready``         output     M5     1      51.084
+south  ``apb_pslverr``        output     M5     1      51.468
+south  ``clk``                input      M5     1      125.964
+east   ``wgt_tdata[127:0]``   output     M4     128    45.084 to 121.020
+east   ``wgt_tdest[4:0]``     output     M4     5      121.596 to 123.996
+east   ``wgt_tlast``          output     M4     1      124.620
+east   ``wgt_tready``         input      M4     1      125.196
+east   ``wgt_tvalid``         output     M4     1      125.820
+=====  =====================  =========  =====  =====  ==================
+
+The south pins from ``rst_n`` to ``apb_pslverr`` and ``wgt_tdata[0]`` keep
+the 4-lane positions; the other west and east pins spread over the taller
+edges, and ``clk`` sits at 125.964 um in place of 119.388 um.
+
+=======  =====  ==========  =====  ========  ========  =================  ==================
+Net      Layer  Straps      Count  Width um  Pitch um  Centres um         Extent um
+=======  =====  ==========  =====  ========  ========  =================  ==================
+``VDD``  M8     horizontal  23     2.000     7.200     6.755 to 165.155   x 1.620 to 254.718
+``VDD``  M9     vertical    12     1.600     21.600    11.220 to 248.820  y 1.071 to 169.839
+``VSS``  M8     horizontal  24     2.000     7.200     3.755 to 169.355   x 1.620 to 254.718
+``VSS``  M9     vertical    12     1.600     21.600    7.620 to 245.220   y 1.071 to 170.355
+=======  =====  ==========  =====  ========  ========  =================  ==================
+
+The M9 straps keep the 4-lane pitch and width, 12 of each net in place of
+11, and the grid below them is the 4-lane grid centred on the wider core.
+
+Timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make CONFIG=plumbline_l8 views-check`` on run 21's views, as above:
+
+=====  ======  ===================  ===================  ===========  ============
+Mode   Corner  Setup, ps            Hold, ps             Port slacks  Largest port
+               project / hand-off   project / hand-off   compared     gap, ps
+=====  ======  ===================  ===================  ===========  ============
+func   SS      17.154 / 17.154      31.534 / 31.534      856          0.001
+func   FF      182.070 / 182.070    9.734 / 9.734        856          0.001
+shift  SS      165.899 / 165.899    31.534 / 31.534      922          0.001
+shift  FF      426.731 / 426.731    9.734 / 9.734        922          0.001
+=====  ======  ===================  ===================  ===========  ============
+
+=====  ======  ========  ===============  ===============
+Mode   Corner  Checks    Optimistic, ps   Pessimistic, ps
+=====  ======  ========  ===============  ===============
+func   SS      806       0.27             15.78
+func   FF      806       0.18             7.93
+shift  SS      874       0.99             15.78
+shift  FF      874       0.37             7.93
+=====  ======  ========  ===============  ===============
+
+With the top's reset lines of "Use at the top", the ``func`` model at SS
+gives 564.57 ps on ``rst_n`` against 564.58 ps flat, and 649.47 ps on
+``apb_rst_n`` against 649.46 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative has 20,534 scan flops, every register except the six of the
+two reset synchronizers, in the same 16 chains and ports. The scan shift
+check of run 21 shifted through every chain of the routed netlist without a
+mismatch. The tester must shift at least 1,365 cycles to load or unload the
+longest chain; the other rules of mode ``shift`` are those above.
+
+===========  ===========  =====  =============  ==========================
+Chains       Clock        Flops  End to end     Ports
+===========  ===========  =====  =============  ==========================
+0 to 3       ``clk``      1365   inverted       ``scan_in[n]`` to
+                                                ``scan_out[n]``
+4 to 14      ``clk``      1364   not inverted   ``scan_in[n]`` to
+                                                ``scan_out[n]``
+15           ``apb_clk``  70     not inverted   ``scan_in[n]`` to
+                                                ``scan_out[n]``
+===========  ===========  =====  =============  ==========================
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power at TT of run 21's routed netlist with the layout's extraction and
+the bench's ``idle`` and ``workload`` activity on that netlist (``make
+CONFIG=plumbline_l8 power``), under the conditions of "Power" above:
+
+=======================================  ========  ========
+Power at TT, mW                          Idle      Load
+=======================================  ========  ========
+standard cells, clock tree included      1.464     61.540
+clock tree alone                         0.945     9.902
+SRAM macros, estimate                    2.320     13.821
+total                                    3.785     75.361
+leakage, standard cells                  0.215     0.158
+leakage, SRAM macros, estimate           2.320     2.320
+leakage, total                           2.535     2.479
+=======================================  ========  ========
+
+The idle standard-cell power, clock tree included, is 2.38% of the load's
+(limit 15%). The 116 spare flip-flops cost 0.2285 mW: 0.1909 mW of their own and 0.0376 mW
+for the 56.89 fF of their clock pins on the tree at idle. The sign-off
+run's own power check gives 109.6 mW for the workload, with 2 mW added to
+each of the 18 macros; a chip supply budget should use that figure.
+
+The drop check of run 21, under the conditions of "Static IR drop" above:
+
+======  ================  ==============  ==============  =========================
+Rail    Block drop        Block share     Limit           Left for the chip's grid
+======  ================  ==============  ==============  =========================
+VDD     0.81% (5.64 mV)   2.1% (14.7 mV)  3% (21.0 mV)    2.19% (15.36 mV)
+VSS     0.76% (5.30 mV)   2.1% (14.7 mV)  3% (21.0 mV)    2.24% (15.70 mV)
+======  ================  ==============  ==============  =========================
+
+The worst VDD drop is at an update adder cell of lane 2 at (69.8, 141.2) um
+and the worst VSS drop at a clock buffer of lane 2 beside it (70.7, 141.5),
+in the lane band below bank 0. The chip's grid must bring each rail to every M9 strap of the block
+along its length, as for the 4-lane block.
+
+
 Estimates
 ---------
 

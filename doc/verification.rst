@@ -221,6 +221,23 @@ Resets in mid-traffic are outside this testbench (it refuses the runs that
 hold them), and a clock gate cell placed outside the ``clock_gate`` wrapper
 would not be seen.
 
+The hand-off of the views (``make handoff``) fails unless the views passed
+``make views-check`` unchanged since (their checksums), the netlist has the
+configuration's lane count and every Liberty library carries the
+configuration's name. ``make handoff-fault`` hands one configuration's
+views over under the other's name and passes only when that fails; in the
+derivative's release run (run 21) it failed on the lane count, and by hand
+it failed on a copy of the views with one constraint file edited after the
+check.
+
+``make phases`` times the phases of every weight set of the workload run on
+the RTL (``tests/phases/phase_probe.sv``, bound into the top) and fails
+unless every set the bench counted has its phases, the phases add up to the
+set, and the longest set is the bench's figure less the 3 cycles from the
+handshake to the acceptance. It was seen to fail on a log with one set's
+line, one phase or the bench's figure altered. Its tables are in
+runs/release-2.2.rst.
+
 ``make config-fault`` presents the inputs of one configuration as those of
 the other and passes only when the lane checks fail on them: the
 synthesized 4-lane netlist in the scan shift run of ``plumbline_l8``, and
