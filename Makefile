@@ -196,7 +196,7 @@ ci:
 
 # the 8-lane derivative's checks on its RTL, each in a make of its own
 DERIVATIVE := plumbline_l8
-DERIVATIVE_CHECKS := bench bench-fault gate-idle gate-idle-fault unit-arith unit-pm-step unit-pm-seq four-state
+DERIVATIVE_CHECKS := bench bench-fault gate-idle gate-idle-fault phases unit-arith unit-pm-step unit-pm-seq four-state
 DERIVATIVE_TARGETS := $(addprefix $(DERIVATIVE)-,$(DERIVATIVE_CHECKS))
 
 .PHONY: $(DERIVATIVE_TARGETS) config-fault
@@ -215,7 +215,7 @@ $(DERIVATIVE)-layout:
 
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault gate-idle gate-idle-fault lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault
+ci-checks: model-test bench bench-fault gate-idle gate-idle-fault phases lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault
 
 routed-scan-shift: final
 	$(MAKE) CONFIG=$(CONFIG) scan-shift
