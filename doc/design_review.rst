@@ -106,7 +106,9 @@ tests by their name in ``model/test_model.py``.
        registers are balanced to the mean arrival.
      - pin placement in the floorplan check; clock report after routing
        (run 6: port registers within 8.3 ps of the register mean at SS,
-       setup +17.2 ps); the sign-off clocks check is not yet run
+       setup +17.2 ps); the sign-off clocks check of the release runs
+       (run 16: 12.1 ps at SS, limit 37 ps; the derivative's run 21:
+       17.7 ps)
    * - R10
      - medium
      - The lane band would hold the lanes, the centre unit and the sequencer

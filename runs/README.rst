@@ -30,6 +30,8 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 18   uncommitted  8      floorplan       n/a     n/a     n/a   n/a       n/a  n/a         :doc:`layout-8-lanes`
 19   cf5d19d      8      detailed route  +27.2   0       +9.5  1         0    16,738 um2  :doc:`layout-8-lanes`
 20   3b87500      8      detailed route  +27.2   0       +9.5  1         0    16,738 um2  :doc:`layout-8-lanes`
+21   6de2ddc      8      detailed route  +27.2   0       +9.5  1         0    16,738 um2  :doc:`release-2.2`
+22   6de2ddc      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-2.2`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -67,3 +69,8 @@ sign-off's (``--only slack,electrical,routing,clocks``), its overflow the
 global router's (the detailed router left no DRC).
 Run 20 is the derivative's whole sign-off run with ``--record`` on a fresh
 clone of 3b87500: the same DEF as run 19 (same checksum), ``SIGNOFF PASS``.
+Runs 21 and 22 are the release runs of release 2.2, ``make signoff
+SIGNOFF_FLAGS=--release`` on fresh clones of 6de2ddc with an empty HOME:
+run 21 of the derivative (``CONFIG=plumbline_l8``), the same DEF as runs
+19 and 20, and run 22 of the 4-lane block, the same DEF as release 2.1's
+(:doc:`release-2.2`).

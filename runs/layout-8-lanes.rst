@@ -140,7 +140,8 @@ scan shift through every chain             pass, 16 chains
 four-state after reset, idle gate check    pass, 58 of 58 gates
 =========================================  ==============================
 
-Still open: the release run of both configurations, the derivative's
-section of the integration notes and its library name, runs/release-2.2.rst
-with the comparison against release 2.1, and a placement that holds each
-lane in its column.
+At run 20, the release runs of both configurations, the derivative's
+section of the integration notes, its library name and the comparison with
+release 2.1 were still to come; they followed in release 2.2 (runs 21 and
+22, :doc:`release-2.2`). A placement that holds each lane in its column
+remains open.
