@@ -98,6 +98,12 @@ MAPS_DIR ?= $(FLOW_BUILD)/maps
 
 .PHONY: maps
 
+# where the lanes sit against their columns, and the room for the control
+# units east of the last column (8-lane floorplan)
+.PHONY: lane-columns
+lane-columns: $(PLACED_DEF)
+	python3 scripts/maps/lane_columns.py $(PLACED_DEF) $(LANES) $(PLATFORM_LEFS)
+
 maps: $(PLACED_DEF)
 	mkdir -p $(MAPS_DIR)
 	python3 scripts/maps/units.py $(PLACED_DEF) $(MAPS_DIR)/units.png $(PLATFORM_LEFS)
