@@ -1164,14 +1164,38 @@ utilization is 62.01% (flow/config_l8.mk).
 query, so the 4-lane floorplan carries over: the banks are four mirrored
 pairs flush with the north and south edges, 11.65 um apart in place of
 7.25, the ingest unit at the west end and the control units with the shared
-unit at the east end. Macro l of bank 0 lies above macro l of bank 1, and
-the placer keeps the lanes in that order from west to east. It does not
-hold each lane within its own column. The mean of each lane's cells lies 8
-to 65 um west of its column's centre: lanes 0 and 1 fill the west column,
-which the ingest unit leaves mostly free, and lanes 6 and 7 are drawn
-towards the centre by the control units that crowd the east end. Fencing each lane into its column was tried and
-dropped, because the global placer of the layout tool treats a region as
-exclusive and the rest of the logic would not fit outside the columns
+unit at the east end. Macro l of bank 0 lies above macro l of bank 1. The
+placer does not hold each lane within its own column. ``make
+CONFIG=plumbline_l8 lane-columns`` on the placement of run 21 (the release
+run's, the same as runs 19 and 20):
+
+====  ======  ==========  ==============  ==========
+Lane  Cells   Mean x, um  Column centre,  Offset, um
+                          um
+====  ======  ==========  ==============  ==========
+0     6,667   14.7        34.0            -19.3
+1     6,700   20.8        58.7            -37.9
+2     6,633   50.5        87.1            -36.6
+3     6,605   78.4        111.8           -33.3
+4     6,593   131.9       140.2           -8.3
+5     6,709   153.9       164.9           -11.0
+6     6,663   153.9       193.3           -39.4
+7     6,634   153.0       218.0           -65.0
+====  ======  ==========  ==============  ==========
+
+Lanes 0 to 4 keep their order from west to east; lanes 0 and 1 fill the
+west column, which the ingest unit leaves mostly free, and lanes 5 to 7
+share one mean near x = 153 um. The cause is the room at the east end. The
+control units and the shared unit have 5,088 um2 of cells, and the band
+between the banks east of column 7 (x 226.3 to 254.7 um, y 43.1 to 127.8
+um) holds 2,403 um2, so at the core's density they take about the width of
+columns 6 and 7 as well: the sequencer spreads from x = 62 to 203 um (10%
+to 90% of its cells) and the output unit from 172 to 250. Lanes in their
+own columns and the control units at the east end cannot both hold on this
+outline; the east end would have to grow by about 60 um, which the outline
+derived at 62% does not give. Fencing each lane into its column was tried
+and dropped, because the global placer of the layout tool treats a region
+as exclusive and the rest of the logic would not fit outside the columns
 (runs/layout-8-lanes.rst). At placement the lane band (200.7 x 84.7 um) is
 64.0% full against 61.0% over all rows, and the global router leaves one
 overflow on M4 at (210, 85) um, beside lane 7 and the sequencer, which

@@ -238,6 +238,12 @@ handshake to the acceptance. It was seen to fail on a log with one set's
 line, one phase or the bench's figure altered. Its tables are in
 runs/release-2.2.rst.
 
+``make lane-columns`` measures where the lanes sit against their columns
+on a placed DEF. It fails when a macro, a lane or a cell size is missing,
+or when a bank has another count of macros than there are lanes, and was
+seen to fail so on release 2.1's 4-lane placement (8 macros a bank for 4
+lanes).
+
 ``make config-fault`` presents the inputs of one configuration as those of
 the other and passes only when the lane checks fail on them: the
 synthesized 4-lane netlist in the scan shift run of ``plumbline_l8``, and

@@ -196,12 +196,18 @@ neither rebuild ran the checks of its release.
 What failed or went unchecked
 -----------------------------
 
-* The lanes do not sit in their columns. Their order from west to east
-  holds, but their cell means lie 8 to 65 um west of the columns' centres.
-  Fencing each lane into its column stopped at the floorplan (run 18), since
-  the layout tool's global placer treats a region as exclusive; no second
-  way of holding them was tried. The placement meets every target without
-  it (doc/plan.rst, "8-lane derivative").
+* Open: the lanes do not sit in their columns (item of the floorplan plan).
+  ``make CONFIG=plumbline_l8 lane-columns`` on run 21's placement puts
+  their cell means 8.3 to 65.0 um west of their columns' centres, with
+  lanes 5 to 7 sharing one mean near x = 153 um. The cause is measured on
+  the same placement: the control units and the shared unit have 5,088 um2
+  of cells against 2,403 um2 of band east of the last column, so they take
+  about the width of columns 6 and 7 too. Fencing the lanes (run 18) stopped
+  at the floorplan, since the layout tool's global placer treats a region
+  as exclusive. Holding both the columns and the control units' place needs
+  an east end about 60 um wider than the outline derived at 62% gives; no
+  such outline was tried. The placement meets every target without it
+  (doc/plan.rst, "8-lane derivative").
 * The derivative's die-area goal (43,818 um2) is in
   signoff/plumbline_l8.toml, not in the locked limits.
 * The control mutant bar passes at 15 of 20; mutants 92, 94, 97, 103 and
