@@ -16,7 +16,7 @@ Run 17: the 4-lane settings
 
 With flow/config.mk and the outline alone, placement ended at +16.9 ps
 (SS, ideal clocks, placement parasitics). After the tree, repair stopped
-far short: the laypnr repair judged the target out of reach and left
+far short: the layout tool's repair judged the target out of reach and left
 -140.9 ps and a TNS of -12.3 ns.
 
 ::
