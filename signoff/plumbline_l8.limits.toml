@@ -71,3 +71,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_weightset_cycles"
 max = 20000
+
+# outline fixed for the 8-lane configuration: 3:2 at 62% starting
+# utilization of its first synthesis, 256.370 x 170.914 um
+[[goal]]
+figure = "die_area_um2"
+max = 43818

@@ -88,12 +88,6 @@ workload = "test=workload"
 figure = "ir_drop_pct"
 max = 2.1
 
-# the outline that make outline derived from the derivative's first
-# synthesis, 256.370 x 170.914 um (doc/plan.rst "8-lane derivative")
-[[goal]]
-figure = "die_area_um2"
-max = 43818
-
 # The derivative's faults fail its own checks: the idle clock gate check of
 # scripts/gate_idle at 8 lanes, which covers every gate, and the locked bench
 # in its sign-off build at 8 lanes. The bench's own idle checks cover 4 lanes
