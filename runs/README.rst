@@ -1,6 +1,29 @@
 Runs
 ====
 
+Releases
+--------
+
+Each release is a commit on main. ``make signoff SIGNOFF_FLAGS=--release``
+on a fresh clone of that commit rebuilt the layout of the run given below
+and ended ``SIGNOFF PASS``. Runs 21 and 22 are the release runs of 2.2
+themselves, one for each configuration.
+
+=======  =======  ================  ==================  =============  ====================================================
+Release  Commit   Configurations    Record              Sign-off runs  Summary
+=======  =======  ================  ==================  =============  ====================================================
+1.0      9aa615a  ``plumbline``     :doc:`release-1.0`  11             first release, with the hand-off views
+1.1      eff978e  ``plumbline``     :doc:`release-1.1`  12             92 groups of spare cells for later metal-only fixes
+1.2      e9c07d3  ``plumbline``     :doc:`eco-1.2`      13             symmetric saturation as a metal-only ECO on 1.1
+2.0      cb73a49  ``plumbline``     :doc:`release-2.0`  15             one shared arithmetic unit on a smaller outline
+2.1      b830840  ``plumbline``     :doc:`release-2.1`  16             power grid within the block's 2.1% share of the drop
+2.2      6de2ddc  ``plumbline``,    :doc:`release-2.2`  22 and 21      the 8-lane derivative beside the 4-lane block of 2.1
+                  ``plumbline_l8``
+=======  =======  ================  ==================  =============  ====================================================
+
+Runs of the flow
+----------------
+
 Each row is one run of the flow. Timing is at SS with 5% OCV and the
 constraints of mode ``func``. Up to placement the clocks are ideal and the
 parasitics are estimated from placement, so hold is not yet meaningful.

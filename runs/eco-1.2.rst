@@ -162,3 +162,12 @@ Failed or unchecked
   digest; no sign-off run judged that layout, which is not a release.
 * The first release run failed, as above, because ``make signoff`` did not
   build the netlist that sign-off compares the ECO netlist with.
+
+Summary as released
+-------------------
+
+Release 1.2 is commit e9c07d3 on main, and its layout is run 13. With the
+symmetric clamp, a covariance driven to full scale stays Hermitian. The 48
+spare cells are connected in metal and vias up to M6.
+doc/integration.rst lists the views that change (GDS, netlist, SPEF and
+Liberty) and those that do not (the LEF and its pins, as checked).

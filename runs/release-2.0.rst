@@ -184,3 +184,11 @@ base from the RTL, passed its digest check, made the metal-only change and
 passed the layout checks with ``frozen`` 13 of 13, in 25 minutes. Releases
 1.0 and 1.1 were not rebuilt in this release; they build from their own
 commits.
+
+Summary as released
+-------------------
+
+Every hand-off view changes in 2.0, the LEF with its new size and pin
+positions, while the pin names, edges and order stay (doc/integration.rst).
+Release 1.2's base and metal-only stage are not part of main any more, so
+1.2, like 1.0 and 1.1, builds only from its own commit.

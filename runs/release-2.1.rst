@@ -29,24 +29,25 @@ own with its own strap settings (flow/config.mk PDN_M5 to PDN_M9), four
 threads, and was judged with ``signoff run --only ir`` on the routed layout
 (``-D layout=FOLDER``).
 
-========  =====================================  ==============  ==============  =========  ==========  ==============  ==============
-Run       Grid                                   VDD             VSS             GR         GR wire,    Setup SS        Hold FF
-                                                                                 overflow   um
-========  =====================================  ==============  ==============  =========  ==========  ==============  ==============
-2.0       M5 0.12/5.4, M6 0.288/10.8, M7         2.48%, 17.37    2.96%, 20.69    0          820,127     +25.7 ps        +9.5 ps
-          0.544/21.6, M8 1.6/21.6                mV, NW corner   mV, coupling
-                                                                 memory
-g1, M8    M8 3.2 um wide                         stopped at the floorplan: the layout tool's maximum width of M8 is 2.0 um
-3.2
-g1        M5 0.12/2.7, M6 0.288/10.8, M7         0.89%, 6.26     1.03%, 7.22     0          816,433     +19.10 ps       +5.08 ps
-          centred, M8 2.0/7.2                    mV, coupling    mV, coupling                           (flow)          (flow)
-                                                 memory          memory
-g2        M5 0.216/5.4, M6 0.544/10.8, M7        0.72%, 5.06     0.86%, 5.99     0          815,079     +34.0 ps        +7.5 ps
-          centred, M8 2.0/7.2                    mV, lane 0      mV, lane 0
-========  =====================================  ==============  ==============  =========  ==========  ==============  ==============
+==========  =====================================  ==============  ==============  =========  ==========  ==============  ==============
+Run         Grid                                   VDD             VSS             GR         GR wire,    Setup SS        Hold FF
+                                                                                   overflow   um
+==========  =====================================  ==============  ==============  =========  ==========  ==============  ==============
+2.0         M5 0.12/5.4, M6 0.288/10.8, M7         2.48%, 17.37    2.96%, 20.69    0          820,127     +25.7 ps        +9.5 ps
+            0.544/21.6, M8 1.6/21.6                mV, NW corner   mV, coupling
+                                                                   memory
+g1, M8 3.2  M8 3.2 um wide                         stopped at the
+                                                   floorplan
+g1          M5 0.12/2.7, M6 0.288/10.8, M7         0.89%, 6.26     1.03%, 7.22     0          816,433     +19.10 ps       +5.08 ps
+            centred, M8 2.0/7.2                    mV, coupling    mV, coupling                           (flow)          (flow)
+                                                   memory          memory
+g2          M5 0.216/5.4, M6 0.544/10.8, M7        0.72%, 5.06     0.86%, 5.99     0          815,079     +34.0 ps        +7.5 ps
+            centred, M8 2.0/7.2                    mV, lane 0      mV, lane 0
+==========  =====================================  ==============  ==============  =========  ==========  ==============  ==============
 
-Widths and pitches are in um (width/pitch of the pairs). The setup and hold
-of 2.0 and g2 are sign-off's (``--only slack,electrical`` for g2); those
+Widths and pitches are in um (width/pitch of the pairs). The trial with M8
+3.2 um wide stopped at the floorplan, since the layout tool's maximum width
+of M8 is 2.0 um. The setup and hold of 2.0 and g2 are sign-off's (``--only slack,electrical`` for g2); those
 of g1 are the flow's own final report, for which 2.0 reads +18.94 and
 +10.04 ps. g2 is the plan of doc/plan.rst and was taken: g1 dropped more
 and doubled the M2 to M5 via stacks, and its hold fell further. The plan
@@ -124,3 +125,47 @@ Unchecked and open
 * The rebuilt voltages of ``make ir-layers`` lie within 2 mV of the ir
   check's at every pin (median 0.2 mV); it is a diagnosis, not a check.
 * Release 2.0's layout was rebuilt, not its release run repeated.
+
+Summary as released
+-------------------
+
+Release 2.1 is commit b830840 on main, and its layout is run 16. The straps
+of every grid layer are centred on the core, and M9, which carries the
+supply pins, keeps the straps and places of 2.0. Among the LEF's pins only
+``VDD`` and ``VSS`` change (doc/integration.rst). The signal pins keep
+their names, edges, order and positions. At this release every figure of
+doc/integration.rst came from run 16. Release 2.0 builds from its own
+commit, cb73a49.
+
+Figures of run 16 that the tables above leave out:
+
+====================================  ======================================
+Figure                                Run 16
+====================================  ======================================
+hold, func, SS                        +30.8 ps
+SLVT share of cell area               10.44%
+clock-domain crossings                628, every one listed
+bench                                 12 of 12 runs on the RTL and on the
+                                      synthesized and routed netlists, from
+                                      three random starts and all ones
+scan chains                           16, of which 15 on ``clk`` and one on
+                                      ``apb_clk``
+hand-off SDC against the constraints  at most 0.001 ps apart
+models against flat timing            at most 0.84 ps optimistic
+====================================  ======================================
+
+Power at TT (0.7 V, 25 C) of run 16's routed netlist, from ``make power``
+with the layout's own extraction and the bench's ``idle`` and ``workload``
+activity, adds these rows to the standard cells and clock tree above. The
+SRAM figures are estimates from the kit's typical-only fakeram Liberty
+views.
+
+=======================================  ========  ========
+Power at TT, mW                          Idle      Load
+=======================================  ========  ========
+SRAM macros, estimate                    2.320     9.075
+total                                    3.683     52.309
+leakage, standard cells                  0.237     0.173
+leakage, SRAM macros, estimate           2.320     2.320
+leakage, total                           2.557     2.493
+=======================================  ========  ========

@@ -228,3 +228,14 @@ What failed or went unchecked
   that rests on the macros is an estimate; the drop at 0.63 V, dynamic drop
   and current density were not computed; capture cycles and test patterns
   are not part of the hand-off.
+
+Summary as released
+-------------------
+
+Release 2.2 is commit 6de2ddc on main. ``make CONFIG=plumbline_l8 TARGET``
+builds the derivative in ``build/plumbline_l8``, and ``make handoff`` hands
+each configuration over as the library of its name, in which the cell keeps
+the name ``plumbline``. The derivative's views and figures for integration
+are in doc/integration.rst ("The 8-lane derivative"). Run 21's mutant check
+caught 26 of 30 mutants in all and 15 of 20 control mutants, and its
+coverage was 99.2% of lines and 98.4% of branches, as in run 22.
