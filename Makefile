@@ -215,7 +215,7 @@ $(DERIVATIVE)-layout:
 
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault gate-idle gate-idle-fault phases lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault
+ci-checks: model-test bench bench-fault gate-idle gate-idle-fault phases lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan floorplan-digest floorplan-digest-fault routed-scan-shift vt-share scan-hold $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault
 
 routed-scan-shift: final
 	$(MAKE) CONFIG=$(CONFIG) scan-shift

@@ -244,6 +244,11 @@ or when a bank has another count of macros than there are lanes, and was
 seen to fail so on release 2.1's 4-lane placement (8 macros a bank for 4
 lanes).
 
+``make floorplan-digest`` compares the macro origins, orientations and pins
+of the 4-lane placed DEF with those of release 2.1 to the database unit
+(``tests/cases/floorplan_2.1.digest``), and ``make floorplan-digest-fault``
+passes only when a covariance macro moved by one unit is reported moved.
+
 ``make config-fault`` presents the inputs of one configuration as those of
 the other and passes only when the lane checks fail on them: the
 synthesized 4-lane netlist in the scan shift run of ``plumbline_l8``, and

@@ -104,6 +104,21 @@ MAPS_DIR ?= $(FLOW_BUILD)/maps
 lane-columns: $(PLACED_DEF)
 	python3 scripts/maps/lane_columns.py $(PLACED_DEF) $(LANES) $(PLATFORM_LEFS)
 
+# routed length of each covariance macro's nets
+.PHONY: bus-lengths
+bus-lengths: final
+	python3 scripts/maps/bus_lengths.py $(FLOW_BUILD)/final/6_final.def $(LANES) $(PLATFORM_LEFS)
+
+# setup slack of the transport to the lane sum, the accumulator loop and the
+# operand fan-out from the sequencer to each lane, at placement and after the
+# tree
+.PHONY: placed-groups
+placed-groups: cts
+	GROUPS_ODB=3_place.odb GROUPS_SDC=3_place.sdc GROUPS_PROPAGATED=0 GROUPS_LANES=$(LANES) \
+		$(ORFS) run RUN_SCRIPT=$(abspath scripts/paths/placed_groups.tcl) RUN_LOG_NAME_STEM=placed_groups
+	GROUPS_ODB=4_cts.odb GROUPS_SDC=4_cts.sdc GROUPS_PROPAGATED=1 GROUPS_LANES=$(LANES) \
+		$(ORFS) run RUN_SCRIPT=$(abspath scripts/paths/placed_groups.tcl) RUN_LOG_NAME_STEM=cts_groups
+
 maps: $(PLACED_DEF)
 	mkdir -p $(MAPS_DIR)
 	python3 scripts/maps/units.py $(PLACED_DEF) $(MAPS_DIR)/units.png $(PLATFORM_LEFS)
@@ -120,6 +135,33 @@ check-floorplan: final
 		$(OPENROAD) -no_init -exit scripts/check_chains.tcl
 	LEFS='$(PLATFORM_LEFS)' DEF=$(CHAIN_DEF) FLOW_CONFIG=$(FLOW_CONFIG) SPARE_EDIT=$(SPARE_EDIT) \
 		$(OPENROAD) -no_init -exit scripts/check_spares.tcl
+	python3 scripts/floorplan/clock_entry.py $(CHAIN_DEF) $(PLATFORM_LEFS)
+
+# The 4-lane block keeps the macro origins, orientations and pins of release
+# 2.1 to the database unit. The fault moves one covariance macro by one unit
+# in a copy of the DEF, and the comparison must report it moved.
+FLOORPLAN_DIGEST := tests/cases/floorplan_2.1.digest
+FLOORPLAN_DIGEST_FAULT := $(BUILD)/floorplan_digest_fault
+
+.PHONY: floorplan-digest floorplan-digest-fault
+
+# These depend on place, as early does, so that under make -j they never
+# read a placed DEF that is missing or being replaced.
+ifeq ($(CONFIG),plumbline)
+floorplan-digest: place
+	python3 scripts/floorplan/digest.py --compare $(FLOORPLAN_DIGEST) $(PLACED_DEF)
+
+floorplan-digest-fault: place
+	mkdir -p $(FLOORPLAN_DIGEST_FAULT)
+	awk '!moved && index($$2, "u_store/g_macro") && $$3 ~ /^fakeram/ && $$6 == "(" { $$7 += 1; moved = 1 } { print } END { exit !moved }' \
+		$(PLACED_DEF) > $(FLOORPLAN_DIGEST_FAULT)/moved.def
+	FAULT_DIR=$(FLOORPLAN_DIGEST_FAULT) tests/unit/expect_fail.sh - "moved: macro u_mac_array/u_store/g_macro" \
+		python3 scripts/floorplan/digest.py --compare $(FLOORPLAN_DIGEST) $(FLOORPLAN_DIGEST_FAULT)/moved.def
+else
+floorplan-digest floorplan-digest-fault:
+	@echo "$@: $(FLOORPLAN_DIGEST) holds the 4-lane floorplan of release 2.1, so it runs with CONFIG=plumbline only, not $(CONFIG)"
+	@exit 1
+endif
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(PLACED_DEF)
