@@ -206,7 +206,7 @@ $(DERIVATIVE_TARGETS):
 
 # The derivative's layout and its checks run in one make, which builds the
 # layout once for all of them.
-DERIVATIVE_LAYOUT_CHECKS := layout-check equiv-final early check-floorplan routed-scan-shift vt-share scan-hold
+DERIVATIVE_LAYOUT_CHECKS := layout-check equiv-final early check-floorplan lane-columns routed-scan-shift vt-share scan-hold
 
 .PHONY: $(DERIVATIVE)-layout
 

@@ -349,3 +349,62 @@ Release 2.1 and the 8-lane derivative
        the release they describe and names it.
      - :doc:`integration` of release 2.1, each table naming the release
        run of 2.1 (runs/release-2.1.rst)
+
+Release 2.3, the derivative's lanes in their columns
+----------------------------------------------------
+
+The plan for release 2.3 gives the derivative's east end the room its
+control units need and holds each lane in the column of its macros. It was
+reviewed against the placement of release 2.2 and the pins (H1 to H4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix in the specification
+     - Test or run
+   * - H1
+     - medium
+     - With gaps of 3 um the middle gap of bank 1, through which ``clk``
+       enters, lies under pair 2's channel or macro 5, and the halos leave
+       no site beside the pin, so the root buffer would sit about 44 um
+       north, over a macro or up a channel of 278 bus pins.
+     - The gap between pairs 1 and 2 is 11 um wide, so the pin and the
+       root buffer sit in 7 um of rows between the halos (:doc:`plan`,
+       "8-lane derivative"); the moved pin is listed in :doc:`integration`.
+     - the clock entry check of ``make check-floorplan`` on the routed DEF
+       (pin and root buffer in the gap, no segment of the net over a
+       macro), seen to fail on a pin moved out of the gap; the clock tree
+       report of run 23
+   * - H2
+     - medium
+     - The lane-sum tree and the accumulators (about 660 um2 placed) sit at
+       the centre of the lane span, so columns 3 and 4 would be far above
+       the core's density and lanes 3 and 4 would miss their bounds.
+     - The centre gap of 11 um holds the tree, counted in the widths.
+     - ``make lane-columns`` on the placement of run 23, and the densities
+       of the lane band, the centre gap and the east end at placement
+   * - H3
+     - low
+     - A gap set as a setting and the 2.1 rule that divides the width
+       evenly can differ by a few nanometres, and no check would see the
+       4-lane macros move.
+     - A configuration that sets no gaps takes release 2.1's code unchanged.
+     - ``make floorplan-digest`` in CI, which compares the 4-lane macros and
+       pins with release 2.1's to the database unit, and
+       ``make floorplan-digest-fault``, in which a macro moved by one unit
+       fails it; the 4-lane DEF checksum of run 25
+   * - H4
+     - low
+     - 122 south pins sit at the west end; at two tracks each they need
+       11.7 um of edge, so a 10 um west column would put 38 or more of them
+       under macro 0 of bank 1, away from their port registers.
+     - The west column is 15.6 um wide, as the south-west pins at two M5
+       tracks need, and those pins move into it.
+     - the pin edge and port register checks of ``make check-floorplan``
+       (every south pin west of bank 1, every port register of an APB or
+       reset pin in the west column); port-register skew in the release
+       run of ``plumbline_l8``, run 24

@@ -101,7 +101,7 @@ MAPS_DIR ?= $(FLOW_BUILD)/maps
 # where the lanes sit against their columns, and the room for the control
 # units east of the last column (8-lane floorplan)
 .PHONY: lane-columns
-lane-columns: $(PLACED_DEF)
+lane-columns: place
 	python3 scripts/maps/lane_columns.py $(PLACED_DEF) $(LANES) $(PLATFORM_LEFS)
 
 # routed length of each covariance macro's nets

@@ -46,11 +46,41 @@ set pairs [expr {[llength [dict get $banks 0]] / 2}]
 set pair_width [expr {2 * $macro_width + $::env(BANK_CHANNEL)}]
 set east_width [expr {[[[lindex $buffer 0] getMaster] getWidth] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
-set gap [expr {($core_width - $::env(WEST_COLUMN) - $pairs * $pair_width - $east_width) / $pairs}]
-if {$gap < 2.0} {
-  utl::error FLW 903 "core too narrow for $pairs macro pairs, gap $gap um"
+if {[info exists ::env(PAIR_GAPS)] && [llength $::env(PAIR_GAPS)] > 0} {
+  # The configuration sets the gap between each two neighbouring pairs, west
+  # to east; all width that the west column, the pairs and these gaps leave
+  # lies east of the last pair, before the output buffer.
+  set gaps $::env(PAIR_GAPS)
+  if {[llength $gaps] != $pairs - 1} {
+    utl::error FLW 905 "PAIR_GAPS gives [llength $gaps] gaps for $pairs macro pairs"
+  }
+  set pair_x {}
+  set x [expr {$core_x0 + $::env(WEST_COLUMN)}]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    lappend pair_x $x
+    if {$pair < $pairs - 1} {
+      set x [expr {$x + $pair_width + [lindex $gaps $pair]}]
+    }
+  }
+  set east_end [expr {$core_x1 - $east_width - ([lindex $pair_x end] + $pair_width)}]
+  if {$east_end < 2.0} {
+    utl::error FLW 906 "core too narrow for the gaps $gaps, east end $east_end um"
+  }
+  utl::info FLW 907 "macro pairs [format %.2f $pair_width] um wide, gaps $gaps um,\
+    [format %.2f $east_end] um east of the last pair"
+} else {
+  # Release 2.1's rule: the width left after the west column, the pairs and
+  # the east macros is divided evenly among the pairs.
+  set gap [expr {($core_width - $::env(WEST_COLUMN) - $pairs * $pair_width - $east_width) / $pairs}]
+  if {$gap < 2.0} {
+    utl::error FLW 903 "core too narrow for $pairs macro pairs, gap $gap um"
+  }
+  utl::info FLW 904 "macro pairs [format %.2f $pair_width] um wide, [format %.2f $gap] um apart"
+  set pair_x {}
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    lappend pair_x [expr {$core_x0 + $::env(WEST_COLUMN) + $pair * ($pair_width + $gap)}]
+  }
 }
-utl::info FLW 904 "macro pairs [format %.2f $pair_width] um wide, [format %.2f $gap] um apart"
 
 # Bank 0 is flipped about x so that both banks bring their clock pins to the
 # lane band. The left macro of a pair is mirrored so that its pins face the
@@ -60,7 +90,7 @@ set row_y [dict create 0 [expr {$core_y1 - $macro_height}] 1 $core_y0]
 foreach bank {0 1} {
   set macros [dict get $banks $bank]
   for {set pair 0} {$pair < $pairs} {incr pair} {
-    set x [expr {$core_x0 + $::env(WEST_COLUMN) + $pair * ($pair_width + $gap)}]
+    set x [lindex $pair_x $pair]
     foreach side {0 1} {
       set inst [lindex $macros [expr {2 * $pair + $side}]]
       set side_x [expr {$x + $side * ($macro_width + $::env(BANK_CHANNEL))}]

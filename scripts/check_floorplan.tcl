@@ -127,10 +127,25 @@ foreach bank {0 1} side {north south} {
     set right [lindex $insts [expr {2 * $pair}]]
     lappend gaps [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
   }
-  set least [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0}]
-  set most [expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : 0}]
-  result [expr {[llength $gaps] == 3 && $least >= $min_gap && $most - $least < 0.1}] "bank $bank gaps" \
-    [format "gaps between pairs %s um, at least %.1f and equal" [join [lmap gap $gaps {format %.2f $gap}] {, }] $min_gap]
+  if {[dict exists $settings PAIR_GAPS]} {
+    # gaps set by the configuration: only the centre gap holds cells
+    set planned [dict get $settings PAIR_GAPS]
+    set passed [expr {[llength $gaps] == [llength $planned]}]
+    foreach gap $gaps setting $planned {
+      if {$gap eq "" || $setting eq "" || abs($gap - $setting) > 0.005} {
+        set passed 0
+      }
+    }
+    set centre [lindex $gaps [expr {[llength $gaps] / 2}]]
+    result [expr {$passed && $centre >= $min_gap}] "bank $bank gaps" \
+      [format "gaps between pairs %s um against PAIR_GAPS %s, centre gap at least %.1f" \
+        [join [lmap gap $gaps {format %.2f $gap}] {, }] $planned $min_gap]
+  } else {
+    set least [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0}]
+    set most [expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : 0}]
+    result [expr {[llength $gaps] == 3 && $least >= $min_gap && $most - $least < 0.1}] "bank $bank gaps" \
+      [format "gaps between pairs %s um, at least %.1f and equal" [join [lmap gap $gaps {format %.2f $gap}] {, }] $min_gap]
+  }
 }
 
 # output buffer and coupling memory at the east end
@@ -198,6 +213,10 @@ set bank1 [lmap entry [lsort -integer -index 0 [dict get $banks 1]] {lindex $ent
 set gap_x0 [um [[[lindex $bank1 3] getBBox] xMax]]
 set gap_x1 [um [[[lindex $bank1 4] getBBox] xMin]]
 set west_end [um [[[lindex $bank1 1] getBBox] xMax]]
+# with the gaps set, the south pins keep to the west column, west of bank 1
+if {[dict exists $settings PAIR_GAPS]} {
+  set west_end [um [[[lindex $bank1 0] getBBox] xMin]]
+}
 set wrong {}
 set counted 0
 set layers {}
@@ -232,6 +251,83 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $wrong] == 0}] "pin edges" \
   "$counted signal pins, [llength $wrong] off their edge [lrange $wrong 0 2]"
+
+# Port registers of the south pins: the flops that a pin reaches through
+# buffers and inverters only. With the gaps set they must lie in the west
+# column beside the pins. The scan and test pins have no port register.
+proc port_registers {bterm} {
+  set found {}
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach other [$inst getITerms] {
+            if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+if {[dict exists $settings PAIR_GAPS]} {
+  set column_end [[[lindex $bank1 0] getBBox] xMin]
+  set registers 0
+  set without {}
+  set away {}
+  set farthest 0.0
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [string match {chan_*} $name] || [string match {sched_*} $name] ||
+        [string match {wgt_*} $name] || $name eq "clk"} {
+      continue
+    }
+    if {[string match {scan_*} $name] || $name eq "test_mode"} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set found [port_registers $bterm]
+    if {[llength $found] == 0} {
+      lappend without $name
+      continue
+    }
+    foreach inst $found {
+      if {[dict exists $seen $inst]} {
+        continue
+      }
+      dict set seen $inst 1
+      incr registers
+      lassign [$inst getLocation] x y
+      set distance [um [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]]
+      set farthest [expr {max($farthest, $distance)}]
+      if {[[$inst getBBox] xMax] > $column_end} {
+        lappend away [format "%s (%.1f, %.1f)" [plain_name $inst] [um $x] [um $y]]
+      }
+    }
+  }
+  result [expr {$registers > 0 && [llength $away] == 0}] "port registers" \
+    [format "%d port registers of the south pins, %d outside the west column %s, farthest %.1f um from its pin;\
+      %d pins reach no register through buffers %s" $registers [llength $away] [lrange $away 0 2] $farthest \
+      [llength $without] [lrange $without 0 4]]
+}
 
 # routing layers
 set lowest [dict get $settings MIN_ROUTING_LAYER]
