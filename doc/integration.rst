@@ -577,22 +577,22 @@ west   ``chan_tlast``         input      M4     1      164.316
 west   ``chan_tready``        output     M4     1      165.132
 west   ``chan_tvalid``        input      M4     1      165.900
 south  ``rst_n``              input      M5     1      5.004
-south  ``apb_rst_n``          input      M5     1      5.388
-south  ``apb_clk``            input      M5     1      5.772
-south  ``test_mode``          input      M5     1      6.156
-south  ``scan_en``            input      M5     1      6.540
-south  ``scan_in[15:0]``      input      M5     16     6.924 to 12.684
-south  ``scan_out[15:0]``     output     M5     16     13.068 to 18.828
-south  ``apb_psel``           input      M5     1      19.212
-south  ``apb_penable``        input      M5     1      19.596
-south  ``apb_pwrite``         input      M5     1      19.980
-south  ``apb_paddr[11:0]``    input      M5     12     20.364 to 24.588
-south  ``apb_pwdata[31:0]``   input      M5     32     24.972 to 36.876
-south  ``apb_pstrb[3:0]``     input      M5     4      37.260 to 38.412
-south  ``apb_prdata[31:0]``   output     M5     32     38.796 to 50.700
-south  ``apb_pready``         output     M5     1      51.084
-south  ``apb_pslverr``        output     M5     1      51.468
-south  ``clk``                input      M5     1      125.964
+south  ``apb_rst_n``          input      M5     1      5.100
+south  ``apb_clk``            input      M5     1      5.196
+south  ``test_mode``          input      M5     1      5.292
+south  ``scan_en``            input      M5     1      5.388
+south  ``scan_in[15:0]``      input      M5     16     5.484 to 6.924
+south  ``scan_out[15:0]``     output     M5     16     7.020 to 8.460
+south  ``apb_psel``           input      M5     1      8.556
+south  ``apb_penable``        input      M5     1      8.652
+south  ``apb_pwrite``         input      M5     1      8.748
+south  ``apb_paddr[11:0]``    input      M5     12     8.844 to 9.900
+south  ``apb_pwdata[31:0]``   input      M5     32     9.996 to 12.972
+south  ``apb_pstrb[3:0]``     input      M5     4      13.068 to 13.356
+south  ``apb_prdata[31:0]``   output     M5     32     13.452 to 16.428
+south  ``apb_pready``         output     M5     1      16.524
+south  ``apb_pslverr``        output     M5     1      16.620
+south  ``clk``                input      M5     1      108.588
 east   ``wgt_tdata[127:0]``   output     M4     128    45.084 to 121.020
 east   ``wgt_tdest[4:0]``     output     M4     5      121.596 to 123.996
 east   ``wgt_tlast``          output     M4     1      124.620
@@ -600,9 +600,12 @@ east   ``wgt_tready``         input      M4     1      125.196
 east   ``wgt_tvalid``         output     M4     1      125.820
 =====  =====================  =========  =====  =====  ==================
 
-The south pins from ``rst_n`` to ``apb_pslverr`` and ``wgt_tdata[0]`` keep
-the 4-lane positions; the other west and east pins spread over the taller
-edges, and ``clk`` sits at 125.964 um in place of 119.388 um.
+The west and east pins spread over the taller edges, with ``wgt_tdata[0]``
+at its 4-lane position. The south pins from ``rst_n`` to ``apb_pslverr``
+stand at two M5 tracks (0.096 um) from 5.004 um, inside the 15.6 um west
+column, and ``clk`` enters through the gap between the two middle pairs at
+108.588 um. Release 2.2 had the south pins at the 4-lane positions and
+``clk`` at 125.964 um ("Changes from release 2.2" below).
 
 =======  =====  ==========  =====  ========  ========  =================  ==================
 Net      Layer  Straps      Count  Width um  Pitch um  Centres um         Extent um
@@ -703,6 +706,53 @@ and the worst VSS drop at a clock buffer of lane 2 beside it (70.7, 141.5),
 in the lane band below bank 0. The chip's grid must bring each rail to every M9 strap of the block
 along its length, as for the 4-lane block.
 
+
+Changes from release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 changes the derivative's floorplan: the macros of both banks
+move west and closer together, the lanes are held in the columns of their
+macros, and the control units have the 38 um east of the last pair. The
+outline, the supply straps, the pin names, edges and order and the port
+budgets do not change. Every view is new: the GDS, the LEF (pin positions),
+the netlist (repair chose other buffers and sizes), the SPEF and the
+Liberty models (new arc values, same pins and arcs). A top that placed
+release 2.2 must move the wires to these pins
+(``scripts/views/moved_pins.py`` on the routed DEFs of runs 21 and 23):
+
+=====================  =====  ===================  ===================
+Pins                   Layer  Release 2.2, x um    Release 2.3, x um
+=====================  =====  ===================  ===================
+``apb_rst_n``          M5     5.388                5.100
+``apb_clk``            M5     5.772                5.196
+``test_mode``          M5     6.156                5.292
+``scan_en``            M5     6.540                5.388
+``scan_in[15:0]``      M5     6.924 to 12.684      5.484 to 6.924
+``scan_out[15:0]``     M5     13.068 to 18.828     7.020 to 8.460
+``apb_psel``           M5     19.212               8.556
+``apb_penable``        M5     19.596               8.652
+``apb_pwrite``         M5     19.980               8.748
+``apb_paddr[11:0]``    M5     20.364 to 24.588     8.844 to 9.900
+``apb_pwdata[31:0]``   M5     24.972 to 36.876     9.996 to 12.972
+``apb_pstrb[3:0]``     M5     37.260 to 38.412     13.068 to 13.356
+``apb_prdata[31:0]``   M5     38.796 to 50.700     13.452 to 16.428
+``apb_pready``         M5     51.084               16.524
+``apb_pslverr``        M5     51.468               16.620
+``clk``                M5     125.964              108.588
+=====================  =====  ===================  ===================
+
+All are on the south edge at y = 0.042 um, 122 of the 461 signal pins; the
+ranges run from the lowest bit. ``rst_n`` stays at 5.004 um, and the west
+and east pins do not move. In release 2.2 the pins east of 25.6 um already
+lay under bank 1's first pair. The new macro placement puts every south pin
+east of 17.2 um under a macro of that pair or its pin channel, and the row
+closes up to two tracks so that all of it
+fits in the west column beside its port registers. The pins from
+``apb_rst_n`` to ``scan_out[10]`` would have stayed clear of the macros at
+their old places, but they move with the row, because keeping them would
+need a west column of about 24 um, the room that this release gives to the
+east end. ``clk`` moves into the centre gap, which the new placement puts
+between the two middle pairs.
 
 Estimates
 ---------

@@ -1160,52 +1160,122 @@ core    253.098     168.750      42,710
 The core runs from (1.620, 1.080) to (254.718, 169.830) um, and its starting
 utilization is 62.01% (flow/config_l8.mk).
 
-**Floorplan.** The floorplan scripts find the banks, pairs and gaps by
-query, so the 4-lane floorplan carries over: the banks are four mirrored
-pairs flush with the north and south edges, 11.65 um apart in place of
-7.25, the ingest unit at the west end and the control units with the shared
-unit at the east end. Macro l of bank 0 lies above macro l of bank 1. The
-placer does not hold each lane within its own column. ``make
-CONFIG=plumbline_l8 lane-columns`` on the placement of run 21 (the release
-run's, the same as runs 19 and 20):
+**Floorplan.** The banks are four mirrored pairs flush with the north and
+south edges, as in the 4-lane block, with the output buffer and the coupling
+memory at the east end. Macro l of bank 0 lies above macro l of bank 1, and
+lane l reads both, so lane l belongs in the column of its two macros. In
+release 2.2 the macro script divided the width left after a 24 um west
+column evenly among four gaps of 11.65 um, the last of them east of the last
+pair. The control units and the shared unit (5,088 um2 of cells) then had
+2,403 um2 of band east of column 7 and spread over columns 5 to 7, and the
+lanes lay 8 to 65 um west of their columns, lanes 5 to 7 at one mean near
+x = 153 um (``make lane-columns`` on run 21's routed DEF).
 
-====  ======  ==========  ==============  ==========
-Lane  Cells   Mean x, um  Column centre,  Offset, um
-                          um
-====  ======  ==========  ==============  ==========
-0     6,667   14.7        34.0            -19.3
-1     6,700   20.8        58.7            -37.9
-2     6,633   50.5        87.1            -36.6
-3     6,605   78.4        111.8           -33.3
-4     6,593   131.9       140.2           -8.3
-5     6,709   153.9       164.9           -11.0
-6     6,663   153.9       193.3           -39.4
-7     6,634   153.0       218.0           -65.0
-====  ======  ==========  ==============  ==========
+Release 2.3 keeps the outline, the pairs and the 8 um channels and sets the
+widths between them in flow/config_l8.mk (``WEST_COLUMN``, ``PAIR_GAPS``).
+They are derived from the placed cell areas of run 21 at its core density
+of 53.5% (16,282 um2 of cells with taps in 30,421 um2 of core outside the
+macros) and from the pins:
 
-Lanes 0 to 4 keep their order from west to east; lanes 0 and 1 fill the
-west column, which the ingest unit leaves mostly free, and lanes 5 to 7
-share one mean near x = 153 um. The cause is the room at the east end. The
-control units and the shared unit have 5,088 um2 of cells, and the band
-between the banks east of column 7 (x 226.3 to 254.7 um, y 43.1 to 127.8
-um) holds 2,403 um2, so at the core's density they take about the width of
-columns 6 and 7 as well: the sequencer spreads from x = 62 to 203 um (10%
-to 90% of its cells) and the output unit from 172 to 250. Lanes in their
-own columns and the control units at the east end cannot both hold on this
-outline; the east end would have to grow by about 60 um, which the outline
-derived at 62% does not give. Fencing each lane into its column was tried
-and dropped, because the global placer of the layout tool treats a region
-as exclusive and the rest of the logic would not fit outside the columns
-(runs/layout-8-lanes.rst). At placement the lane band (200.7 x 84.7 um) is
-64.0% full against 61.0% over all rows, and the global router leaves one
-overflow on M4 at (210, 85) um, beside lane 7 and the sequencer, which
-detailed routing clears.
+===============  =========  =================================================
+Region           Width, um  Derivation
+===============  =========  =================================================
+west column      15.6       The ingest unit, the register file, the APB
+                            bridge and its reset (610.6 um2) need 1,141 um2
+                            at 53.5%, 6.8 um over the core's height. The 122
+                            south pins from ``rst_n`` to ``apb_pslverr`` at
+                            two M5 tracks (0.096 um) from x = 5.0 um end at
+                            16.616 um, 15.0 um into the core, so the pins set
+                            the width, with 0.6 um to spare.
+gap, pairs 0-1   3.0        The halos (2 um a side) cover it, so it holds no
+and 2-3                     rows; the pins of each pair face its channel, and
+                            the straps cross macros and gaps alike. The gap
+                            only keeps the macros apart.
+centre gap,      11.0       The lane-sum tree and the accumulators (660.3
+pairs 1-2                   um2) need 1,234 um2 at 53.5%. The gap gives
+                            84.75 um of band and 84 um of rows between the
+                            halos in the banks for each um over 4 um, so it
+                            needs 9.3 um. 11 um also leaves 7 um of rows at
+                            the clock pin for the root buffer (H1).
+east end         38.0       What is left: 253.098 - 15.6 - 4 x 41.44 - 17.0
+                            - 16.72 um.
+===============  =========  =================================================
 
-**Timing.** The transport from the lanes to the lane-sum registers has
-+70.9 ps at placement and +57.8 ps after the tree, and the accumulator
-loop +58.9 and +29.2 ps, at SS with scan flops, clock gates, OCV and
-uncertainty. No register stage is needed on the transport, so the power
-step (42 cycles) and the weight set budget at 8 lanes stay as simulated.
+The east end holds 4,639 um2 of band east of column 7 and 3,209 um2 of rows
+beside the east macros, 7,848 um2 in all, so the control units and the
+shared unit would fill it to 65% if nothing else went there. Each lane gets
+a column of 22.2 um over the 84.75 um band (its macro, half the channel and
+half a gap), and the lanes (8,988.5 um2) would fill their columns to 59.7%.
+The west column would be 23% full with its own logic.
+
+**Lanes.** The two lanes of a pair read their macros through the channel
+they share, so the placer has no reason by wire length to put lane 2p west
+of lane 2p+1, and in trials it stacked them or let them drift to the ends.
+Each lane is therefore held in its column by a region over its column and
+the band for the first global placement (flow/lane_guides.tcl). The placer
+keeps every other cell out of a region, which in release 2.2 left the rest
+of the logic too little room (runs/layout-8-lanes.rst), and here split the
+sequencer between the two ends and missed setup by 480 ps before repair.
+The regions are therefore removed after that pass, and a second, incremental
+pass holds the lane cells and places the others again, with the band capped
+at 66% so that they do not fill it far above the rest of the core.
+
+``make lane-columns`` states the bounds of the lanes and checks them on the
+placed DEF: each lane's mean x within 10 um of its column's centre, the
+means in order from west to east at least 1 um apart, and 10% to 90% of
+each lane's cells within its column and the gap beside it (from the middle
+of the pair's channel to the next macro, or to the core's west edge and the
+output buffer). It fails on the placement of release 2.2 (16 items) and
+passes on that of 2.3 (run 23):
+
+====  ======  ==========  ==============  =========  ==================
+Lane  Cells   Mean x, um  Column centre,  Offset,    10% to 90% of x,
+                          um              um         um
+====  ======  ==========  ==============  =========  ==================
+0     7,076   27.0        25.6            +1.5       18.2 to 35.7
+1     7,098   49.1        50.3            -1.2       40.3 to 57.8
+2     7,031   71.4        70.0            +1.4       62.9 to 80.3
+3     7,099   93.4        94.7            -1.3       84.7 to 102.0
+4     7,181   124.3       122.5           +1.8       115.0 to 132.9
+5     7,312   146.7       147.2           -0.5       137.2 to 155.0
+6     7,149   168.4       166.9           +1.5       159.6 to 176.8
+7     7,041   190.5       191.6           -1.1       181.8 to 199.2
+====  ======  ==========  ==============  =========  ==================
+
+The other units are not held. Their 10% to 90% spreads on the same
+placement are: the sequencer 8.4 to 217.1 um, since it drives the operand
+vector of every lane, the scalar unit 217.9 to 243.4, the output unit 100.7
+to 251.0, the shared unit 224.5 to 247.3, the ingest unit 4.8 to 141.5 and
+the lane-sum tree with the accumulators 27.7 to 179.1 um, whose first adders
+sit beside the lanes they sum. At placement the lane band is 71.0% full
+against 61.5% over all rows (``make check-floorplan``), the east end 53.9%
+and the west column 47.9% of their free area. Global routing leaves one M2
+edge at (138.5, 70.1) um, beside the channel of pair 2, one track over its
+adjusted capacity with physical tracks free, as release 2.2 left one on M4.
+
+**Timing.** ``make placed-groups`` times three groups of paths at SS with
+scan flops, clock gates, OCV and uncertainty, on the placed design with
+ideal clocks and after the tree before repair:
+
+==============================================  =========  ==========
+Paths                                           Placed     After the
+                                                           tree
+==============================================  =========  ==========
+transport, lane registers to the lane sum and   +54.6 ps   +28.4 ps
+accumulators
+accumulator loop                                +38.6 ps   +2.8 ps
+operand vector, sequencer to every lane         +129.3 ps  +96.1 ps
+==============================================  =========  ==========
+
+The operand vector now crosses the whole lane span from the east end, and
+its worst lane is lane 3 with +129.3 ps at placement (lane 5 has +219.8 ps).
+Release 2.2 had +70.9 and +57.8 ps on the transport and +58.9 and +29.2 ps
+on the loop. The loop loses most after the tree, with the cells of the lane-sum
+tree and the accumulators spread from x = 27.7 to 179.1 um. Repair after
+the tree closes it, and sign-off's slack check on run 23's layout reads +16.9
+ps setup at SS, at an input port path of the ingest unit. No register stage
+is needed, so the power step (42 cycles) and the weight set budget at 8
+lanes stay as simulated.
 The derivative's layout reads constraints/flow_l8.sdc after the block's
 flow constraints. It bounds the paths from ``rst_n`` through the reset
 bypass select by the 10 ns shift period in place of one clk period, since

@@ -238,11 +238,36 @@ handshake to the acceptance. It was seen to fail on a log with one set's
 line, one phase or the bench's figure altered. Its tables are in
 runs/release-2.2.rst.
 
-``make lane-columns`` measures where the lanes sit against their columns
-on a placed DEF. It fails when a macro, a lane or a cell size is missing,
-or when a bank has another count of macros than there are lanes, and was
-seen to fail so on release 2.1's 4-lane placement (8 macros a bank for 4
-lanes).
+``make lane-columns`` checks the bounds of the derivative's lanes on a
+placed DEF, using cell centres: each lane's mean x within 10 um of its
+column's centre, the means in order from west to east at least 1 um apart,
+and 10% to 90% of each lane's cells within its column and the gap beside
+it. It prints each bound with its figure and the spreads of the control
+units, the ingest unit and the lane-sum tree. It fails on release 2.2's
+layout with 16 items (runs/release-2.3.rst), when a macro, a lane or a cell
+size is missing, and when a bank has another count of macros than there
+are lanes, as on release 2.1's 4-lane placement (8 macros a bank for 4
+lanes). It runs in CI on the derivative.
+
+``make check-floorplan`` also checks the pins and the clock entry. With the
+gaps set, every south pin must lie west of bank 1 and every port register
+of an APB or reset pin, found through buffers and inverters from the pin,
+in the west column; the scan and test pins have none, and a pin whose first
+cell is logic is counted apart. The check fails on
+``tests/cases/floorplan_port_register_moved.tcl`` (``FLOORPLAN_EDIT``),
+which moves the ``apb_pslverr`` register into the band. On the routed DEF,
+``scripts/floorplan/clock_entry.py`` requires the ``clk`` pin and the root
+of the tree in the gap between the two middle macros of the south bank and
+no segment of the net over a macro; it failed on a copy of release 2.2's
+DEF with the pin moved out of its gap.
+
+``make placed-groups`` times the transport to the lane sum, the accumulator
+loop and the operand vector from the sequencer to each lane at SS on the
+placed design and after the tree, and fails when a group has no path.
+``make bus-lengths`` sums the routed wire of each covariance macro's nets;
+its total of all nets on release 2.2's DEF equals the router's (803,742
+um), and it fails on a placed DEF, a DEF cut short and a net without
+wiring.
 
 ``make floorplan-digest`` compares the macro origins, orientations and pins
 of the 4-lane placed DEF with those of release 2.1 to the database unit

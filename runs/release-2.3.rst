@@ -1,0 +1,133 @@
+Release 2.3: the derivative's lanes in their columns
+====================================================
+
+Release 2.3 changes the floorplan of ``plumbline_l8`` only. The RTL, the
+outline, the pin names, edges and order, the grid, the spare plan, the
+constraints and the bench are those of release 2.2, and the 4-lane block is
+still release 2.1's layout. The derivative's west column narrows from 24 to
+15.6 um and its gaps between pairs from 11.65 to 3 um, with 11 um at the
+centre, so that 38.0 um lie east of the last pair in place of 11.65 um; the
+south-west pins close up to two M5 tracks to fit the west column; and each
+lane is held in its column in the first global placement. The widths are
+derived in doc/plan.rst ("8-lane derivative").
+
+The 2.2 column of the tables is run 21, release 2.2's release run, whose
+routed DEF (a91d327d...) is kept. Run 23 is the layout of 2.3 (commit
+4433321), the same DEF in the whole sign-off run with ``--record`` and in
+the release run. Both columns have the same synthesized netlist.
+
+Floorplans tried
+----------------
+
+The trials ran from the same netlist with the widths of 2.3, each a
+variant of the placement only, and were judged at placement by ``make
+lane-columns`` and the placed timing, and the ones that passed the lane
+bounds also through global and detailed routing. "Before repair" is the
+worst setup slack after detailed placement, "placed" after the flow's setup
+repair at placement, and "routed" the flow's worst setup slack at the end,
+all at SS with OCV and 22 ps.
+
+=====  ==========================================  ======  =======  ======  ==========  ========  ======
+Trial  Placement                                   Lane    Before   Placed  GR edges    Wire, um  Routed
+                                                   bounds  repair                                 ps
+                                                   missed  ps       ps
+=====  ==========================================  ======  =======  ======  ==========  ========  ======
+2.2    run 21, widths of 2.2                       16      -108.7   +22.5   1           803,743   +16.9
+a      widths of 2.3, no help                      13      -90.2    +23.5
+b      a, place density 0.68 in place of 0.66      12      -77.4    +21.1
+c, d   lane regions throughout                     0       -563.4   +1.6
+e      c with the exclusive region type            0       -479.6   +29.8   4           968,790   -27.0
+f      regions in the first pass, then all cells   3       -203.3   +18.5
+       again (incremental)
+g      f, starting from the placed cells           4       -140.0   +21.0
+h      regions, then lanes held and the others     0       -101.9   +26.4   3           871,880   +16.9
+       again
+j      h with the band capped at 62%               0       -332.3   +26.4   3           885,087   +11.4
+k      h with the band capped at 66%               0       -204.6   +24.0   1           890,802   +11.6
+m      k, routability target 0.9                   0       -195.6   +24.4   2           889,041   +0.8
+n      k, channel strips capped at 40%             0       -289.9   +26.2   3           887,985   +12.4
+o      k, one site of padding                      0       -306.2   +18.8   8           873,442   +11.1
+q      k, routability target 0.8 (run 23)          0       -79.5    +26.4   1           893,064   +13.9
+r      k, gaps of 4.5 um                           0       -188.7   +23.5   34          874,224   +23.8
+s      k, routability target 0.7                   0       -118.6   +28.8   2           894,356   -16.2
+t      q with the channel strips capped            0       -202.3   +27.8   7           885,010   +10.7
+=====  ==========================================  ======  =======  ======  ==========  ========  ======
+
+Without help (a, b) the placer keeps the lanes in order but draws lanes 0
+and 1 into the west column, which its own logic fills to only a quarter,
+and lanes 5 and 6 east into the room of the control units. The two lanes
+of a pair read their macros through the one channel between them, so wire
+length does not tell them apart, and the placer stacked lanes 6 and 7 one
+above the other. Regions hold every lane (c to e), but the placer treats any
+region type as a fence: the other units then have only the west column,
+the centre gap and the east end, the sequencer splits between the two
+ends, setup misses by 480 to 560 ps before repair, and trial e routed with
+969 mm of wire and -27 ps. Dropping the regions after the first pass (f,
+g) lets the lanes drift by up to 11 um and out of their spreads. Holding
+the lane cells in the second pass (h) keeps them within 2 um of their
+centres and timing near 2.2's, but the other units then crowd into the band
+(71% against 54% in the core). A cap on the band's density keeps part of
+them out (j, k). The last edges over capacity sit beside the channels of
+pairs 0 and 2, where the buses rise into the band; padding, caps over the
+channels and wider gaps (whose 0.5 um of rows beside the halos drew cells
+into the gaps) made them worse, and a lower routability target for the
+placer left the fewest (q, one edge). More rounds of the global router (100
+in place of 30, on h, n and m) left the same edges. Trial q is the layout of
+2.3, and ``make CONFIG=plumbline_l8 final`` on main builds it again with the
+same DEF (2ce87233...).
+
+Lanes against their columns
+---------------------------
+
+``make lane-columns``, on run 21's routed DEF for 2.2 (its placed DEF was
+overwritten later) and on run 23's placed DEF for 2.3:
+
+====  ===========  ===========  ==================  ==================
+Lane  Offset, 2.2  Offset, 2.3  10% to 90% x, 2.2   10% to 90% x, 2.3
+====  ===========  ===========  ==================  ==================
+0     -19.0        +1.5         4.6 to 24.5         18.2 to 35.7
+1     -37.6        -1.2         5.3 to 40.9         40.3 to 57.8
+2     -36.2        +1.4         32.7 to 73.9        62.9 to 80.3
+3     -32.9        -1.3         64.6 to 98.2        84.7 to 102.0
+4     -7.9         +1.8         105.0 to 166.5      115.0 to 132.9
+5     -10.7        -0.5         107.5 to 180.3      137.2 to 155.0
+6     -38.8        +1.5         119.6 to 181.6      159.6 to 176.8
+7     -64.7        -1.1         119.3 to 190.6      181.8 to 199.2
+====  ===========  ===========  ==================  ==================
+
+Offsets are of the lane's mean x from its column's centre, in um. On 2.2
+the check fails with 16 items (seven offsets, two order steps, seven
+spreads); on 2.3 it passes. The columns' centres moved with the macros, so
+the two releases' centres differ.
+
+.. image:: release-2.3-units.png
+   :width: 640
+
+The placement of run 23 coloured by unit (``make CONFIG=plumbline_l8
+maps``): lanes 0 to 7 in their columns from west to east, the lane-sum
+tree and accumulators (cyan) in the centre gap and beside the lanes, the
+sequencer (blue) along the east end and through the band, the scalar unit
+(violet), the shared unit (white) and the output unit (pink) at the east
+end, and the ingest unit (brown) with the register file in the west column.
+
+Buses and wire
+--------------
+
+``make bus-lengths`` on the routed DEFs gives the routed length of each
+covariance macro's signal nets:
+
+================================  ==========  ==========
+Figure                            2.2         2.3
+================================  ==========  ==========
+all nets, wire                    803,743 um  893,065 um
+nets on covariance macro pins     98,305 um   89,883 um
+longest bus, one macro            13,339 um   8,613 um
+                                  (bank 0,    (bank 0,
+                                  lane 7)     lane 7)
+================================  ==========  ==========
+
+The buses are 8.6% shorter and the longest is 35% shorter, but the whole
+layout has 11.1% more wire and 3,178 more nets. With the lanes held in
+their columns, the nets from the sequencer, the ingest unit and the control
+units to every lane cross the whole lane span, where in 2.2 lanes 5 to 7
+lay on top of the sequencer and lanes 0 and 1 beside the ingest unit.
