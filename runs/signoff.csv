@@ -22,16 +22,16 @@ plumbline_l8,bench_idle_start_ns,360
 plumbline_l8,bench_weightset_cycles,17592
 plumbline_l8,bench_workload_end_ns,42613
 plumbline_l8,bench_workload_start_ns,3741
-plumbline_l8,cell_area_um2,16504.3
+plumbline_l8,cell_area_um2,16696.9
 plumbline_l8,core_area_um2,42710.3
 plumbline_l8,die_area_um2,43817.2
 plumbline_l8,excepted_endpoints,353
 plumbline_l8,exceptions,15
-plumbline_l8,hold_slack_ns,0.009543
+plumbline_l8,hold_slack_ns,0.009369
 plumbline_l8,max_delays_ns,0.7407
 plumbline_l8,period_ns,0.7407
-plumbline_l8,power_mw,109.606
-plumbline_l8,setup_slack_ns,0.02723
+plumbline_l8,power_mw,110.007
+plumbline_l8,setup_slack_ns,0.016876
 plumbline_l8,synth_cells,94326
 plumbline_l8,timed_endpoints,102714
-plumbline_l8,wire_length_um,803743
+plumbline_l8,wire_length_um,893065
