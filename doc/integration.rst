@@ -531,10 +531,10 @@ the 4-lane block's, so a top uses one of the two libraries for an instance,
 never both; the Liberty libraries inside are ``plumbline_l8_func_SS``,
 ``plumbline_l8_func_FF``, ``plumbline_l8_shift_SS`` and
 ``plumbline_l8_shift_FF``, and the ``MANIFEST`` states 8 lanes. Every
-figure in this section is from the derivative's release run, run 21
-(``make CONFIG=plumbline_l8 signoff SIGNOFF_FLAGS=--release`` on a fresh
-clone of commit 6de2ddc with an empty HOME), whose layout is the same DEF as
-run 20's.
+figure in this section is from the derivative's release run of release
+2.3, run 24 (``make CONFIG=plumbline_l8 signoff SIGNOFF_FLAGS=--release``
+on a fresh clone of commit 1612606 with an empty HOME), whose layout is the
+same DEF as run 23's.
 
 What does not change
 ~~~~~~~~~~~~~~~~~~~~
@@ -563,7 +563,7 @@ power               M8 and M9 straps as the block's power pins
 ==================  ==========================================
 
 Only the positions along the edges differ from the 4-lane block, as
-``scripts/power/pin_table.py`` prints them from run 21's routed DEF:
+``scripts/power/pin_table.py`` prints them from run 24's routed DEF:
 
 =====  =====================  =========  =====  =====  ==================
 Edge   Pins                   Direction  Layer  Count  Along the edge, um
@@ -622,37 +622,37 @@ The M9 straps keep the 4-lane pitch and width, 12 of each net in place of
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make CONFIG=plumbline_l8 views-check`` on run 21's views, as above:
+``make CONFIG=plumbline_l8 views-check`` on run 24's views, as above:
 
 =====  ======  ===================  ===================  ===========  ============
 Mode   Corner  Setup, ps            Hold, ps             Port slacks  Largest port
                project / hand-off   project / hand-off   compared     gap, ps
 =====  ======  ===================  ===================  ===========  ============
-func   SS      17.154 / 17.154      31.534 / 31.534      856          0.001
-func   FF      182.070 / 182.070    9.734 / 9.734        856          0.001
-shift  SS      165.899 / 165.899    31.534 / 31.534      922          0.001
-shift  FF      426.731 / 426.731    9.734 / 9.734        922          0.001
+func   SS      13.934 / 13.934      25.910 / 25.910      856          0.001
+func   FF      158.845 / 158.845    9.105 / 9.105        856          0.001
+shift  SS      81.036 / 81.036      25.910 / 25.910      922          0.001
+shift  FF      381.883 / 381.883    9.105 / 9.105        922          0.001
 =====  ======  ===================  ===================  ===========  ============
 
 =====  ======  ========  ===============  ===============
 Mode   Corner  Checks    Optimistic, ps   Pessimistic, ps
 =====  ======  ========  ===============  ===============
-func   SS      806       0.27             15.78
-func   FF      806       0.18             7.93
-shift  SS      874       0.99             15.78
-shift  FF      874       0.37             7.93
+func   SS      806       0.69             14.95
+func   FF      806       0.20             7.56
+shift  SS      874       0.74             14.95
+shift  FF      874       0.35             7.56
 =====  ======  ========  ===============  ===============
 
 With the top's reset lines of "Use at the top", the ``func`` model at SS
-gives 564.57 ps on ``rst_n`` against 564.58 ps flat, and 649.47 ps on
-``apb_rst_n`` against 649.46 ps.
+gives 573.80 ps on ``rst_n`` against 573.77 ps flat, and 650.21 ps on
+``apb_rst_n`` against 650.23 ps.
 
 Scan chains
 ~~~~~~~~~~~
 
 The derivative has 20,534 scan flops, every register except the six of the
 two reset synchronizers, in the same 16 chains and ports. The scan shift
-check of run 21 shifted through every chain of the routed netlist without a
+check of run 24 shifted through every chain of the routed netlist without a
 mismatch. The tester must shift at least 1,365 cycles to load or unload the
 longest chain; the other rules of mode ``shift`` are those above.
 
@@ -670,40 +670,40 @@ Chains       Clock        Flops  End to end     Ports
 Power and drop
 ~~~~~~~~~~~~~~
 
-Power at TT of run 21's routed netlist with the layout's extraction and
+Power at TT of run 24's routed netlist with the layout's extraction and
 the bench's ``idle`` and ``workload`` activity on that netlist (``make
 CONFIG=plumbline_l8 power``), under the conditions of "Power" above:
 
 =======================================  ========  ========
 Power at TT, mW                          Idle      Load
 =======================================  ========  ========
-standard cells, clock tree included      1.464     61.540
-clock tree alone                         0.945     9.902
+standard cells, clock tree included      1.524     62.114
+clock tree alone                         0.991     9.834
 SRAM macros, estimate                    2.320     13.821
-total                                    3.785     75.361
-leakage, standard cells                  0.215     0.158
+total                                    3.844     75.935
+leakage, standard cells                  0.226     0.166
 leakage, SRAM macros, estimate           2.320     2.320
-leakage, total                           2.535     2.479
+leakage, total                           2.547     2.487
 =======================================  ========  ========
 
-The idle standard-cell power, clock tree included, is 2.38% of the load's
-(limit 15%). The 116 spare flip-flops cost 0.2285 mW: 0.1909 mW of their own and 0.0376 mW
-for the 56.89 fF of their clock pins on the tree at idle. The sign-off
-run's own power check gives 109.6 mW for the workload, with 2 mW added to
+The idle standard-cell power, clock tree included, is 2.45% of the load's
+(limit 15%). The 117 spare flip-flops cost 0.2305 mW: 0.1925 mW of their
+own and 0.0380 mW for the 57.38 fF of their clock pins on the tree at idle.
+The sign-off run's own power check gives 110.0 mW for the workload, with 2 mW added to
 each of the 18 macros; a chip supply budget should use that figure.
 
-The drop check of run 21, under the conditions of "Static IR drop" above:
+The drop check of run 24, under the conditions of "Static IR drop" above:
 
 ======  ================  ==============  ==============  =========================
 Rail    Block drop        Block share     Limit           Left for the chip's grid
 ======  ================  ==============  ==============  =========================
-VDD     0.81% (5.64 mV)   2.1% (14.7 mV)  3% (21.0 mV)    2.19% (15.36 mV)
-VSS     0.76% (5.30 mV)   2.1% (14.7 mV)  3% (21.0 mV)    2.24% (15.70 mV)
+VDD     0.67% (4.67 mV)   2.1% (14.7 mV)  3% (21.0 mV)    2.33% (16.33 mV)
+VSS     0.66% (4.65 mV)   2.1% (14.7 mV)  3% (21.0 mV)    2.34% (16.35 mV)
 ======  ================  ==============  ==============  =========================
 
-The worst VDD drop is at an update adder cell of lane 2 at (69.8, 141.2) um
-and the worst VSS drop at a clock buffer of lane 2 beside it (70.7, 141.5),
-in the lane band below bank 0. The chip's grid must bring each rail to every M9 strap of the block
+The worst VDD drop is at a clock buffer of the sequencer at (125.0, 119.6)
+um and the worst VSS drop at a clock buffer of lane 4 at (131.3, 125.3) um,
+both in lane 4's column just below bank 0. The chip's grid must bring each rail to every M9 strap of the block
 along its length, as for the 4-lane block.
 
 

@@ -1285,14 +1285,18 @@ gave up on the control units' paths with it. Sign-off times both modes with
 their own constraints, which this file does not change.
 
 **Power grid.** The derivative takes release 2.1's grid, centred on its
-wider core, with 12 M9 strap pairs in place of 11. The sign-off ir check on
-its first routed layout reads 0.81% on VDD (5.64 mV, at lane 2's update
-adder) and 0.76% on VSS (5.30 mV), within the block's share of 2.1%.
+wider core, with 12 M9 strap pairs in place of 11. The sign-off ir check
+reads 0.81% on VDD and 0.76% on VSS on the layout of 2.2, and 0.67% (4.67
+mV, at a clock buffer of the sequencer in lane 4's column) and 0.66% (4.65
+mV) on that of 2.3 (run 23), within the block's share of 2.1%. The control
+units at the denser east end did not make it worse.
 
 **Spares.** The spare plan carries over by query: the 20 um grid over the
 larger core, three groups at each update adder and one group per 4,000
 cells of the control units give 116 groups and 1,740 spare cells (1.66% of
-the cells), each group with a plain flip-flop on the ungated ``clk`` tree.
+the cells) on the layout of 2.2, and 117 groups (60 on the grid, 48 at the
+update adders, 9 at the east end) and 1,755 cells (1.62%) on that of 2.3,
+each group with a plain flip-flop on the ungated ``clk`` tree.
 
 RTL freeze
 ----------

@@ -131,3 +131,100 @@ layout has 11.1% more wire and 3,178 more nets. With the lanes held in
 their columns, the nets from the sequencer, the ingest unit and the control
 units to every lane cross the whole lane span, where in 2.2 lanes 5 to 7
 lay on top of the sequencer and lanes 0 and 1 beside the ingest unit.
+
+Judged at placement
+-------------------
+
+On run 23's placement the lane band is 71.0% full against 61.5% over all
+rows (``make check-floorplan``, limit 10 points above), where 2.2's was
+64.0% against 61.0%. Measured over free area, the core is at 54.4%, the
+band at 67.7%, the east end at 53.9% and the west column at 47.9%. The
+congestion map (``make maps``) shows the highest demand along the edges of
+the pin channels, where the buses rise, and global routing ends with one M2
+edge at (138.5, 70.1) um, beside the channel of pair 2, one track over the
+capacity left after the flow's 15% layer adjustment, with physical tracks
+free; 2.2 ended with one such edge on M4 beside lane 7. ``make
+placed-groups`` gives the transport +54.6 ps, the accumulator loop +38.6 ps
+and the operand fan-out +129.3 ps at placement (doc/plan.rst, "8-lane
+derivative"). Detailed routing went ahead with that one edge, since the
+trials above left at least one in every lane-held placement.
+
+Area, timing, power and drop
+----------------------------
+
+==============================================  ==================  ==================
+Figure                                          2.2 (run 21)        2.3 (run 23)
+==============================================  ==================  ==================
+placed cells, without taps and fill             106,761             109,952
+routed utilization, cells, taps and macros      67.96%              68.33%
+setup, func, SS, OCV and 22 ps                  +27.2 ps            +16.9 ps
+setup, shift, SS                                +174.0 ps           +93.5 ps
+hold, FF                                        +9.5 ps             +9.4 ps
+port registers off the mean, func, SS           17.7 ps             14.0 ps
+the same in shift, SS (limit 500 ps)            22.3 ps             16.6 ps
+global-route edges over adjusted capacity       1, on M4            1, on M2
+router violations                               0                   0
+wire length                                     803,743 um          893,065 um
+SLVT share of cells                             9.02%               9.29%
+hold buffers, of them only on scan paths        1,367, 478          1,495, 523
+standard cells, idle and load, TT               1.464 and 61.540    1.524 and 62.114
+                                                mW                  mW
+clock tree alone, idle and load                 0.945 and 9.902 mW  0.991 and 9.834 mW
+idle ratio, standard cells                      2.38%               2.45%
+sign-off power, workload, TT                    109.6 mW            110.0 mW
+IR drop, VDD                                    0.81%, update adder 0.67%, clock buffer
+                                                of lane 2           of the sequencer,
+                                                                    lane 4's column
+IR drop, VSS                                    0.76%, lane 2       0.66%, lane 4
+spare groups, cells, flops at idle              116, 1,740,         117, 1,755,
+                                                0.2285 mW           0.2305 mW
+==============================================  ==================  ==================
+
+2.3 is worse than 2.2 on these figures:
+
+* Setup at SS falls by 10.3 ps to +16.9 ps. The worst path runs from the
+  ``chan_tvalid`` port to the enable of an ingest clock gate
+  (``u_ingest/beat_slot[3]``). The ingest unit is not held, and with the
+  lanes fixed in the band its cells spread from the west column to x = 141.5
+  um (10% to 90%), where in 2.2 they reached 88 um. The accumulator loop
+  also keeps less margin after the tree (+2.8 ps before repair against
+  +29.2 ps).
+* Setup in ``shift`` falls from +174.0 to +93.5 ps, on a path inside the
+  APB bridge (``held_addr`` to ``rdata_held``). The limit is 10 ns, and the
+  path was not analysed further.
+* Wire length grows by 11.1% (89,322 um) and the layout by 3,191 cells and
+  128 hold buffers (45 on scan paths only): the nets from the sequencer,
+  the ingest unit and the control units to every lane cross the whole lane
+  span. The buses of the covariance macros are 8.6% shorter.
+* Load power at TT grows by 0.9% (0.574 mW) and idle power by 4.1% (0.060
+  mW), for the added wire and buffers; the idle ratio rises from 2.38% to
+  2.45% (limit 15%).
+* The lane band is denser at placement (71.0% against 64.0%), since the
+  lanes now fill their columns and the other units still reach into the
+  band.
+
+It is better on the drop (0.67% and 0.66% against 0.81% and 0.76%), on
+port-register skew (14.0 against 17.7 ps) and on the bus length of 13 of
+the 16 covariance macros; the buses of lane 0 in both banks and of lane 2
+in bank 0 are 8 to 17% longer (391 and 574 um for lane 0, 943 um for lane 2), which was not
+analysed further.
+
+Sign-off
+--------
+
+Run 23, ``make CONFIG=plumbline_l8 signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone of 4433321 beside the lock, built the layout again from the
+RTL (the DEF of trial q and of main, 2ce87233...) and ran the project's
+checks and the whole sign-off run at four jobs, about 80 minutes::
+
+    SIGNOFF PASS plumbline_l8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+with lock 3 of 3, goals 3 of 3 (weight set 17,592 of 20,000, drop 0.667%
+of 2.1%, die 43,817 of 43,818 um2, now in the locked limits) and faults 9
+of 9. Its figures replace the derivative's rows of runs/signoff.csv
+(commit 1612606). The project's checks in the same run: views check and
+hand-off of the library ``plumbline_l8`` and its fault, floorplan, chain,
+spare and clock entry checks, power and idle ratio, SLVT share, scan shift
+through every chain, scan-only hold buffers, four-state and the gate check
+(58 of 58) all pass. Mutants 26 of 30 and 15 of 20 (survivors as in 2.2),
+coverage 99.2% of lines and 98.4% of branches.
