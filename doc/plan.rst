@@ -1169,7 +1169,7 @@ column evenly among four gaps of 11.65 um, the last of them east of the last
 pair. The control units and the shared unit (5,088 um2 of cells) then had
 2,403 um2 of band east of column 7 and spread over columns 5 to 7, and the
 lanes lay 8 to 65 um west of their columns, lanes 5 to 7 at one mean near
-x = 153 um (``make lane-columns`` on run 21's routed DEF).
+x = 153 um (``make lane-columns`` on release 2.2's placement).
 
 Release 2.3 keeps the outline, the pairs and the 8 um channels and sets the
 widths between them in flow/config_l8.mk (``WEST_COLUMN``, ``PAIR_GAPS``).
@@ -1269,8 +1269,9 @@ operand vector, sequencer to every lane         +129.3 ps  +96.1 ps
 
 The operand vector now crosses the whole lane span from the east end, and
 its worst lane is lane 3 with +129.3 ps at placement (lane 5 has +219.8 ps).
-Release 2.2 had +70.9 and +57.8 ps on the transport and +58.9 and +29.2 ps
-on the loop. The loop loses most after the tree, with the cells of the lane-sum
+Release 2.2 had +70.9 and +57.7 ps on the transport, +58.9 and +29.2 ps on
+the loop and +163.6 and +141.9 ps on the operand vector (its layout rebuilt
+from commit 6de2ddc). The loop loses most after the tree, with the cells of the lane-sum
 tree and the accumulators spread from x = 27.7 to 179.1 um. Repair after
 the tree closes it, and sign-off's slack check on run 23's layout reads +16.9
 ps setup at SS, at an input port path of the ingest unit. No register stage

@@ -7,7 +7,7 @@ Releases
 Each release is a commit on main. ``make signoff SIGNOFF_FLAGS=--release``
 on a fresh clone of that commit rebuilt the layout of the run given below
 and ended ``SIGNOFF PASS``. Runs 21 and 22 are the release runs of 2.2
-themselves, one for each configuration.
+themselves, and runs 24 and 25 those of 2.3, one for each configuration.
 
 =======  =======  ================  ==================  =============  ====================================================
 Release  Commit   Configurations    Record              Sign-off runs  Summary
@@ -19,6 +19,8 @@ Release  Commit   Configurations    Record              Sign-off runs  Summary
 2.1      b830840  ``plumbline``     :doc:`release-2.1`  16             power grid within the block's 2.1% share of the drop
 2.2      6de2ddc  ``plumbline``,    :doc:`release-2.2`  22 and 21      the 8-lane derivative beside the 4-lane block of 2.1
                   ``plumbline_l8``
+2.3      1612606  ``plumbline``,    :doc:`release-2.3`  25 and 24      the derivative's lanes in their columns, its control
+                  ``plumbline_l8``                                     units at the east end
 =======  =======  ================  ==================  =============  ====================================================
 
 Runs of the flow
@@ -55,6 +57,9 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 20   3b87500      8      detailed route  +27.2   0       +9.5  1         0    16,738 um2  :doc:`layout-8-lanes`
 21   6de2ddc      8      detailed route  +27.2   0       +9.5  1         0    16,738 um2  :doc:`release-2.2`
 22   6de2ddc      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-2.2`
+23   4433321      8      detailed route  +16.9   0       +9.4  1         0    16,897 um2  :doc:`release-2.3`
+24   1612606      8      detailed route  +16.9   0       +9.4  1         0    16,897 um2  :doc:`release-2.3`
+25   1612606      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-2.3`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -97,3 +102,11 @@ SIGNOFF_FLAGS=--release`` on fresh clones of 6de2ddc with an empty HOME:
 run 21 of the derivative (``CONFIG=plumbline_l8``), the same DEF as runs
 19 and 20, and run 22 of the 4-lane block, the same DEF as release 2.1's
 (:doc:`release-2.2`).
+Run 23 is the layout of release 2.3: the derivative's floorplan with the
+widths of doc/plan.rst and the lanes held in their columns, chosen from the
+trial placements of runs/release-2.3.rst (trial q), and its whole sign-off
+run with ``--record`` on a fresh clone of 4433321. Runs 24 and 25 are the
+release runs of 2.3, ``make signoff SIGNOFF_FLAGS=--release`` on fresh
+clones of 1612606 with an empty HOME: run 24 of the derivative, the same
+DEF as run 23, and run 25 of the 4-lane block, the same DEF as release
+2.1's (:doc:`release-2.3`).

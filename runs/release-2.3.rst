@@ -79,20 +79,21 @@ same DEF (2ce87233...).
 Lanes against their columns
 ---------------------------
 
-``make lane-columns``, on run 21's routed DEF for 2.2 (its placed DEF was
-overwritten later) and on run 23's placed DEF for 2.3:
+``make lane-columns`` on the placed DEFs: for 2.2 that of ``make
+CONFIG=plumbline_l8 final`` on a fresh clone of 6de2ddc, whose routed DEF
+has run 21's checksum (a91d327d...), and for 2.3 run 23's:
 
 ====  ===========  ===========  ==================  ==================
 Lane  Offset, 2.2  Offset, 2.3  10% to 90% x, 2.2   10% to 90% x, 2.3
 ====  ===========  ===========  ==================  ==================
 0     -19.0        +1.5         4.6 to 24.5         18.2 to 35.7
 1     -37.6        -1.2         5.3 to 40.9         40.3 to 57.8
-2     -36.2        +1.4         32.7 to 73.9        62.9 to 80.3
-3     -32.9        -1.3         64.6 to 98.2        84.7 to 102.0
-4     -7.9         +1.8         105.0 to 166.5      115.0 to 132.9
-5     -10.7        -0.5         107.5 to 180.3      137.2 to 155.0
-6     -38.8        +1.5         119.6 to 181.6      159.6 to 176.8
-7     -64.7        -1.1         119.3 to 190.6      181.8 to 199.2
+2     -36.2        +1.4         32.6 to 73.9        62.9 to 80.3
+3     -33.0        -1.3         64.6 to 97.7        84.7 to 102.0
+4     -7.9         +1.8         105.1 to 166.5      115.0 to 132.9
+5     -10.7        -0.5         107.5 to 180.4      137.2 to 155.0
+6     -39.1        +1.5         119.5 to 181.3      159.6 to 176.8
+7     -64.7        -1.1         119.2 to 190.7      181.8 to 199.2
 ====  ===========  ===========  ==================  ==================
 
 Offsets are of the lane's mean x from its column's centre, in um. On 2.2
@@ -146,8 +147,31 @@ capacity left after the flow's 15% layer adjustment, with physical tracks
 free; 2.2 ended with one such edge on M4 beside lane 7. ``make
 placed-groups`` gives the transport +54.6 ps, the accumulator loop +38.6 ps
 and the operand fan-out +129.3 ps at placement (doc/plan.rst, "8-lane
-derivative"). Detailed routing went ahead with that one edge, since the
+derivative"), where 2.2's placement (rebuilt from 6de2ddc) gives +70.9,
++58.9 and +163.6 ps. Detailed routing went ahead with that one edge, since the
 trials above left at least one in every lane-held placement.
+
+Clock entry
+-----------
+
+``clk`` enters at x = 108.588 um, in the middle of the 11 um centre gap,
+and its root buffer (``clkbuf_0_clk``, BUFx12) sits at (107.9, 1.35) um
+in the rows of the gap; the net from the pin to it has 2.1 um of wire and
+no segment over a macro (the clock entry check of ``make
+check-floorplan``). The tree report after the tree at SS
+(``4_clock_tree.rpt``):
+
+==============================  ==================  ==================
+Clock tree, SS                  2.2                 2.3
+==============================  ==================  ==================
+mean register latency           297.3 ps            308.6 ps
+spread over 20,583 registers    27.5 ps             26.4 ps
+spread over the 730 port        24.2 ps             18.2 ps
+registers
+spread over the lanes' 12,448   23.1 ps             24.2 ps
+==============================  ==================  ==================
+
+The tree is 11.3 ps longer, and its spread is no larger.
 
 Area, timing, power and drop
 ----------------------------
@@ -228,3 +252,36 @@ spare and clock entry checks, power and idle ratio, SLVT share, scan shift
 through every chain, scan-only hold buffers, four-state and the gate check
 (58 of 58) all pass. Mutants 26 of 30 and 15 of 20 (survivors as in 2.2),
 coverage 99.2% of lines and 98.4% of branches.
+
+What failed or went unchecked
+-----------------------------
+
+* Open: global routing of the derivative ends with one M2 edge one track
+  over the capacity left after the layer adjustment, beside the channel of
+  pair 2, with physical tracks free; the detailed router leaves no
+  violation and sign-off's routing check passes. Every lane-held placement
+  tried left at least one such edge (trials h to t), and detailed routing
+  went ahead with it.
+* The south pins move by more than the rule for this release allows: the 31 pins from ``apb_rst_n`` to ``scan_out[10]`` would have stayed clear of
+  the macros at their old places, but move with the row to keep it at two
+  tracks in the 15.6 um west column (doc/integration.rst, "Changes from
+  release 2.2").
+* Only the lanes are held. The lane-sum tree and the accumulators spread
+  from x = 27.7 to 179.1 um rather than sitting in the centre gap, and the
+  ingest unit reaches x = 141.5 um, which sets the worst setup path.
+* The port register check follows buffers and inverters only: 74 registers
+  of APB and reset pins are checked, 51 pins whose first cell is logic are
+  counted apart, and the scan and test pins have no port register.
+* The placed timing of release 2.2 and its placed DEF come from a rebuild
+  on a fresh clone of 6de2ddc (``make CONFIG=plumbline_l8 final``), whose
+  routed DEF has run 21's checksum; run 21's own placed DEF was overwritten
+  in a trial of this release.
+* Sign-off's rtl check of run 23 proves all but 131 of 63,113 compare
+  points and rests those (output unit registers) on 64 random runs of
+  20,000 cycles. ``make CONFIG=plumbline_l8 equiv-final`` on the same DEF
+  built on main proves the routed netlist equal to the 8-lane RTL.
+* Sign-off's DRC deck ran on 94 of the derivative's 468 windows.
+* As before: the SRAM views are typical only, so every figure that rests
+  on the macros is an estimate; the drop at 0.63 V, dynamic drop and
+  current density were not computed; capture cycles and test patterns are
+  not part of the hand-off.
