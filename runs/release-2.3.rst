@@ -253,6 +253,12 @@ through every chain, scan-only hold buffers, four-state and the gate check
 (58 of 58) all pass. Mutants 26 of 30 and 15 of 20 (survivors as in 2.2),
 coverage 99.2% of lines and 98.4% of branches.
 
+Releases 2.1 and 2.2 stay buildable: ``make final`` on a fresh clone of
+b830840 (2.1) and ``make CONFIG=plumbline_l8 final`` on a fresh clone of
+6de2ddc (2.2), each with an empty HOME, built their DEFs again with the checksums of run 22 (05fa2c3c..., release 2.1's layout) and run 21 (a91d327d...). A first try of
+the 2.2 rebuild stopped when the disk filled with trial layouts; it was run
+again after they were removed.
+
 What failed or went unchecked
 -----------------------------
 
