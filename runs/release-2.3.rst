@@ -253,6 +253,19 @@ through every chain, scan-only hold buffers, four-state and the gate check
 (58 of 58) all pass. Mutants 26 of 30 and 15 of 20 (survivors as in 2.2),
 coverage 99.2% of lines and 98.4% of branches.
 
+Run 24, ``make CONFIG=plumbline_l8 signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of 1612606 with an empty HOME, beside the lock, about 90
+minutes::
+
+    SIGNOFF PASS plumbline_l8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with lock 3 of 3, goals 3 of 3, faults 9 of 9 and record 20 of 20. It
+rebuilt run 23's DEF (2ce87233...) and gave its figures: setup +16.9 ps at
+SS, hold +9.4 ps at FF, shift +93.5 ps, port registers 14.0 ps off the
+mean, drop 0.667% and 0.664%, 110.0 mW, the same power table, views check,
+SLVT share, scan-only hold buffers and spares, mutants 26 of 30 and 15 of
+20.
+
 Releases 2.1 and 2.2 stay buildable: ``make final`` on a fresh clone of
 b830840 (2.1) and ``make CONFIG=plumbline_l8 final`` on a fresh clone of
 6de2ddc (2.2), each with an empty HOME, built their DEFs again with the checksums of run 22 (05fa2c3c..., release 2.1's layout) and run 21 (a91d327d...). A first try of
