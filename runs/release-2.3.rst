@@ -266,6 +266,29 @@ mean, drop 0.667% and 0.664%, 110.0 mW, the same power table, views check,
 SLVT share, scan-only hold buffers and spares, mutants 26 of 30 and 15 of
 20.
 
+A first release run of ``plumbline`` on a fresh clone of the same commit
+(in another folder) ended ``SIGNOFF FAIL``, 29 passed and mutants failed,
+because the mutant check's run with no mutant on failed the bench
+(``reports_sets``: ``wgt_tdest`` 0 where 1 was expected from op 265 on).
+The RTL that the check read (rtl33.v) and its netlists were byte-equal to
+run 22's, but the sign-off command's mutated RTL lacked the write process
+of ``u_out_unit.groups_half``, which holds the destination of each group;
+the intermediate file that differs carries the clone's folder in its
+source attributes. Every other check of that run passed with run 22's
+figures. The sign-off command was not changed; run 25 below is the run
+that counts.
+
+Run 25, ``make signoff SIGNOFF_FLAGS=--release`` for ``plumbline`` on a
+fresh clone of 1612606 with an empty HOME, beside the lock, after run 24::
+
+    SIGNOFF PASS plumbline: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with lock 3 of 3, goals 3 of 3, faults 7 of 7 and record 20 of 20. It
+rebuilt release 2.1's DEF (05fa2c3c..., the 2.1 digest of ``make
+floorplan-digest`` holds) and gave run 22's figures: setup +34.0 ps at SS,
+hold +7.5 ps at FF, drop 0.72% and 0.86%, 87.1 mW, wire 649,382 um. Its
+mutated RTL was byte-equal to run 22's.
+
 Releases 2.1 and 2.2 stay buildable: ``make final`` on a fresh clone of
 b830840 (2.1) and ``make CONFIG=plumbline_l8 final`` on a fresh clone of
 6de2ddc (2.2), each with an empty HOME, built their DEFs again with the checksums of run 22 (05fa2c3c..., release 2.1's layout) and run 21 (a91d327d...). A first try of
