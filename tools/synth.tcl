@@ -67,6 +67,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# An SDC line that fails is only a warning here, so a missing period
+# setting would leave the core clock out unseen.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set: the constraints read the clk period from it"
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the mean clock arrival at the registers, so the
