@@ -13,6 +13,9 @@ override LANES   := $(word 1,$(CONFIG_VALUES))
 override DEFINES := $(word 2,$(CONFIG_VALUES))
 override BUILD   := build/$(CONFIG)
 DESIGN_FLOW_CONFIG := $(word 4,$(CONFIG_VALUES))
+# clk period in ps, which the constraints read
+override CLK_PERIOD_PS := $(word 5,$(CONFIG_VALUES))
+export CLK_PERIOD_PS
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 NETLIST_LANES := python3 scripts/config/lanes.py $(CONFIG) netlist
 
@@ -56,7 +59,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc scripts/count_c
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
-	@digest=$$( { echo "$(SYNTH_VERSION) LANES=$(LANES) DEFINES=$(DEFINES)"; sha256sum $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1 ); \
+	@digest=$$( { echo "$(SYNTH_VERSION) LANES=$(LANES) DEFINES=$(DEFINES) CLK_PERIOD_PS=$(CLK_PERIOD_PS)"; sha256sum $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(SYNTH_DIR)/plumbline.v ] && [ "$$digest" = "$$(cat $(SYNTH_DIR)/inputs.sha256 2>/dev/null)" ]; then \
 		echo "synthesis inputs unchanged, keeping $(SYNTH_DIR)/plumbline.v"; \
 	else \
@@ -112,8 +115,13 @@ model-test:
 phases:
 	VERILATE='$(SIM_VERILATE)' scripts/phases/run.sh --config $(CONFIG) --out $(BUILD)/phases
 
+# The bench script runs clk at 740.7 ps. A configuration at another period
+# runs the same bench file at its own period in the sign-off build, with the
+# clock gate checks where it has 4 lanes.
+LOCKED_BENCH := $(if $(filter -,$(DEFINES)),$(filter 740.7,$(CLK_PERIOD_PS)))
+
 bench:
-ifeq ($(DEFINES),-)
+ifneq ($(LOCKED_BENCH),)
 	BENCH_DIR=$(BUILD)/bench VERILATE='$(SIM_VERILATE)' tb/run.sh
 else
 	VERILATE='$(SIM_VERILATE)' scripts/bench/run.sh --config $(CONFIG) --out $(BUILD)/bench
@@ -253,7 +261,7 @@ lanes8-fault:
 # The workload figure of the configuration. Either build checks the lane
 # count (the clock gate checks of the bench script, or the lane check).
 weightset-cycles:
-ifeq ($(DEFINES),-)
+ifneq ($(LOCKED_BENCH),)
 	VERILATE='$(SIM_VERILATE)' BENCH_DIR=$(BUILD)/workload tb/run.sh workload > /dev/null
 else
 	VERILATE='$(SIM_VERILATE)' scripts/bench/run.sh --config $(CONFIG) --out $(BUILD)/workload workload > /dev/null

@@ -1,7 +1,10 @@
 # times in ps, loads in fF
 
 # core clock
-create_clock -name clk -period 740.7 [get_ports clk]
+# The period is a setting of the configuration (CLK_PERIOD_PS, from its
+# design file), and every bound of one clk period below follows it.
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -71,7 +74,7 @@ set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$bridge -max 0 [get_ports apb_rst_n]
 set_input_delay {*}$bridge -min 0 [get_ports apb_rst_n]
-set_max_delay -ignore_clock_latency -from $reset_ports 740.7
+set_max_delay -ignore_clock_latency -from $reset_ports $clk_period
 
 # scan and test ports, with the hold bounds of shift
 set_input_delay {*}$core -max 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
@@ -95,17 +98,17 @@ set bridge_registers [all_registers -clock apb_clk]
 # receiving cycles before they are used. One clk period bounds every path
 # between the domains, which keeps the data ahead of its qualifier and leaves
 # the first synchronizer stage most of a cycle to settle.
-set_max_delay -ignore_clock_latency -from $core_registers -to $bridge_registers 740.7
-set_max_delay -ignore_clock_latency -from $bridge_registers -to $core_registers 740.7
+set_max_delay -ignore_clock_latency -from $core_registers -to $bridge_registers $clk_period
+set_max_delay -ignore_clock_latency -from $bridge_registers -to $core_registers $clk_period
 
 # hold has no meaning between unrelated clocks
 set_false_path -hold -from $core_registers -to $bridge_registers
 set_false_path -hold -from $bridge_registers -to $core_registers
 
 # Ports timed against clk also reach apb_clk registers and scan_out[15],
-# whose edges lie 371 ps after some clk edge at these periods. The bound of a
-# crossing stands in.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n scan_en test_mode}] -to [concat $bridge_registers [get_ports {scan_out[15]}]] 740.7
+# whose edges lie only part of a clk period after some clk edge (371 ps at
+# 740.7 ps, 1 ps at 666.6 ps). The bound of a crossing stands in.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n scan_en test_mode}] -to [concat $bridge_registers [get_ports {scan_out[15]}]] $clk_period
 
 # shift: the bypassed apb reset enters the core only through a synchronizer
 set_false_path -hold -from [get_ports apb_rst_n] -to $core_registers

@@ -1,7 +1,10 @@
 # times in ps, loads in fF
 
 # core clock
-create_clock -name clk -period 740.7 [get_ports clk]
+# The period is a setting of the configuration (CLK_PERIOD_PS, from its
+# design file), and every bound of one clk period below follows it.
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -69,7 +72,7 @@ set_output_delay {*}$bridge -min 0 $apb_outputs
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 set reset_ports [get_ports {rst_n apb_rst_n}]
-set_max_delay -ignore_clock_latency -from $reset_ports 740.7
+set_max_delay -ignore_clock_latency -from $reset_ports $clk_period
 set_false_path -hold -from $reset_ports
 
 # The scan inputs reach only the scan data pins, which scan_en = 0 deselects,
@@ -89,8 +92,8 @@ set bridge_registers [all_registers -clock apb_clk]
 # receiving cycles before they are used. One clk period bounds every path
 # between the domains, which keeps the data ahead of its qualifier and leaves
 # the first synchronizer stage most of a cycle to settle.
-set_max_delay -ignore_clock_latency -from $core_registers -to $bridge_registers 740.7
-set_max_delay -ignore_clock_latency -from $bridge_registers -to $core_registers 740.7
+set_max_delay -ignore_clock_latency -from $core_registers -to $bridge_registers $clk_period
+set_max_delay -ignore_clock_latency -from $bridge_registers -to $core_registers $clk_period
 
 # hold has no meaning between unrelated clocks
 set_false_path -hold -from $core_registers -to $bridge_registers

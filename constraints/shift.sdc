@@ -69,11 +69,15 @@ set core_registers [all_registers -clock clk]
 set bridge_registers [all_registers -clock apb_clk]
 
 # The domains stay asynchronous in test, so capture cycles keep the bound of
-# the operating mode. Request, acknowledge and both reset states cross
-# through two-flop synchronizers, and the held address, data and read data
-# are stable two receiving cycles before they are used.
-set_max_delay -ignore_clock_latency -from $core_registers -to $bridge_registers 740.7
-set_max_delay -ignore_clock_latency -from $bridge_registers -to $core_registers 740.7
+# the operating mode, one clk period of operation (CLK_PERIOD_PS, a setting
+# of the configuration).
+set clk_period $::env(CLK_PERIOD_PS)
+
+# Request, acknowledge and both reset states cross through two-flop
+# synchronizers, and the held address, data and read data are stable two
+# receiving cycles before they are used.
+set_max_delay -ignore_clock_latency -from $core_registers -to $bridge_registers $clk_period
+set_max_delay -ignore_clock_latency -from $bridge_registers -to $core_registers $clk_period
 
 # hold has no meaning between unrelated clocks
 set_false_path -hold -from $core_registers -to $bridge_registers

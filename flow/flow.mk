@@ -9,10 +9,11 @@ FLOW_BUILD ?= $(abspath $(BUILD)/flow)
 FLOW_CONFIG ?= $(abspath $(DESIGN_FLOW_CONFIG))
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/plumbline/base
 NETLIST ?= $(abspath $(BUILD)/synth/plumbline.v)
-# The derivative's layout reads its own addition after the block's flow
-# constraints. The joined file is written again only when its content
+# The derivative and the speed grade read their own additions after the
+# block's flow constraints. The joined file is written again only when its content
 # changes, so that a checkout does not restart the layout.
 FLOW_SDC_EXTRA_plumbline_l8 := constraints/flow_l8.sdc
+FLOW_SDC_EXTRA_plumbline_1g5 := constraints/flow_1g5.sdc
 FLOW_SDC_EXTRA := $(FLOW_SDC_EXTRA_$(CONFIG))
 ifeq ($(FLOW_SDC_EXTRA),)
 FLOW_SDC ?= $(abspath constraints/flow.sdc)

@@ -11,13 +11,17 @@ synth = "build/plumbline_l8/synth/plumbline.v"
 def = "$layout/final/6_final.def"
 gds = "$layout/final/6_final.gds"
 
+# The constraints take the clk period of operation from CLK_PERIOD_PS, the
+# period of the design file, in both modes.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "740.7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "740.7" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # usage: scripts/bench/run.sh [--config NAME] [--out DIR] [--defines LIST] [run ...]   (all runs when none is named)
 # The bench of tb/run.sh in the build that sign-off uses: the configuration's
-# defines and no clock gate checks, which are written for 4 lanes. Seeds and
-# the pass rule are those of tb/run.sh. VERILATE and RTL_DIR as there.
+# defines and clk period, with the clock gate checks only at 4 lanes, for
+# which they are written. Seeds and the pass rule are those of tb/run.sh.
+# VERILATE and RTL_DIR as there.
 # --defines replaces the configuration's defines (NAME=VALUE joined by commas,
 # or -), for a deliberately mismatched build that the lane check must fail.
 set -uo pipefail
@@ -22,6 +23,8 @@ while [ $# -gt 0 ]; do
   esac
 done
 lanes=$(python3 scripts/config/config.py "$config" lanes) || exit 1
+period_ns=$(python3 scripts/config/config.py "$config" period_ns) || exit 1
+replaced_defines=$defines
 if [ -z "$defines" ]; then
   defines=$(python3 scripts/config/config.py "$config" defines) || exit 1
 fi
@@ -46,6 +49,12 @@ python3 tests/cases/gen_cases.py --check > "$build/gen_check.log" || {
   exit 1
 }
 
+# The bench's clock gate checks are written for 4 lanes. A build with
+# replaced defines leaves them out, so that only the lane check judges it.
+if [ "$lanes" -eq 4 ] && [ -z "$replaced_defines" ]; then
+  define_flags+=(-DCLOCK_GATE_CHECKS)
+fi
+
 ${VERILATE:-verilator} --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --x-initial unique --x-assign unique "${define_flags[@]}" \
   --top-module plumbline_tb --Mdir "$build/obj" -o plumbline_tb \
@@ -60,7 +69,7 @@ total=0
 seed=1
 for run in "${runs[@]}"; do
   start=$(date +%s.%N)
-  "$build/obj/plumbline_tb" +test="$run" +verilator+rand+reset+2 +verilator+seed+$seed +period_ns=0.7407 \
+  "$build/obj/plumbline_tb" +test="$run" +verilator+rand+reset+2 +verilator+seed+$seed +period_ns=$period_ns \
     > "$build/$run.log" 2>&1
   status=$?
   end=$(date +%s.%N)

@@ -3,8 +3,9 @@
 
 Reads signoff/CONFIG.toml, its design file and that file's defines. FIELD is
 one of lanes, defines (NAME=VALUE joined by commas, or -), define_flags
-(-DNAME=VALUE words), design, flow_config, or make (lanes, defines, design and
-flow_config on one line, the default).
+(-DNAME=VALUE words), design, flow_config, period_ps (the clk period of the
+design file), period_ns, or make (lanes, defines, design, flow_config and
+period_ps on one line, the default).
 """
 import json
 import os
@@ -15,7 +16,8 @@ import tomllib
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 LANES_DEFINE = "PLUMBLINE_LANES"
 DEFAULT_LANES = 4
-FIELDS = ("lanes", "defines", "define_flags", "design", "flow_config", "make")
+FIELDS = ("lanes", "defines", "define_flags", "design", "flow_config", "period_ps", "period_ns", "make")
+PERIOD_VARIABLE = "CLK_PERIOD_PS"
 
 
 class ConfigError(Exception):
@@ -64,7 +66,29 @@ def read(name):
     if not isinstance(flow_config, str) or not flow_config:
         raise ConfigError("%s names no flow configuration (flow.config)" % design)
 
+    # The constraints read the clk period from CLK_PERIOD_PS, which every
+    # sign-off mode sets and which must match the period that the bench runs.
+    period_ns = None
+    for clock in design_data.get("clocks") or []:
+        if isinstance(clock, dict) and clock.get("port") == "clk":
+            period_ns = clock.get("period_ns")
+    if not isinstance(period_ns, (int, float)) or period_ns <= 0:
+        raise ConfigError("%s gives no period for clk" % design)
+    period_ps = "%.1f" % (period_ns * 1000)
+    if abs(float(period_ps) - period_ns * 1000) > 1e-6:
+        raise ConfigError("%s: clk period %s ns is not a whole tenth of a ps" % (design, period_ns))
+    modes = signoff.get("mode") or []
+    if not modes:
+        raise ConfigError("%s has no [[mode]]" % toml_path)
+    for mode in modes:
+        value = (mode.get("vars") or {}).get(PERIOD_VARIABLE)
+        if value != period_ps:
+            raise ConfigError("%s: mode %s sets %s = %r, the clk period of %s is %s ps"
+                              % (toml_path, mode.get("name"), PERIOD_VARIABLE, value, design, period_ps))
+
     return {
+        "period_ps": period_ps,
+        "period_ns": "%g" % period_ns,
         "lanes": lanes,
         "defines": ",".join(defines) if defines else "-",
         "define_flags": " ".join("-D" + define for define in defines),
@@ -84,7 +108,7 @@ def main(argv):
         return 1
     field = argv[2] if len(argv) == 3 else "make"
     if field == "make":
-        print(values["lanes"], values["defines"], values["design"], values["flow_config"])
+        print(values["lanes"], values["defines"], values["design"], values["flow_config"], values["period_ps"])
     else:
         print(values[field])
     return 0

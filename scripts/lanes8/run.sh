@@ -21,6 +21,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 lanes=$(python3 scripts/config/config.py "$config" lanes) || exit 1
+period_ns=$(python3 scripts/config/config.py "$config" period_ns) || exit 1
 flags=$(python3 scripts/config/config.py "$config" define_flags) || exit 1
 read -ra define_flags <<< "$flags"
 if [ "$lanes" != 8 ]; then
@@ -42,7 +43,7 @@ ${VERILATE:-verilator} --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 }
 
 # same seed as the workload run of tb/run.sh
-"$build/obj/plumbline_tb" +test=workload +verilator+rand+reset+2 +verilator+seed+8 +period_ns=0.7407 \
+"$build/obj/plumbline_tb" +test=workload +verilator+rand+reset+2 +verilator+seed+8 +period_ns=$period_ns \
   > "$build/workload.log" 2>&1
 status=$?
 grep -E "^(FIGURE|ERROR)" "$build/workload.log" | head -n 12

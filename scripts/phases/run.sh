@@ -19,6 +19,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 lanes=$(python3 scripts/config/config.py "$config" lanes) || exit 1
+period_ns=$(python3 scripts/config/config.py "$config" period_ns) || exit 1
 read -ra define_flags <<< "$(python3 scripts/config/config.py "$config" define_flags)" || exit 1
 build=${build:-build/$config/phases}
 mkdir -p "$build"
@@ -34,7 +35,7 @@ ${VERILATE:-verilator} --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   echo "PHASES FAIL: build failed, see $build/build.log"
   exit 1
 }
-"$build/obj/plumbline_tb" +test=workload +verilator+rand+reset+2 +verilator+seed+$seed +period_ns=0.7407 \
+"$build/obj/plumbline_tb" +test=workload +verilator+rand+reset+2 +verilator+seed+$seed +period_ns=$period_ns \
   > "$build/workload.log" 2>&1
 status=$?
 python3 scripts/config/lanes.py "$config" log "$build/workload.log" || exit 1

@@ -61,9 +61,10 @@ supply=$(grep -h -o -E "nom_voltage *: *[0-9.]+" $(echo "$liberty" | awk '{ prin
 python3 scripts/config/lanes.py "$config" netlist "$netlist" || fail "$netlist is not a netlist of configuration $config"
 limit=${IDLE_MAX_PCT:?set IDLE_MAX_PCT to the limit of idle against workload power}
 
-# the bench runs clk at the constraints' period
-sdc_period=$(awk '$1 == "create_clock" && / -name clk / { for (i = 1; i < NF; i++) if ($i == "-period") print $(i + 1) }' "$sdc")
-[ -n "$sdc_period" ] || fail "no period for clk in $sdc"
+# The constraints read the clk period of the configuration, and the bench
+# runs clk at the same period.
+sdc_period=$(python3 scripts/config/config.py "$config" period_ps) || fail "no clk period for $config"
+export CLK_PERIOD_PS=$sdc_period
 plusargs=(+verilator+rand+reset+2 +period_ns=$(awk -v ps="$sdc_period" 'BEGIN { print ps / 1000 }'))
 
 # seeds as in the bench script
