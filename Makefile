@@ -432,6 +432,20 @@ scan-hold: final
 	LEFS='$(PLATFORM_LEFS)' DEF=$(LAYOUT_RESULTS)/6_final.def REPORT=$(BUILD)/scan/hold_buffers.txt \
 		SCAN_HOLD_MAX=$(SCAN_HOLD_MAX) $(OPENROAD) -no_init -exit scripts/scan/hold_buffers.tcl
 
+# The released configurations rebuild their release netlists and routed DEFs
+# byte for byte. The fault compares this configuration's netlist with the
+# sums of another one.
+RELEASED_SUMS := tests/cases/released.md5
+
+.PHONY: released released-fault
+
+released: synth final
+	python3 scripts/config/released.py $(RELEASED_SUMS) $(CONFIG) synth=$(SYNTH_DIR)/plumbline.v def=$(FINAL_DIR)/6_final.def
+
+released-fault: synth
+	FAULT_DIR=$(BUILD)/released_fault tests/unit/expect_fail.sh - "RELEASED FAIL: $(FAULT_CONFIG) synth" \
+		python3 scripts/config/released.py $(RELEASED_SUMS) $(FAULT_CONFIG) synth=$(SYNTH_DIR)/plumbline.v
+
 # The whole sign-off run, after the layout, the views and the checks of our
 # own. Sign-off proves the routed netlist equal to the synthesized netlist
 # of the RTL, which is built here too.
