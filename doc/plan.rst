@@ -1299,6 +1299,105 @@ the cells) on the layout of 2.2, and 117 groups (60 on the grid, 48 at the
 update adders, 9 at the east end) and 1,755 cells (1.62%) on that of 2.3,
 each group with a plain flip-flop on the ungated ``clk`` tree.
 
+1.5 GHz speed grade
+-------------------
+
+``plumbline_1g5`` is the 4-lane block at 1.5 GHz (``clk`` at 666.6 ps) on
+release 2.1's outline, macros and pins, so that the chip can take it in
+place of ``plumbline`` without a floorplan change. The RTL, the bench and
+the port budgets in absolute time are those of ``plumbline``. The period is
+a setting of each configuration: its design file gives the ``clk`` period,
+every sign-off mode passes it to the constraints as ``CLK_PERIOD_PS``, and
+``make`` exports it to synthesis, the layout and the project's own timing
+and power scripts. The configuration reader fails when a mode's setting and
+the design file disagree. Every bound of one ``clk`` period follows the
+setting: the crossings in both modes and the reset ports into their first
+synchronizer stage. The paths from ``rst_n`` through the reset bypass
+select exist only in test mode, and the speed grade's flow constraints bound
+them by the derivative's shift bound (constraints/flow_1g5.sdc).
+
+The period takes 74.1 ps from every path, so the port paths keep their
+absolute budgets and lose that much of their share inside the block:
+
+=========  ===========  =========================
+Interface  Port budget  Inside the block at SS
+=========  ===========  =========================
+channel    330 ps       314.6 ps
+schedule   300 ps       344.6 ps
+weights    370 ps       274.6 ps
+=========  ===========  =========================
+
+Each share is the period less the budget and the 22 ps setup uncertainty.
+
+**Measured before the first layout.** ``make path-classes`` times the worst
+path to every endpoint at SS with the constraints of operation and sorts
+the endpoints into classes by start unit and end unit. Paths into or out of
+a memory macro form classes of their own. On release 2.1's routed layout
+(DEF 05fa2c3c, the sign-off parasitics of its release run) at 740.7 ps the
+worst slack is +34.0 ps, as in sign-off. At 666.6 ps it is -40.1 ps, with a
+total of -4,133 ps over 231 of 32,649 endpoints:
+
+==========================  ======  ========  =====  =====  =====  =====  =====
+Class                       Failing  Worst ps  Depth  Cell   Wire   Skew   CRPR
+==========================  ======  ========  =====  =====  =====  =====  =====
+out_unit to out_unit        37      -40.1     19     655.6  5.6    -40.8  33.9
+weights port to out_unit    136     -37.6     8      220.0  21.3   --     --
+channel port to ingest      6       -31.4     6      132.6  19.7   --     --
+pm_seq to arith_unit        2       -23.1     14     617.1  2.5    -40.6  9.8
+pm_seq to pm_seq            11      -22.1     16     631.7  2.4    -41.3  25.8
+scalar_unit to scalar_unit  27      -21.7     20     624.8  8.1    -45.2  29.0
+lane to lane                7       -20.8     15     591.0  13.8   -42.6  9.8
+arith_unit to arith_unit    4       -8.5      12     614.1  3.4    -44.4  36.0
+out_unit to regfile         1       -3.3      19     607.5  2.5    -31.4  9.8
+memory writes, worst        0       +50.0     9      504.3  15.9   -34.2  9.8
+memory reads, worst         0       +271.3    1      288.6  26.1   -51.7  9.8
+==========================  ======  ========  =====  =====  =====  =====  =====
+
+Depth counts the combinational cells of the worst path of the class, cell
+and wire are its delays in ps, and skew is the capture arrival less the
+launch arrival before the reconvergence credit (CRPR). Cells make 87 to 95%
+of every failing path, wires at most 13%, and the net skew after the credit
+is -7 to -35 ps. The worst memory write is the sequencer into the output
+buffer macro (+50.0 ps), and lane 0 into the write data of a covariance
+macro follows at +79.8 ps. The plan's -27 ps for that path was estimated
+from release 1.0; release 2.1's floorplan gave it more room. The memory
+reads keep +271 ps or more.
+
+The RTL synthesized at 666.6 ps (71,083 cells, 0.3% more area than at
+740.7 ps) times at +46.9 ps with ideal clocks and no wires, its worst path
+in the scalar unit. Every class of the table therefore has room in its
+logic before the layout. What the layout takes is the scan flops, the clock
+skew and, on the port paths, the hold buffers and the clock gates:
+
+- The weights port class carries two hold buffers (62 ps) on ``wgt_tready``
+  ahead of its fan-out to 136 registers of the output unit. Hold repair put
+  them on the shared trunk, where release 2.1 had setup slack to spare.
+- The channel port class ends at the enable of the ingest's beat-slot clock
+  gate, whose clock arrives 130 ps before the mean arrival that the port
+  budget counts from, and whose setup time in its RVT cell is 63.6 ps (41
+  ps in LVT, 34 ps in SLVT at the same slew).
+
+**Decisions.** Every failing class is closed by the flow, and no RTL change
+is planned:
+
+==========================  ==============================================
+Class                       Closed by
+==========================  ==============================================
+register to register        synthesis at 666.6 ps, SLVT on the worst
+                            paths, repair after placement, the tree and
+                            global routing
+weights port to out_unit    hold repair after setup repair, so that hold
+                            buffers go on the branches that need them
+channel port to ingest      clock gates in LVT, like the flops and the
+                            tree, and repair of the enable path
+memory writes and reads     no change; reported apart in every record,
+                            since the macros' views are typical only
+==========================  ==============================================
+
+A class that the flow leaves short is fixed in the RTL under a
+configuration parameter whose default keeps the released structure, and
+the record gives the reason and the cost in cells and cycles.
+
 RTL freeze
 ----------
 

@@ -120,6 +120,21 @@ placed-groups: cts
 	GROUPS_ODB=4_cts.odb GROUPS_SDC=4_cts.sdc GROUPS_PROPAGATED=1 GROUPS_LANES=$(LANES) \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/paths/placed_groups.tcl) RUN_LOG_NAME_STEM=cts_groups
 
+# setup slack at SS by class of path (start unit to end unit) of a routed
+# netlist, or of a synthesized one with CLASSES_SPEF=- and ideal clocks. It
+# reads what is there and never starts a layout.
+CLASSES_NETLIST ?= $(FINAL_DIR)/6_final.v
+CLASSES_SPEF ?= build/signoff/$(CONFIG)/parasitics/SS.spef
+CLASSES_OUT ?= $(BUILD)/classes
+
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(CLASSES_OUT)
+	CLASSES_NETLIST=$(CLASSES_NETLIST) CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_SDC=constraints/func.sdc \
+		CLASSES_CORNER=SS CLASSES_OUT=$(CLASSES_OUT) LEFS='$(PLATFORM_LEFS)' FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/paths/classes.tcl > $(CLASSES_OUT)/classes.log 2>&1; \
+		status=$$?; grep -E '^(CLASSES|parasitics|Error|\[ERROR)' $(CLASSES_OUT)/classes.log; exit $$status
+
 maps: $(PLACED_DEF)
 	mkdir -p $(MAPS_DIR)
 	python3 scripts/maps/units.py $(PLACED_DEF) $(MAPS_DIR)/units.png $(PLATFORM_LEFS)
