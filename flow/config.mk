@@ -66,6 +66,8 @@ export SPARE_PITCH = 20
 export SPARE_EAST_UNITS = u_pm_seq/ u_scalar_unit/ u_out_unit/ u_arith_unit/
 export SPARE_EAST_CELLS = 4000
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+# setup margin of the repair after placement (ps)
+export PLACE_SETUP_MARGIN ?= 5
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl

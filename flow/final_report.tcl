@@ -14,3 +14,6 @@ with_output_to_variable text {
 }
 puts $out $text
 close $out
+
+source $::env(FLOW_DIR)/vt_report.tcl
+report_slvt_share final

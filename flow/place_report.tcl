@@ -2,7 +2,7 @@
 # The scan swap leaves weak flops on wide fan-outs, such as the gain register
 # of the scalar unit, so sizing is done here rather than left for after CTS.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # Spare groups go in once repair has settled the registers, because the
 # update adders' result registers move by up to 10 um in repair, and their
@@ -23,3 +23,6 @@ report_worst_slack -max > $report
 report_tns -max >> $report
 report_design_area >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} >> $report
+
+source $::env(FLOW_DIR)/vt_report.tcl
+report_slvt_share place

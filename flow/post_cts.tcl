@@ -34,3 +34,9 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_groups $::env(REPORTS_DIR)/4_cts_repaired.rpt
+
+source $::env(FLOW_DIR)/vt_report.tcl
+report_slvt_share cts
+
+# the repaired tree for the timing by class of path
+write_def $::env(RESULTS_DIR)/4_cts.def
