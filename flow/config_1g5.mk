@@ -4,12 +4,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # chip swaps it without a floorplan change (doc/plan.rst "1.5 GHz speed
 # grade"). It starts above the 62% that sized that outline.
 
-# Clock gates in LVT, like the flops and the tree, for the channel port's
-# enable into the ingest's beat-slot gates (doc/plan.rst "1.5 GHz speed
-# grade").
+# Clock gates in LVT, like the flops and the tree, and the ingest's beat-slot
+# gates in SLVT: their enables come from the channel port and meet a gate
+# clock 130 ps ahead of the mean (doc/plan.rst "1.5 GHz speed grade").
 export CLOCK_GATE_FLAVOUR = L
+export CLOCK_GATES_SLVT = u_ingest/beat_slot*u_icg
 
 # placement: the tree took 26 to 36 ps from the worst groups of the
 # derivative before its repair, so repair after placement aims that far
 # above zero
 export PLACE_SETUP_MARGIN = 30
+
+# clock tree: repair after the tree aims 15 ps above zero, since the router
+# and the extraction give back less than the estimates of placement show
+export SETUP_SLACK_MARGIN = 15

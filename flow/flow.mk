@@ -185,10 +185,14 @@ flow-clean:
 # stages after placement
 FINAL_DIR := $(FLOW_BUILD)/final
 
-.PHONY: cts route final
+.PHONY: cts groute route final
 
 cts: place
 	$(ORFS) cts
+
+# global routing alone, to judge overflow and timing before detailed routing
+groute: cts
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 route: cts
 	$(ORFS) route

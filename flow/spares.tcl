@@ -147,15 +147,22 @@ foreach adder [lsort [dict keys $adders]] {
   set points [dict get $adders $adder]
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  set places {}
-  for {set dx -$reach} {$dx <= $reach} {incr dx $step_x} {
-    for {set dy -$reach} {$dy <= $reach} {incr dy $row_height} {
-      lappend places [list [expr {abs($dx) + abs($dy)}] [expr {$x + $dx}] [expr {$y + $dy}]]
-    }
-  }
+  # A channel between macros leaves about one group width free, which the
+  # coarse steps can miss, so a second search steps by single sites.
   set placed 0
-  foreach place [lsort -integer -index 0 $places] {
-    incr placed [add_group lane [lindex $place 1] [lindex $place 2]]
+  foreach step [list $step_x $site_width] {
+    set places {}
+    for {set dx -$reach} {$dx <= $reach} {incr dx $step} {
+      for {set dy -$reach} {$dy <= $reach} {incr dy $row_height} {
+        lappend places [list [expr {abs($dx) + abs($dy)}] [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+    foreach place [lsort -integer -index 0 $places] {
+      incr placed [add_group lane [lindex $place 1] [lindex $place 2]]
+      if {$placed == 3} {
+        break
+      }
+    }
     if {$placed == 3} {
       break
     }

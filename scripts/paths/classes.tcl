@@ -102,9 +102,10 @@ if {$tree} {
 }
 sta::set_analysis_type_cmd on_chip_variation
 
-# the flow's wire estimates of placement
+# the flow's wire estimates of placement, clock wires on M5 as in the tree
 if {$layout} {
   source $flow_home/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 sta::set_recovery_removal_checks_enabled 1
