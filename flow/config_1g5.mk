@@ -18,3 +18,6 @@ export PLACE_SETUP_MARGIN = 30
 # clock tree: repair after the tree aims 15 ps above zero, since the router
 # and the extraction give back less than the estimates of placement show
 export SETUP_SLACK_MARGIN = 15
+
+# checks: release 2.1's outline, so the starting utilization is only reported
+export DROP_IN_OUTLINE = 1

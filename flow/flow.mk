@@ -153,9 +153,11 @@ check-floorplan: final
 		$(OPENROAD) -no_init -exit scripts/check_spares.tcl
 	python3 scripts/floorplan/clock_entry.py $(CHAIN_DEF) $(PLATFORM_LEFS)
 
-# The 4-lane block keeps the macro origins, orientations and pins of release
-# 2.1 to the database unit. The fault moves one covariance macro by one unit
-# in a copy of the DEF, and the comparison must report it moved.
+# The 4-lane block keeps the outline, macro origins, orientations and pins of
+# release 2.1 to the database unit. The speed grade keeps the outline and pins
+# and may move its macros, which are then reported but pass. The fault moves
+# one covariance macro, or for the speed grade one channel pin, by one unit in
+# a copy of the DEF, and the comparison must report it moved.
 FLOORPLAN_DIGEST := tests/cases/floorplan_2.1.digest
 FLOORPLAN_DIGEST_FAULT := $(BUILD)/floorplan_digest_fault
 
@@ -173,9 +175,19 @@ floorplan-digest-fault: place
 		$(PLACED_DEF) > $(FLOORPLAN_DIGEST_FAULT)/moved.def
 	FAULT_DIR=$(FLOORPLAN_DIGEST_FAULT) tests/unit/expect_fail.sh - "moved: macro u_mac_array/u_store/g_macro" \
 		python3 scripts/floorplan/digest.py --compare $(FLOORPLAN_DIGEST) $(FLOORPLAN_DIGEST_FAULT)/moved.def
+else ifeq ($(CONFIG),plumbline_1g5)
+floorplan-digest: place
+	python3 scripts/floorplan/digest.py --compare $(FLOORPLAN_DIGEST) --kinds die,core,pin,supply $(PLACED_DEF)
+
+floorplan-digest-fault: place
+	mkdir -p $(FLOORPLAN_DIGEST_FAULT)
+	awk '/^PINS /, /^END PINS/ { if ($$1 == "-") pin = ($$2 == "chan_tdata[0]"); if (pin && !moved && $$2 == "FIXED" && $$3 == "(") { $$5 += 1; moved = 1 } } { print } END { exit !moved }' \
+		$(PLACED_DEF) > $(FLOORPLAN_DIGEST_FAULT)/moved_pin.def
+	FAULT_DIR=$(FLOORPLAN_DIGEST_FAULT) tests/unit/expect_fail.sh - "moved: pin chan_tdata[0] " \
+		python3 scripts/floorplan/digest.py --compare $(FLOORPLAN_DIGEST) --kinds die,core,pin,supply $(FLOORPLAN_DIGEST_FAULT)/moved_pin.def
 else
 floorplan-digest floorplan-digest-fault:
-	@echo "$@: $(FLOORPLAN_DIGEST) holds the 4-lane floorplan of release 2.1, so it runs with CONFIG=plumbline only, not $(CONFIG)"
+	@echo "$@: $(FLOORPLAN_DIGEST) holds the 4-lane floorplan of release 2.1, so it runs with CONFIG=plumbline or plumbline_1g5 only, not $(CONFIG)"
 	@exit 1
 endif
 

@@ -17,9 +17,19 @@ set start_area [expr {[dict get $netlist_totals cells] + [dict get $netlist_tota
 set instances [expr {[dict get $netlist_totals instances] + [dict get $netlist_totals macro_count]}]
 set target [dict get $settings START_UTILIZATION]
 set utilization [expr {100.0 * $start_area / $core_area}]
-result [expr {abs($utilization - $target) <= 1.0}] utilization \
-  [format "%.2f%% of the core at the start (%d instances, %.0f um2), target %s +- 1" \
-    $utilization $instances $start_area $target]
+set start [format "%.2f%% of the core at the start (%d instances, %.0f um2)" $utilization $instances $start_area]
+
+# A drop-in keeps the outline of the block it replaces, so its starting
+# utilization is reported against the figure that sized that outline.
+set drop_in [expr {[dict exists $settings DROP_IN_OUTLINE] ? [dict get $settings DROP_IN_OUTLINE] : 0}]
+if {$drop_in ni {0 1}} {
+  result 0 utilization "DROP_IN_OUTLINE is '$drop_in', not 0 or 1"
+} elseif {$drop_in} {
+  puts [format "INFO utilization: %s, %+.2f points over the %s%% that sized the outline, not held (DROP_IN_OUTLINE)" \
+    $start [expr {$utilization - $target}] $target]
+} else {
+  result [expr {abs($utilization - $target) <= 1.0}] utilization "$start, target $target +- 1"
+}
 
 # outline, as frozen in the flow settings and at 3:2
 foreach {name box} [list die $die core $core] {

@@ -1,18 +1,22 @@
 #!/usr/bin/env python3
 """usage: scripts/floorplan/digest.py [--source TEXT] DEF
-       scripts/floorplan/digest.py --compare DIGEST DEF
+       scripts/floorplan/digest.py --compare DIGEST [--kinds KIND,...] DEF
 
-The SRAM macros and pins of a DEF, one sorted line each, or their
-comparison with a digest written before.
+The outline, SRAM macros and pins of a DEF, one sorted line each, or their
+comparison with a digest written before. Kinds left out of --kinds are
+reported but do not fail the comparison.
 """
 import argparse
 import collections
 import os
+import re
 import shlex
 import sys
 
 HEADER = "# floorplan digest of "
-KINDS = ("macro", "pin", "supply")
+KINDS = ("die", "core", "macro", "pin", "supply")
+OUTLINE = ("die", "core")
+NAMES = {"die": "die area", "core": "core area", "macro": "macros", "pin": "pins", "supply": "supply pins"}
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 PIN_VALUES = ("NET", "DIRECTION", "USE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY")
 SHAPES = ("LAYER", "POLYGON", "VIA")
@@ -123,6 +127,35 @@ def pin_lines(words, path):
     return lines
 
 
+def die_line(line, path):
+    fields = [word for word in line.split() if word not in ("(", ")")]
+    if len(fields) != 6 or fields[-1] != ";" or not all(re.fullmatch(r"-?\d+", word) for word in fields[1:5]):
+        fail(f"{path}: DIEAREA is not a rectangle: {line.strip()}")
+    return " ".join(["die"] + fields[1:5])
+
+
+def row_box(line, path):
+    words = line.split()
+    match = re.fullmatch(r"ROW \S+ \S+ (-?\d+) (-?\d+) \S+(?: DO (\d+) BY (\d+)(?: STEP (\d+) (\d+))?)? ;", " ".join(words))
+    if not match:
+        fail(f"{path}: ROW cannot be read: {line.strip()}")
+    x, y, columns, rows, step = match.groups()[:5]
+    if rows != "1" or step in (None, "0"):
+        fail(f"{path}: ROW {words[1]} is not a horizontal row with a STEP")
+    return int(x), int(y), int(x) + int(columns) * int(step)
+
+
+# The DEF gives no site size, so the site width is taken as the row's step
+# and the row height as the smallest pitch between rows.
+def core_line(rows, path):
+    bottoms = sorted({y for _, y, _ in rows})
+    pitches = [upper - lower for lower, upper in zip(bottoms, bottoms[1:])]
+    if not pitches:
+        fail(f"{path} has rows at one height only, so the core box cannot be derived")
+    box = (min(x for x, _, _ in rows), bottoms[0], max(x1 for _, _, x1 in rows), bottoms[-1] + min(pitches))
+    return " ".join(["core"] + [str(value) for value in box])
+
+
 def section_lines(first, source):
     yield first
     for line in source:
@@ -137,6 +170,8 @@ def read_def(path):
     except OSError as error:
         fail(f"cannot read DEF {path}: {error.strerror}")
     units = None
+    die = None
+    rows = []
     lines = []
     macros = 0
     pins = 0
@@ -145,6 +180,10 @@ def read_def(path):
             for line in source:
                 if line.startswith("UNITS DISTANCE MICRONS"):
                     units = line.split()[3]
+                elif line.startswith("DIEAREA "):
+                    die = die_line(line, path)
+                elif line.startswith("ROW "):
+                    rows.append(row_box(line, path))
                 elif line.startswith("COMPONENTS "):
                     for words in statements(section_lines(line, source), "COMPONENTS", path):
                         macro = macro_line(words, path)
@@ -162,6 +201,11 @@ def read_def(path):
 
     if units is None:
         fail(f"{path} has no UNITS line")
+    if die is None:
+        fail(f"{path} has no DIEAREA line")
+    if not rows:
+        fail(f"{path} has no ROW lines")
+    lines.extend([die, core_line(rows, path)])
     if not macros:
         fail(f"{path} has no fakeram macros")
     if not pins:
@@ -180,7 +224,11 @@ def read_digest(path):
     items = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()
-        if len(fields) < 7 or fields[0] not in KINDS:
+        if fields[:1] == ["die"] or fields[:1] == ["core"]:
+            readable = len(fields) == 5 and all(re.fullmatch(r"-?\d+", word) for word in fields[1:])
+        else:
+            readable = len(fields) >= 7 and fields[0] in KINDS
+        if not readable:
             fail(f"line {number} of {path} cannot be read: {line}")
         items.append(line)
     if not items:
@@ -192,11 +240,15 @@ def by_item(lines):
     items = collections.defaultdict(list)
     for line in lines:
         fields = line.split()
-        items[(fields[0], fields[1])].append(line)
+        items[(fields[0], "" if fields[0] in OUTLINE else fields[1])].append(line)
     return items
 
 
 def difference(expected, found):
+    if expected[0].split()[0] in OUTLINE:
+        if expected == found:
+            return []
+        return [f"changed: {expected[0]} (now {' '.join(found[0].split()[1:])})"]
     if len(expected) != len(found):
         kind, name = expected[0].split()[:2]
         return [f"changed: {kind} {name} has {len(found)} shapes, {len(expected)} expected"]
@@ -211,40 +263,71 @@ def difference(expected, found):
     return messages
 
 
-def compare(digest_path, def_path):
+def describe(counts):
+    parts = [NAMES[kind] if kind in OUTLINE else f"{counts[kind]} {NAMES[kind]}" for kind in KINDS if counts[kind]]
+    return ", ".join(parts[:-1]) + " and " + parts[-1] if len(parts) > 1 else "".join(parts)
+
+
+def show(messages):
+    for message in messages[:SHOWN]:
+        print(message)
+    if len(messages) > SHOWN:
+        print(f"... and {len(messages) - SHOWN} more lines")
+
+
+def compare(digest_path, def_path, kinds):
     expected = by_item(read_digest(digest_path))
     found = by_item(read_def(def_path))
-    messages = []
+    keys = sorted(set(expected) | set(found))
+    compared = collections.Counter(kind for kind, _ in keys if kind in kinds)
+    failing = []
+    reported = collections.defaultdict(list)
     differing = 0
-    for key in sorted(set(expected) | set(found)):
+    for key in keys:
         if key not in found:
             lines = ["missing: " + line for line in expected[key]]
         elif key not in expected:
             lines = ["extra: " + line for line in found[key]]
         else:
             lines = difference(expected[key], found[key])
-        if lines:
+        if not lines:
+            continue
+        if key[0] in kinds:
             differing += 1
-            messages.extend(lines)
+            failing.extend(lines)
+        else:
+            reported[key[0]].append(lines)
+
+    # kinds left out are listed and counted, but pass
+    for kind in KINDS:
+        if kind in reported:
+            items = reported[kind]
+            moved = sum(1 for lines in items if any(line.startswith("moved: ") for line in lines))
+            total = sum(1 for key in keys if key[0] == kind)
+            show([line for lines in items for line in lines])
+            print(f"floorplan digest: {len(items)} of {total} {NAMES[kind]} differ ({moved} moved), not compared")
 
     if differing:
-        for message in messages[:SHOWN]:
-            print(message)
-        if len(messages) > SHOWN:
-            print(f"... and {len(messages) - SHOWN} more lines")
-        fail(f"{differing} of {len(set(expected) | set(found))} macros and pins of {def_path} differ from {digest_path}")
-    macros = sum(1 for kind, _ in found if kind == "macro")
-    print(f"floorplan digest: {macros} macros and {len(found) - macros} pins equal to {digest_path}")
+        show(failing)
+        fail(f"{differing} of {sum(compared.values())} items ({', '.join(kind for kind in KINDS if kind in kinds)})"
+             f" of {def_path} differ from {digest_path}")
+    print(f"floorplan digest: {describe(compared)} of {def_path} equal to {digest_path}")
 
 
 def main():
     parser = argparse.ArgumentParser(usage=__doc__.split("\n\n")[0].replace("usage: ", "", 1))
     parser.add_argument("--compare", metavar="DIGEST")
+    parser.add_argument("--kinds")
     parser.add_argument("--source")
     parser.add_argument("def_path", metavar="DEF")
     args = parser.parse_args()
+    if args.kinds is not None and not args.compare:
+        parser.error("--kinds goes with --compare")
+    kinds = (args.kinds or ",".join(KINDS)).split(",")
+    if any(kind not in KINDS for kind in kinds):
+        parser.error(f"--kinds takes a list of {','.join(KINDS)}, not {args.kinds}")
     if args.compare:
-        compare(args.compare, args.def_path)
+        compare(args.compare, args.def_path, set(kinds))
         return
 
     name = os.path.basename(args.def_path)
