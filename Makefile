@@ -214,16 +214,33 @@ $(DERIVATIVE_TARGETS):
 
 # The derivative's layout and its checks run in one make, which builds the
 # layout once for all of them.
-DERIVATIVE_LAYOUT_CHECKS := layout-check equiv-final early check-floorplan lane-columns routed-scan-shift vt-share scan-hold
+DERIVATIVE_LAYOUT_CHECKS := layout-check equiv-final early check-floorplan lane-columns routed-scan-shift vt-share scan-hold released
 
 .PHONY: $(DERIVATIVE)-layout
 
 $(DERIVATIVE)-layout:
 	$(MAKE) CONFIG=$(DERIVATIVE) -j 3 --output-sync=target $(DERIVATIVE_LAYOUT_CHECKS)
 
+# The speed grade's bench at its own period, and its layout with its checks
+# in one make, as for the derivative. Its LEF must be release 2.1's.
+SPEED_GRADE := plumbline_1g5
+SPEED_GRADE_CHECKS := bench gate-idle four-state
+SPEED_GRADE_TARGETS := $(addprefix $(SPEED_GRADE)-,$(SPEED_GRADE_CHECKS))
+SPEED_GRADE_LAYOUT_CHECKS := layout-check equiv-final early check-floorplan floorplan-digest floorplan-digest-fault \
+	routed-scan-shift vt-share scan-hold lef-pins lef-pins-fault
+
+.PHONY: $(SPEED_GRADE_TARGETS) $(SPEED_GRADE)-layout
+
+$(SPEED_GRADE_TARGETS):
+	$(MAKE) CONFIG=$(SPEED_GRADE) $(patsubst $(SPEED_GRADE)-%,%,$@)
+
+$(SPEED_GRADE)-layout:
+	$(MAKE) CONFIG=$(SPEED_GRADE) -j 3 --output-sync=target $(SPEED_GRADE_LAYOUT_CHECKS)
+
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault gate-idle gate-idle-fault phases lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan floorplan-digest floorplan-digest-fault routed-scan-shift vt-share scan-hold $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault
+ci-checks: model-test bench bench-fault gate-idle gate-idle-fault phases lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan floorplan-digest floorplan-digest-fault routed-scan-shift vt-share scan-hold released released-fault $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault \
+	$(SPEED_GRADE_TARGETS) $(SPEED_GRADE)-layout
 
 routed-scan-shift: final
 	$(MAKE) CONFIG=$(CONFIG) scan-shift
@@ -365,6 +382,30 @@ handoff-fault: handoff
 	@if scripts/views/handoff.sh $(HANDOFF_OTHER) $(VIEWS_DIR) $(BUILD)/handoff_fault; then \
 		echo "HANDOFF FAULT MISSED: the views of $(CONFIG) were handed over as $(HANDOFF_OTHER)"; exit 1; \
 	else echo "handoff-fault: the views of $(CONFIG) fail as $(HANDOFF_OTHER), as they should"; fi
+
+# A 4-lane configuration is a drop-in for release 2.1: its LEF has 2.1's
+# footprint, pin names, layers and shapes. The fault moves one pin shape of
+# a copy by one nanometre.
+LEF_PINS := tests/cases/lef_2.1.pins
+LEF_PINS_FAULT := $(BUILD)/lef_pins_fault
+
+.PHONY: lef-pins lef-pins-fault
+
+ifeq ($(LANES),4)
+lef-pins: views
+	python3 scripts/views/lef_pins.py --compare $(LEF_PINS) $(VIEWS_DIR)/plumbline.lef
+
+lef-pins-fault: views
+	mkdir -p $(LEF_PINS_FAULT)
+	awk '!moved && $$1 == "RECT" && in_pin { $$5 += 0.001; moved = 1 } /^  PIN / && $$2 != "VDD" && $$2 != "VSS" { in_pin = 1 } /^  END / { in_pin = 0 } { print } END { exit !moved }' \
+		$(VIEWS_DIR)/plumbline.lef > $(LEF_PINS_FAULT)/moved.lef
+	FAULT_DIR=$(LEF_PINS_FAULT) tests/unit/expect_fail.sh - "LEF PINS FAIL: 1 items differ" \
+		python3 scripts/views/lef_pins.py --compare $(LEF_PINS) $(LEF_PINS_FAULT)/moved.lef
+else
+lef-pins lef-pins-fault:
+	@echo "$@: $(LEF_PINS) holds release 2.1's 4-lane pins, and $(CONFIG) has $(LANES) lanes"
+	@exit 1
+endif
 
 # targets that the sign-off command does not measure, on the routed layout
 LAYOUT_RESULTS ?= $(FLOW_RESULTS)
