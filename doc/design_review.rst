@@ -408,3 +408,77 @@ reviewed against the placement of release 2.2 and the pins (H1 to H4).
        (every south pin west of bank 1, every port register of an APB or
        reset pin in the west column); port-register skew in the release
        run of ``plumbline_l8``, run 24
+
+Release 3.0, the 1.5 GHz speed grade
+------------------------------------
+
+The plan for release 3.0 builds the 4-lane block at 1.5 GHz on release
+2.1's outline and pins. It was reviewed against release 2.1's routed layout
+timed at 666.6 ps and against the derivative's records (J1 to J5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix in the specification
+     - Test or run
+   * - J1
+     - high
+     - The memory figure of the plan (+46.9 ps into a covariance macro's
+       write data) dates from release 1.0 and would be about -27 ps at
+       666.6 ps. The macros' clock-to-output comes from a view that is
+       typical only, so sizing or skew on the banks would close the path on
+       an estimate.
+     - Memory paths are a class of their own, timed on release 2.1's layout
+       first and fixed at their cause (a register stage at the macro pins
+       or after the outputs), with the memory clocks kept balanced, and
+       reported apart in every record.
+     - ``make path-classes`` on release 2.1's routed layout at 666.6 ps
+       (:doc:`plan`, "1.5 GHz speed grade": writes +50.0 ps, reads +271.3
+       ps, so no stage is added), and the memory classes of each attempt in
+       runs/release-3.0.rst
+   * - J2
+     - medium
+     - The floorplan check holds the starting utilization to 62% plus or
+       minus one point, which leaves 3.3% of the cells for the speed
+       grade's growth on 2.1's core.
+     - The drop-in's outline governs. Its floorplan check compares outline
+       and pins with 2.1's and reports the starting utilization.
+     - ``make floorplan-digest`` of ``plumbline_1g5`` (outline, core, pins
+       and supply pins against 2.1's digest) and ``make
+       floorplan-digest-fault`` (one channel pin moved by one unit fails
+       it), ``make lef-pins`` and ``make lef-pins-fault`` on the hand-off
+       LEF, and the starting utilization in check-floorplan (62.23%)
+   * - J3
+     - medium
+     - A placement gate of 5% of the period lets a layout route at -33 ps,
+       while the tree costs 26 to 36 ps before its repair.
+     - A placement more than 33 ps short after repair goes back; detailed
+       routing starts only with no global-route overflow and non-negative
+       setup after the tree and its repair.
+     - the placed and post-tree slacks by class of each attempt in
+       runs/release-3.0.rst (``make path-classes`` on the placed and tree
+       DEFs), and ``make groute`` ahead of detailed routing
+   * - J4
+     - medium
+     - A third full flow with its checks and the released layouts' checksums
+       might not fit CI's 60 minutes.
+     - The three build side by side at pinned thread counts, with the time
+       stated; the released ones stop after placement if they do not fit.
+     - CI on the release commit, with ``make released`` (netlists and
+       routed DEFs of both released configurations against their sums) and
+       ``make released-fault``
+   * - J5
+     - low
+     - The constraints write one ``clk`` period as the literal 740.7 in the
+       crossings and the reset ports, and a one-period bound on the test
+       bypass would make repair chase test-only paths.
+     - The period is a setting of the configuration, every one-period bound
+       follows it, and the bypass paths keep the shift bound.
+     - the sdc, exceptions and constrained checks of sign-off on
+       ``plumbline_1g5``, the configuration reader's check of each mode's
+       ``CLK_PERIOD_PS`` against the design file, and the constraints diff
+       in runs/release-3.0.rst

@@ -52,7 +52,8 @@ proc next_in_chain {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
+    # Repair may also use a clock inverter (CKINVDC) as a plain inverter.
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set next [next_in_chain [[lindex [signal_pins $inst out] 0] getNet]]
       if {$next ne ""} {
         return $next
