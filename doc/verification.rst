@@ -274,12 +274,46 @@ of the 4-lane placed DEF with those of release 2.1 to the database unit
 (``tests/cases/floorplan_2.1.digest``), and ``make floorplan-digest-fault``
 passes only when a covariance macro moved by one unit is reported moved.
 
+For ``plumbline_1g5`` the same comparison covers the outline, the core, the
+pins and the supply pins, and lists moved macros without failing, since the
+speed grade may move its macros inside 2.1's outline. Its fault moves the
+pin ``chan_tdata[0]`` by one unit and must be reported moved. ``make
+lef-pins`` compares the footprint, pin names, layers and shapes of a 4-lane
+configuration's hand-off LEF with release 2.1's
+(``tests/cases/lef_2.1.pins``, written by ``scripts/views/lef_pins.py``),
+leaving out the obstructions. ``make lef-pins-fault`` moves one pin shape of
+a copy by 1 nm and passes only when the comparison names that pin; the
+derivative's LEF fails the comparison in 463 pins.
+
+``make released`` compares the synthesized netlist and the routed DEF of a
+released configuration with the md5 sums of its release
+(``tests/cases/released.md5``), and ``make released-fault`` passes only
+when one configuration's netlist fails against the other's sum. The
+configuration reader fails when a sign-off mode's ``CLK_PERIOD_PS`` differs
+from the ``clk`` period of the design file; it was seen to fail with the
+setting missing.
+
+``make path-classes`` times the worst setup path to every endpoint at SS and
+groups the endpoints by start and end unit, with memory paths apart. It
+reads a routed netlist with parasitics, a synthesized netlist with ideal
+clocks, or a placed or clock-tree DEF with the placement estimates. Its
+worst slack and total negative slack must equal the timer's, so that no
+endpoint is lost, and it fails on a missing period setting, a SPEF cut
+short, parasitics missing on more than 1% of the drivers and a netlist
+without macros. On release 2.1's layout at 740.7 ps it reads +34.0 ps, as
+sign-off.
+
 ``make config-fault`` presents the inputs of one configuration as those of
 the other and passes only when the lane checks fail on them: the
 synthesized 4-lane netlist in the scan shift run of ``plumbline_l8``, and
 the bench of ``plumbline_l8`` built without its define. CI runs it, and
 runs the bench, the unit tests of the top level and the four-state
-simulation of ``plumbline_l8`` beside those of ``plumbline``.
+simulation of ``plumbline_l8`` beside those of ``plumbline``, and the bench
+at 666.6 ps, the idle gate check and the four-state simulation of
+``plumbline_1g5``. ``make bench`` of a configuration at another period than
+the bench script's 740.7 ps builds the same bench file in the sign-off
+build and passes it the configuration's period, with the clock gate checks
+at 4 lanes.
 
 Unit tests
 ----------
