@@ -213,8 +213,10 @@ $(DERIVATIVE_TARGETS):
 	$(MAKE) CONFIG=$(DERIVATIVE) $(patsubst $(DERIVATIVE)-%,%,$@)
 
 # The derivative's layout and its checks run in one make, which builds the
-# layout once for all of them.
-DERIVATIVE_LAYOUT_CHECKS := layout-check equiv-final early check-floorplan lane-columns routed-scan-shift vt-share scan-hold released
+# layout once for all of them. Its routed DEF must equal release 2.3's,
+# whose layout the release runs judge whole, so CI leaves out its sign-off
+# layout checks: three of them side by side ran the machine out of memory.
+DERIVATIVE_LAYOUT_CHECKS := equiv-final early check-floorplan lane-columns routed-scan-shift vt-share scan-hold released
 
 .PHONY: $(DERIVATIVE)-layout
 

@@ -109,7 +109,12 @@ pm_seq to pm_seq            +44.2     +21.4     +36.1
 ==========================  ========  ========  =========
 
 The routed column is ``make path-classes`` on the routed netlist with the
-parasitics of sign-off's slack check.
+parasitics of sign-off's slack check. The weights port class, 37.6 ps short
+on release 2.1's layout at the new period, meets with +43.0 ps: its worst
+path now runs from ``wgt_tready`` through seven SLVT cells with no hold
+buffer on the trunk, where release 2.1 carried two (62 ps). The channel
+port's worst path ends at a data register of the ingest (+33.6 ps); the
+beat-slot gates' enables are no longer the worst of that class.
 
 Memory paths
 ------------
