@@ -754,6 +754,69 @@ need a west column of about 24 um, the room that this release gives to the
 east end. ``clk`` moves into the centre gap, which the new placement puts
 between the two middle pairs.
 
+The 1.5 GHz speed grade
+-----------------------
+
+``plumbline_1g5`` is the 4-lane block with ``clk`` at 1.5 GHz (666.6 ps),
+built to replace ``plumbline`` without a floorplan change at the top.
+``make CONFIG=plumbline_1g5 handoff`` builds and checks its views in
+``build/plumbline_1g5/views`` and hands them over as the library
+``plumbline_1g5``. As for the derivative, the cell, the files and the
+netlist's module are named ``plumbline``, the Liberty libraries are
+``plumbline_1g5_func_SS``, ``plumbline_1g5_func_FF``,
+``plumbline_1g5_shift_SS`` and ``plumbline_1g5_shift_FF``, and the
+``MANIFEST`` states 4 lanes.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the function, the cycle counts, the register map, the ports and
+their budgets in absolute time are those of the 4-lane block. The outline,
+the pins and the supply straps are release 2.1's: ``make lef-pins`` finds
+the speed grade's LEF footprint and all 463 pins (461 signal pins, ``VDD``
+and ``VSS``) equal to release 2.1's in name, direction, layer and shape,
+and the floorplan comparison finds the die, the core, the pins and the 18
+macros at release 2.1's places. A top that placed release 2.1 keeps its
+floorplan, its wires to the pins and its grid over the block. The scan
+chains hold the same 15,973 flops in the same 16 chains and ports, those on
+``clk`` with 1,060 or 1,061 flops, and the scan shift check shifts through
+every chain of the routed netlist; the order inside a chain follows this
+layout's tree.
+
+What changes
+~~~~~~~~~~~~
+
+* Timing views: every Liberty model is new, with the block's arcs at
+  666.6 ps. The constraints of "Use at the top" hold with the ``clk``
+  period of 666.6 ps, and every bound written there as 740.7 ps (the reset
+  ports into their first synchronizer stage, the crossings) becomes 666.6
+  ps. The port budgets stay in absolute time, so each interface keeps
+  less of the period inside the block (314.6 ps from the channel ports,
+  344.6 ps from the schedule ports, 274.6 ps to the weights ports).
+* The netlist, the GDS and the SPEF are new: synthesis at the shorter
+  period and repair chose other cells, 13.30% of them SLVT (14.17% in
+  release 2.1).
+* Power rises with the clock, and the sign-off power counts each SRAM
+  macro at 2.25 mW in place of 2 mW.
+
+``make CONFIG=plumbline_1g5 views-check`` compares the hand-off views with
+the routed layout:
+
+=====  ======  ===================  ===================  ===========  ============
+Mode   Corner  Setup, ps            Hold, ps             Port slacks  Largest port
+               project / hand-off   project / hand-off   compared     gap, ps
+=====  ======  ===================  ===================  ===========  ============
+func   SS      18.172 / 18.172      28.024 / 28.024      856          0.001
+func   FF      138.678 / 138.679    10.577 / 10.577      856          0.001
+shift  SS      111.565 / 111.565    28.024 / 28.024      922          0.001
+shift  FF      369.694 / 369.694    10.577 / 10.577      922          0.001
+=====  ======  ===================  ===================  ===========  ============
+
+The models are at most 0.32 ps optimistic and 14.65 ps pessimistic at SS
+against the flat netlist on the 806 port checks of ``func``. These setup
+figures come from the views' own parasitics; sign-off's extraction gives
+the block +27.8 ps.
+
 Estimates
 ---------
 

@@ -1398,6 +1398,18 @@ A class that the flow leaves short is fixed in the RTL under a
 configuration parameter whose default keeps the released structure, and
 the record gives the reason and the cost in cells and cycles.
 
+**Layout.** The speed grade takes release 2.1's floorplan, macros, pins,
+grid, spare plan and tree plan. Its flow settings (flow/config_1g5.mk) add
+three things to the block's: the clock gates in LVT, with the ingest's four
+beat-slot gates in SLVT, a repair margin of 30 ps after placement, which
+covers what the tree took from the derivative's worst groups, and a margin
+of 15 ps in the repair after the tree. The first attempt that kept these
+settings met every class after the tree and its repair (+5.6 ps with the
+placement estimates), left no global-route overflow, and timed at +27.8 ps
+setup at SS and +8.8 ps hold at FF in sign-off's slack check. No RTL
+change was needed, so the released configurations keep their structure and
+netlists. runs/release-3.0.rst lists the attempts by class.
+
 RTL freeze
 ----------
 

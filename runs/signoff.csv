@@ -17,6 +17,24 @@ plumbline,setup_slack_ns,0.033993
 plumbline,synth_cells,70910
 plumbline,timed_endpoints,81337
 plumbline,wire_length_um,649382
+plumbline_1g5,bench_idle_end_ns,13687
+plumbline_1g5,bench_idle_start_ns,355
+plumbline_1g5,bench_weightset_cycles,29880
+plumbline_1g5,bench_workload_end_ns,64984
+plumbline_1g5,bench_workload_start_ns,5431
+plumbline_1g5,cell_area_um2,12572.5
+plumbline_1g5,core_area_um2,36941.9
+plumbline_1g5,die_area_um2,37998.3
+plumbline_1g5,excepted_endpoints,353
+plumbline_1g5,exceptions,15
+plumbline_1g5,hold_slack_ns,0.008791
+plumbline_1g5,max_delays_ns,0.6666
+plumbline_1g5,period_ns,0.6666
+plumbline_1g5,power_mw,96.6161
+plumbline_1g5,setup_slack_ns,0.027786
+plumbline_1g5,synth_cells,71065
+plumbline_1g5,timed_endpoints,81337
+plumbline_1g5,wire_length_um,652826
 plumbline_l8,bench_idle_end_ns,15176
 plumbline_l8,bench_idle_start_ns,360
 plumbline_l8,bench_weightset_cycles,17592
