@@ -1337,21 +1337,21 @@ a memory macro form classes of their own. On release 2.1's routed layout
 worst slack is +34.0 ps, as in sign-off. At 666.6 ps it is -40.1 ps, with a
 total of -4,133 ps over 231 of 32,649 endpoints:
 
-==========================  ======  ========  =====  =====  =====  =====  =====
-Class                       Failing  Worst ps  Depth  Cell   Wire   Skew   CRPR
-==========================  ======  ========  =====  =====  =====  =====  =====
-out_unit to out_unit        37      -40.1     19     655.6  5.6    -40.8  33.9
-weights port to out_unit    136     -37.6     8      220.0  21.3   --     --
-channel port to ingest      6       -31.4     6      132.6  19.7   --     --
-pm_seq to arith_unit        2       -23.1     14     617.1  2.5    -40.6  9.8
-pm_seq to pm_seq            11      -22.1     16     631.7  2.4    -41.3  25.8
-scalar_unit to scalar_unit  27      -21.7     20     624.8  8.1    -45.2  29.0
-lane to lane                7       -20.8     15     591.0  13.8   -42.6  9.8
-arith_unit to arith_unit    4       -8.5      12     614.1  3.4    -44.4  36.0
-out_unit to regfile         1       -3.3      19     607.5  2.5    -31.4  9.8
-memory writes, worst        0       +50.0     9      504.3  15.9   -34.2  9.8
-memory reads, worst         0       +271.3    1      288.6  26.1   -51.7  9.8
-==========================  ======  ========  =====  =====  =====  =====  =====
+==========================  =======  ========  =====  =====  ====  =====  ====
+Class                       Failing  Worst ps  Depth  Cell   Wire  Skew   CRPR
+==========================  =======  ========  =====  =====  ====  =====  ====
+out_unit to out_unit        37       -40.1     19     655.6  5.6   -40.8  33.9
+weights port to out_unit    136      -37.6     8      220.0  21.3  --     --
+channel port to ingest      6        -31.4     6      132.6  19.7  --     --
+pm_seq to arith_unit        2        -23.1     14     617.1  2.5   -40.6  9.8
+pm_seq to pm_seq            11       -22.1     16     631.7  2.4   -41.3  25.8
+scalar_unit to scalar_unit  27       -21.7     20     624.8  8.1   -45.2  29.0
+lane to lane                7        -20.8     15     591.0  13.8  -42.6  9.8
+arith_unit to arith_unit    4        -8.5      12     614.1  3.4   -44.4  36.0
+out_unit to regfile         1        -3.3      19     607.5  2.5   -31.4  9.8
+memory writes, worst        0        +50.0     9      504.3  15.9  -34.2  9.8
+memory reads, worst         0        +271.3    1      288.6  26.1  -51.7  9.8
+==========================  =======  ========  =====  =====  ====  =====  ====
 
 Depth counts the combinational cells of the worst path of the class, cell
 and wire are its delays in ps, and skew is the capture arrival less the

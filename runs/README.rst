@@ -9,19 +9,20 @@ on a fresh clone of that commit rebuilt the layout of the run given below
 and ended ``SIGNOFF PASS``. Runs 21 and 22 are the release runs of 2.2
 themselves, and runs 24 and 25 those of 2.3, one for each configuration.
 
-=======  =======  ================  ==================  =============  ====================================================
-Release  Commit   Configurations    Record              Sign-off runs  Summary
-=======  =======  ================  ==================  =============  ====================================================
-1.0      9aa615a  ``plumbline``     :doc:`release-1.0`  11             first release, with the hand-off views
-1.1      eff978e  ``plumbline``     :doc:`release-1.1`  12             92 groups of spare cells for later metal-only fixes
-1.2      e9c07d3  ``plumbline``     :doc:`eco-1.2`      13             symmetric saturation as a metal-only ECO on 1.1
-2.0      cb73a49  ``plumbline``     :doc:`release-2.0`  15             one shared arithmetic unit on a smaller outline
-2.1      b830840  ``plumbline``     :doc:`release-2.1`  16             power grid within the block's 2.1% share of the drop
-2.2      6de2ddc  ``plumbline``,    :doc:`release-2.2`  22 and 21      the 8-lane derivative beside the 4-lane block of 2.1
+=======  =======  ==================  ==================  =============  ====================================================
+Release  Commit   Configurations      Record              Sign-off runs  Summary
+=======  =======  ==================  ==================  =============  ====================================================
+1.0      9aa615a  ``plumbline``       :doc:`release-1.0`  11             first release, with the hand-off views
+1.1      eff978e  ``plumbline``       :doc:`release-1.1`  12             92 groups of spare cells for later metal-only fixes
+1.2      e9c07d3  ``plumbline``       :doc:`eco-1.2`      13             symmetric saturation as a metal-only ECO on 1.1
+2.0      cb73a49  ``plumbline``       :doc:`release-2.0`  15             one shared arithmetic unit on a smaller outline
+2.1      b830840  ``plumbline``       :doc:`release-2.1`  16             power grid within the block's 2.1% share of the drop
+2.2      6de2ddc  ``plumbline``,      :doc:`release-2.2`  22 and 21      the 8-lane derivative beside the 4-lane block of 2.1
                   ``plumbline_l8``
-2.3      1612606  ``plumbline``,    :doc:`release-2.3`  25 and 24      the derivative's lanes in their columns, its control
-                  ``plumbline_l8``                                     units at the east end
-=======  =======  ================  ==================  =============  ====================================================
+2.3      1612606  ``plumbline``,      :doc:`release-2.3`  25 and 24      the derivative's lanes in their columns, its control
+                  ``plumbline_l8``                                       units at the east end
+3.0      pending  ``plumbline_1g5``   :doc:`release-3.0`  28, record     the 4-lane block at 1.5 GHz as a drop-in for 2.1
+=======  =======  ==================  ==================  =============  ====================================================
 
 Runs of the flow
 ----------------
@@ -60,6 +61,9 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 23   4433321      8      detailed route  +16.9   0       +9.4  1         0    16,897 um2  :doc:`release-2.3`
 24   1612606      8      detailed route  +16.9   0       +9.4  1         0    16,897 um2  :doc:`release-2.3`
 25   1612606      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-2.3`
+26   uncommitted  4      clock tree      -14.8   -0.12   n/a   n/a       n/a  12,388 um2  :doc:`release-3.0`
+27   245b3cc      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
+28   163b3a5      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -110,3 +114,10 @@ release runs of 2.3, ``make signoff SIGNOFF_FLAGS=--release`` on fresh
 clones of 1612606 with an empty HOME: run 24 of the derivative, the same
 DEF as run 23, and run 25 of the 4-lane block, the same DEF as release
 2.1's (:doc:`release-2.3`).
+Runs 26 to 28 are the speed grade ``plumbline_1g5`` at 666.6 ps, from its
+synthesis at that period on release 2.1's floorplan. Run 26 is attempt 1a,
+timed after the tree by ``make path-classes`` and stopped there; its
+settings were committed with attempt 1b's in 245b3cc. Run 27 is attempt
+1b, judged with ``signoff run --only slack,electrical``. Run 28 is its
+whole sign-off run with ``--record`` on a fresh clone of 163b3a5, the same
+DEF as run 27 (8334dc8a), ``SIGNOFF PASS``.

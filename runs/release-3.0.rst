@@ -134,3 +134,94 @@ read, covariance macro into a lane     +323.8    +284.9    +298.8
 
 No memory path needed a register stage, and the memory clocks keep the
 tree's balanced arrival.
+
+Sign-off
+--------
+
+Run 28 is the whole sign-off run of attempt 1b's layout, ``make
+CONFIG=plumbline_1g5 signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
+163b3a5 beside the lock with an empty HOME. It rebuilt the same DEF
+(8334dc8a, as in CI) and ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 348 s
+   PASS  clocks       16 of 16 items passed, 1112 s
+   PASS  ir           2 of 2 items passed, 1432 s
+   PASS  mutants      2 of 2 items passed, 1573 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 99 s
+   SIGNOFF PASS plumbline_1g5: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   drop/VDD : 0.97771 % (at most 3), 6.84 mV at clkbuf_leaf_16_u_mac_array_g_lane_0__u_lane__01531_ (23.058, 119.07)
+   drop/VSS : 1.072 % (at most 3), 7.5 mV at clkbuf_leaf_16_u_mac_array_g_lane_0__u_lane__01531_ (23.058, 118.8)
+   port_skew/func/SS/clk : 0.013455 ns (at most 0.03333), 0 of 730 port registers over
+
+Its figures replace nothing: runs/signoff.csv gains the rows of
+``plumbline_1g5`` beside those of the released configurations.
+
+What the speed cost
+-------------------
+
+Release 2.1 is run 16 (its power from ``make power`` on the same DEF in
+run 25's build), release 3.0 is run 28 and ``make CONFIG=plumbline_1g5
+power`` on the same DEF. Power is at TT with the bench's activity at each
+release's own clock.
+
+======================================  ====================  ====================
+Figure                                  2.1, 1.35 GHz         3.0, 1.5 GHz
+======================================  ====================  ====================
+synthesized cells                       70,928                71,083
+placed cells (sign-off)                 80,121                80,865
+standard-cell area                      12,549.6 um2          12,572.5 um2
+utilization, start and routed           62.05%, 67.83%        62.23%, 67.89%
+SLVT share of cells                     14.17%                13.30%
+leakage, standard cells, idle           0.237 mW              0.208 mW
+hold buffers, of them only on scan      1,197, 357            1,236, 350
+setup at SS                             +34.0 ps              +27.8 ps
+hold at FF                              +7.5 ps               +8.8 ps
+setup in shift at SS                    +114.6 ps             +120.5 ps
+wire                                    649,382 um            652,826 um
+standard cells, idle and load           1.362, 43.234 mW      1.277, 47.624 mW
+with the SRAM estimate, load            52.309 mW             57.451 mW
+idle ratio                              3.15%                 2.68%
+sign-off power, workload                87.1 mW               96.6 mW
+energy per weight set, all              1.158 uJ              1.144 uJ
+energy per weight set, standard cells   0.957 uJ              0.949 uJ
+drop, VDD and VSS                       0.72%, 0.86%          0.98%, 1.07%
+RTL changes                             none                  none
+======================================  ====================  ====================
+
+The energy of a weight set is the load power times 29,880 cycles at the
+bench's period (22.135 us at 740.8 ps, 19.918 us at 666.6 ps). The drop
+grows with the macros' 2.25 mW and the faster clock and stays within the
+block's share of 2.1%.
+
+The speed grade costs 0.2% of cell area, 0.5% of wire, 6.2 ps of setup
+margin and 10% of load power (11% in sign-off's power figure, which also
+counts the macros at 2.25 mW), and the energy per weight set falls by about
+1%, since the same work finishes in 10% less time.
+The synthesis at the shorter period and the repair spent their room on the
+worst paths with fewer SLVT cells than release 2.1's layout used, so
+leakage and the idle ratio fell. No RTL change was made, so no cycle
+figure moved.
+
+What failed or went unchecked
+-----------------------------
+
+* Attempt 1a stopped twice before routing: at placement on the spare
+  search and after the tree on the sequencer and the beat-slot gate
+  enables. Neither was routed.
+* The chain check first reported chain 13 empty in attempt 1b, because it
+  did not follow a CKINVDCx20 inverter that repair had put on the chain;
+  the stitching was whole, and the check now follows clock inverters.
+* The first CI run of the three configurations ran out of memory: the
+  router rule check of the speed grade's layout checks was killed at 7 GB
+  beside those of both released layouts. CI now compares the derivative's
+  routed DEF with release 2.3's sum instead of running its sign-off layout
+  checks.
+* The memory paths rest on the macros' typical views with a 10% derate.
+  The worst write keeps +65.8 ps routed.
+* The tree's skew was not used on purpose: no useful skew was set on any
+  path, and the memory clocks keep the tree's balanced arrival.
+* Power at 1.35 GHz of the speed grade's layout was not measured; the
+  comparison takes each release at its own clock.
