@@ -52,6 +52,10 @@ help:
 	@echo "make worst-paths  worst setup (SS) and hold (FF) paths by unit of LAYOUT_RESULTS, with PATHS_SPEF"
 	@echo "make ir-layers  drop of the sign-off ir check by layer at its worst pins (IR_DIR, IR_DEF)"
 	@echo "make update-slack slack at the update adders' result registers, after worst-paths"
+	@echo "make path-classes setup at SS by class of path (CLASSES_NETLIST, CLASSES_SPEF, CLASSES_CLOCKS)"
+	@echo "make groute   layout through global routing, to judge before detailed routing"
+	@echo "make released netlist and routed DEF of a released configuration against its release"
+	@echo "make lef-pins LEF footprint and pins of a 4-lane configuration against release 2.1's"
 
 # Synthesis reruns only when the content of its inputs or the tool's version
 # changes, since file dates move with every checkout.

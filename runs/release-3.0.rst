@@ -108,6 +108,24 @@ weights port to out_unit    over +50  +20.0     +43.0
 pm_seq to pm_seq            +44.2     +21.4     +36.1
 ==========================  ========  ========  =========
 
+Repair spent SLVT on the worst paths at every stage; the flow's share of
+SLVT cells in attempt 1b (limit 32%):
+
+===============  =========  =======
+Stage            SLVT       Share
+===============  =========  =======
+placement        9,501      12.38%
+clock tree       8,674      10.92%
+global route     10,759     13.45%
+routed           10,759     13.45%
+===============  =========  =======
+
+Repair after the tree sets the flops back to LVT, which lowers the share
+there. The flow counts cells of LEF class CORE alone (79,981); ``make
+vt-share`` counts every standard cell but taps and fill (80,865) and gives
+13.30%. The routed layout kept no violation, so the ECO stage on the routed
+database had nothing to fix and was not run.
+
 The routed column is ``make path-classes`` on the routed netlist with the
 parasitics of sign-off's slack check. The weights port class, 37.6 ps short
 on release 2.1's layout at the new period, meets with +43.0 ps: its worst
