@@ -7,7 +7,8 @@ Releases
 Each release is a commit on main. ``make signoff SIGNOFF_FLAGS=--release``
 on a fresh clone of that commit rebuilt the layout of the run given below
 and ended ``SIGNOFF PASS``. Runs 21 and 22 are the release runs of 2.2
-themselves, and runs 24 and 25 those of 2.3, one for each configuration.
+themselves, runs 24 and 25 those of 2.3, one for each configuration, and
+run 29 that of 3.0's speed grade.
 
 =======  =======  ==================  ==================  =============  ====================================================
 Release  Commit   Configurations      Record              Sign-off runs  Summary
@@ -21,7 +22,7 @@ Release  Commit   Configurations      Record              Sign-off runs  Summary
                   ``plumbline_l8``
 2.3      1612606  ``plumbline``,      :doc:`release-2.3`  25 and 24      the derivative's lanes in their columns, its control
                   ``plumbline_l8``                                       units at the east end
-3.0      pending  ``plumbline_1g5``   :doc:`release-3.0`  28, record     the 4-lane block at 1.5 GHz as a drop-in for 2.1
+3.0      d8eed01  ``plumbline_1g5``   :doc:`release-3.0`  29             the 4-lane block at 1.5 GHz as a drop-in for 2.1
 =======  =======  ==================  ==================  =============  ====================================================
 
 Runs of the flow
@@ -64,6 +65,7 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 26   uncommitted  4      clock tree      -14.8   -0.12   n/a   n/a       n/a  12,388 um2  :doc:`release-3.0`
 27   245b3cc      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
 28   163b3a5      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
+29   d8eed01      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -120,4 +122,6 @@ timed after the tree by ``make path-classes`` and stopped there; its
 settings were committed with attempt 1b's in 245b3cc. Run 27 is attempt
 1b, judged with ``signoff run --only slack,electrical``. Run 28 is its
 whole sign-off run with ``--record`` on a fresh clone of 163b3a5, the same
-DEF as run 27 (8334dc8a), ``SIGNOFF PASS``.
+DEF as run 27 (8334dc8a), ``SIGNOFF PASS``. Run 29 is the release run of
+3.0, ``make CONFIG=plumbline_1g5 signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of d8eed01 with an empty HOME, the same DEF again.

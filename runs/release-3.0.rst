@@ -177,6 +177,21 @@ CONFIG=plumbline_1g5 signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
 Its figures replace nothing: runs/signoff.csv gains the rows of
 ``plumbline_1g5`` beside those of the released configurations.
 
+Run 29 is the release run, ``make CONFIG=plumbline_1g5 signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of d8eed01 (release 3.0) with an
+empty HOME. It rebuilt DEF 8334dc8a again, with the bench byte-equal to the
+lock, and ended in 50 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1370 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 74 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS plumbline_1g5: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure of run 28 repeats.
+
 What the speed cost
 -------------------
 
