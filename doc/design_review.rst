@@ -468,9 +468,11 @@ timed at 666.6 ps and against the derivative's records (J1 to J5).
        might not fit CI's 60 minutes.
      - The three build side by side at pinned thread counts, with the time
        stated; the released ones stop after placement if they do not fit.
-     - CI on the release commit, with ``make released`` (netlists and
+     - CI on a fresh clone of 19b1b3c (32 minutes, the three layouts
+       through detailed routing), with ``make released`` (netlists and
        routed DEFs of both released configurations against their sums) and
-       ``make released-fault``
+       ``make released-fault``; the derivative's sign-off layout checks are
+       left to its release runs, since three side by side ran out of memory
    * - J5
      - low
      - The constraints write one ``clk`` period as the literal 740.7 in the

@@ -134,6 +134,24 @@ buffer on the trunk, where release 2.1 carried two (62 ps). The channel
 port's worst path ends at a data register of the ingest (+33.6 ps); the
 beat-slot gates' enables are no longer the worst of that class.
 
+.. image:: release-3.0-units.png
+   :width: 640
+
+The placement of attempt 1b coloured by unit (``make CONFIG=plumbline_1g5
+maps``): release 2.1's macros in two banks along the north and south edges,
+lane 0 (red) and lane 1 (orange) in the west half of the band between them,
+lanes 2 (yellow) and 3 (green) at its centre, the sequencer (blue) across
+the band beside the lanes it feeds, the lane-sum tree and accumulators
+(cyan) among lanes 1 and 2, the scalar unit (violet), the shared unit
+(white) and the output unit (pink) at the east end, and the ingest unit
+(brown) with the register file (olive) at the south-west corner. The estimated congestion of this placement has its median bin at 36%
+of capacity and 0.08% of the bins above 100%.
+
+The drop-in keeps release 2.1's core, so the synthesis at 666.6 ps starts
+at 62.23% of it (+0.23 points, 155 more cells and 65 um2 more of cell area
+in synthesis than at 740.7 ps) and routes at 67.89% (67.83% in 2.1). That
+growth bought the 74.1 ps that the period took from every path.
+
 Memory paths
 ------------
 
