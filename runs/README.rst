@@ -8,7 +8,7 @@ Each release is a commit on main. ``make signoff SIGNOFF_FLAGS=--release``
 on a fresh clone of that commit rebuilt the layout of the run given below
 and ended ``SIGNOFF PASS``. Runs 21 and 22 are the release runs of 2.2
 themselves, runs 24 and 25 those of 2.3, one for each configuration, and
-run 29 that of 3.0's speed grade.
+runs 29 and 30 those of 3.0, of the speed grade and of the 4-lane block.
 
 =======  =======  ==================  ==================  =============  ====================================================
 Release  Commit   Configurations      Record              Sign-off runs  Summary
@@ -22,7 +22,8 @@ Release  Commit   Configurations      Record              Sign-off runs  Summary
                   ``plumbline_l8``
 2.3      1612606  ``plumbline``,      :doc:`release-2.3`  25 and 24      the derivative's lanes in their columns, its control
                   ``plumbline_l8``                                       units at the east end
-3.0      d8eed01  ``plumbline_1g5``   :doc:`release-3.0`  29             the 4-lane block at 1.5 GHz as a drop-in for 2.1
+3.0      d8eed01  ``plumbline_1g5``,  :doc:`release-3.0`  29 and 30      the 4-lane block at 1.5 GHz as a drop-in for 2.1
+                  ``plumbline``
 =======  =======  ==================  ==================  =============  ====================================================
 
 Runs of the flow
@@ -66,6 +67,7 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 27   245b3cc      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
 28   163b3a5      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
 29   d8eed01      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
+30   d8eed01      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-3.0`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -125,3 +127,6 @@ whole sign-off run with ``--record`` on a fresh clone of 163b3a5, the same
 DEF as run 27 (8334dc8a), ``SIGNOFF PASS``. Run 29 is the release run of
 3.0, ``make CONFIG=plumbline_1g5 signoff SIGNOFF_FLAGS=--release`` on a
 fresh clone of d8eed01 with an empty HOME, the same DEF again.
+Run 30 is the release run of the 4-lane block on the 3.0 commit, ``make
+signoff SIGNOFF_FLAGS=--release`` on a fresh clone of d8eed01 with an empty
+HOME: the same DEF as release 2.1's (05fa2c3c), ``SIGNOFF PASS``.

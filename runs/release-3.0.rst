@@ -210,6 +210,21 @@ lock, and ended in 50 minutes:
 
 Every figure of run 28 repeats.
 
+Run 30 is the release run of the 4-lane block on the same commit, ``make
+signoff SIGNOFF_FLAGS=--release`` on a fresh clone of d8eed01 with an empty
+HOME, since the constraints and scripts that it reads changed. It rebuilt
+release 2.1's DEF (05fa2c3c) and ended in about an hour with release 2.1's
+figures (setup +34.0 ps, hold +7.5 ps, drop 0.72% and 0.86%, 87.1 mW):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 1581 s
+   PASS  mutants      2 of 2 items passed, 1649 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 106 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS plumbline: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 What the speed cost
 -------------------
 
