@@ -8,7 +8,8 @@ Each release is a commit on main. ``make signoff SIGNOFF_FLAGS=--release``
 on a fresh clone of that commit rebuilt the layout of the run given below
 and ended ``SIGNOFF PASS``. Runs 21 and 22 are the release runs of 2.2
 themselves, runs 24 and 25 those of 2.3, one for each configuration, and
-runs 29 and 30 those of 3.0, of the speed grade and of the 4-lane block.
+runs 29 to 31 those of 3.0, of the speed grade, the 4-lane block and
+the derivative.
 
 =======  =======  ==================  ==================  =============  ====================================================
 Release  Commit   Configurations      Record              Sign-off runs  Summary
@@ -22,8 +23,9 @@ Release  Commit   Configurations      Record              Sign-off runs  Summary
                   ``plumbline_l8``
 2.3      1612606  ``plumbline``,      :doc:`release-2.3`  25 and 24      the derivative's lanes in their columns, its control
                   ``plumbline_l8``                                       units at the east end
-3.0      d8eed01  ``plumbline_1g5``,  :doc:`release-3.0`  29 and 30      the 4-lane block at 1.5 GHz as a drop-in for 2.1
-                  ``plumbline``
+3.0      d8eed01  ``plumbline_1g5``,  :doc:`release-3.0`  29, 30, 31     the 4-lane block at 1.5 GHz as a drop-in for 2.1
+                  ``plumbline``,
+                  ``plumbline_l8``
 =======  =======  ==================  ==================  =============  ====================================================
 
 Runs of the flow
@@ -68,6 +70,7 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 28   163b3a5      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
 29   d8eed01      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
 30   d8eed01      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-3.0`
+31   d8eed01      8      detailed route  +16.9   0       +9.4  1         0    16,897 um2  :doc:`release-3.0`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -129,4 +132,7 @@ DEF as run 27 (8334dc8a), ``SIGNOFF PASS``. Run 29 is the release run of
 fresh clone of d8eed01 with an empty HOME, the same DEF again.
 Run 30 is the release run of the 4-lane block on the 3.0 commit, ``make
 signoff SIGNOFF_FLAGS=--release`` on a fresh clone of d8eed01 with an empty
-HOME: the same DEF as release 2.1's (05fa2c3c), ``SIGNOFF PASS``.
+HOME: the same DEF as release 2.1's (05fa2c3c), ``SIGNOFF PASS``. Run 31
+is that of the derivative, ``make CONFIG=plumbline_l8 signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of d8eed01 with an empty HOME:
+the same DEF as release 2.3's (2ce87233), ``SIGNOFF PASS``.

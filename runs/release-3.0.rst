@@ -225,6 +225,24 @@ figures (setup +34.0 ps, hold +7.5 ps, drop 0.72% and 0.86%, 87.1 mW):
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS plumbline: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+Run 31 is the derivative's release run on the same commit, ``make
+CONFIG=plumbline_l8 signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+d8eed01 with an empty HOME. It rebuilt release 2.3's DEF (2ce87233) and
+ended in about two hours with release 2.3's figures (setup +16.9 ps, hold
++9.4 ps, drop 0.67% and 0.66%, 110.0 mW):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 2794 s
+   PASS  mutants      2 of 2 items passed, 4010 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 396 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS plumbline_l8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All three configurations are thus signed off with the release bars on the
+3.0 commit.
+
 What the speed cost
 -------------------
 
