@@ -333,6 +333,10 @@ module plumbline_tb;
   end
 
   task automatic check_core_ports;
+    // no valid weight beat at an edge that sees the reset port low
+    if (!rst_n && core_seen_out_of_reset && wgt_tvalid !== 1'b0) begin
+      fail($sformatf("wgt_tvalid %b at a clk edge with rst_n low", wgt_tvalid));
+    end
     if (core_low_edges >= 3) begin
       core_reset_acted = 1'b1;
       if (chan_tready !== 1'b0 || sched_ready !== 1'b0 || wgt_tvalid !== 1'b0) begin
