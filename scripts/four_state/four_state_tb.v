@@ -6,6 +6,7 @@ module four_state_tb;
     // assert, which is the minimum reset length of each domain.
     localparam CLK_ALLOWED = 16;
     localparam APB_ALLOWED = 4;
+    localparam ASSERT_NS   = 0.1;
     localparam RESET_NS    = 40.0;
     localparam IDLE_CYCLES = 2000;
     localparam SET_TIMEOUT = 40000;
@@ -48,6 +49,10 @@ module four_state_tb;
     integer apb_samples;
     integer clk_unknown;
     integer apb_unknown;
+    integer reset_samples;
+    integer reset_valid;
+    integer release_unheld;
+    reg [1:0] rst_n_sampled;
     integer beats;
     integer wait_cycles;
     integer beat;
@@ -140,6 +145,50 @@ module four_state_tb;
         end
     end
 
+    // wgt_tvalid low from the assertion of rst_n, before any clk edge, and at
+    // every clk edge while rst_n is low
+    initial begin
+        reset_samples = 0;
+        reset_valid = 0;
+        release_unheld = 0;
+    end
+
+    task check_reset_valid;
+        begin
+            if (rst_n === 1'b0) begin
+                reset_samples = reset_samples + 1;
+                if (wgt_tvalid !== 1'b0) begin
+                    reset_valid = reset_valid + 1;
+                    if (reset_valid <= 5) begin
+                        $display("ERROR: wgt_tvalid %b with rst_n low at %0.3f ns, after clk edge %0d",
+                            wgt_tvalid, $realtime, clk_cycles);
+                    end
+                end
+            end
+        end
+    endtask
+
+    always @(negedge rst_n) begin
+        #0.01;
+        check_reset_valid;
+    end
+
+    always @(clk) begin
+        check_reset_valid;
+    end
+
+    // The release of the valid register's asynchronous clear is not timed, so
+    // the core's synchronous port reset must hold that register low at the two
+    // clk edges that can first see the release.
+    always @(posedge clk) begin
+        if (rst_n === 1'b1 && (rst_n_sampled[0] === 1'b0 || rst_n_sampled[1] === 1'b0) && dut.rst_port !== 1'b1) begin
+            release_unheld = release_unheld + 1;
+            $display("ERROR: port reset %b at clk edge %0d within two edges of rst_n low, at %0.3f ns",
+                dut.rst_port, clk_cycles, $realtime);
+        end
+        rst_n_sampled <= {rst_n_sampled[0], rst_n};
+    end
+
     // weight beats
     initial begin
         beats = 0;
@@ -201,8 +250,9 @@ module four_state_tb;
     endtask
 
     initial begin
-        // every input known and idle, both resets asserted together
-        rst_n = 1'b0;
+        // Every input known and idle, both resets asserted together. rst_n is
+        // unknown at power-up until it asserts, before the first clk edge.
+        rst_n = 1'bx;
         apb_rst_n = 1'b0;
         chan_tvalid = 1'b0;
         chan_tdata = 128'd0;
@@ -222,8 +272,11 @@ module four_state_tb;
         scan_in = 16'd0;
         burst_failed = 1'b0;
 
+        #(ASSERT_NS);
+        rst_n = 1'b0;
+
         // 4 apb_clk periods is the longer of the two minimum lengths
-        #(RESET_NS);
+        #(RESET_NS - ASSERT_NS);
         rst_n = 1'b1;
         apb_rst_n = 1'b1;
         $display("resets released at %0.3f ns", $realtime);
@@ -265,11 +318,16 @@ module four_state_tb;
 
         $display("checked %0d clk cycles from rising edge %0d and %0d apb_clk cycles from rising edge %0d",
             clk_samples, CLK_ALLOWED, apb_samples, APB_ALLOWED);
-        if (clk_unknown == 0 && apb_unknown == 0 && !burst_failed) begin
-            $display("FOUR STATE PASS: no control output unknown");
+        $display("checked wgt_tvalid at %0d samples with rst_n low: %0d not low", reset_samples, reset_valid);
+        if (reset_samples == 0) begin
+            $display("ERROR: wgt_tvalid was never sampled with rst_n low");
+            burst_failed = 1'b1;
+        end
+        if (clk_unknown == 0 && apb_unknown == 0 && reset_valid == 0 && release_unheld == 0 && !burst_failed) begin
+            $display("FOUR STATE PASS: no control output unknown, wgt_tvalid low in reset");
         end else begin
-            $display("FOUR STATE FAIL: %0d clk and %0d apb_clk samples unknown%0s",
-                clk_unknown, apb_unknown, burst_failed ? ", burst incomplete" : "");
+            $display("FOUR STATE FAIL: %0d clk and %0d apb_clk samples unknown, wgt_tvalid not low at %0d samples in reset, %0d releases without the port reset%0s",
+                clk_unknown, apb_unknown, reset_valid, release_unheld, burst_failed ? ", burst incomplete" : "");
         end
         $finish;
     end

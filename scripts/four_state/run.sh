@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/four_state/run.sh [--config NAME] [--out DIR] [--replace FILE ...]
+# RTL_DIR: the RTL folder, rtl/ by default
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -19,6 +20,7 @@ lanes=$(python3 scripts/config/config.py "$config" lanes) || exit 1
 flags=$(python3 scripts/config/config.py "$config" define_flags) || exit 1
 
 build=${build:-build/$config/four_state}
+rtl_dir=$(realpath "${RTL_DIR:-rtl}")
 mkdir -p "$build"
 echo "four-state run of configuration $config ($lanes lanes) in $build"
 start=$(date +%s)
@@ -29,8 +31,8 @@ start=$(date +%s)
     echo "$flag"
   done
   echo "$root/scripts/four_state/four_state_tb.v"
-  for file in rtl/*.v; do
-    source_file=$root/$file
+  for file in "$rtl_dir"/*.v; do
+    source_file=$file
     for replacement in "${replacements[@]}"; do
       if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
         source_file=$replacement
