@@ -68,12 +68,13 @@ that follow the reset form a packet of their own.
 
 ``chan_tready`` is a register. It is high in a cycle exactly when, in the
 cycle before, the core was out of reset, no command was held in its first
-phase, no complete report was waiting or being applied, and no beat with
-``chan_tlast`` was transferred. It is therefore low from the cycle after a
-report's last beat until one cycle after its update pass ends, and low from
+phase, no complete report was waiting or being applied, and no report's
+last beat was transferred. It is therefore low from the cycle after a
+report's last beat until one cycle after its update pass ends, low from
 the second cycle after a valid command's handshake until one cycle after the
-command's first phase ends. It stays high while a malformed packet is being
-dropped.
+command's first phase ends, and in the second and third cycles after a
+rejected command's handshake. It stays high while a malformed packet is
+being dropped.
 
 Schedule commands
 -----------------
@@ -127,8 +128,10 @@ configuration. The outcome is fixed by the handshakes as follows.
   phase.
 * The forgetting factor k is read when an ingest pass starts. N_pm and N_s
   are read when a command is accepted. A write that completes on the APB
-  side takes effect from the next pass or command that starts after it; one
-  that completes during a pass or a set leaves that pass or set unchanged.
+  side takes effect from the next pass or command that starts after it; a
+  pass or command that starts before the transfer's setup phase is
+  unchanged, one that starts after PREADY sees the new value, and one that
+  starts during the transfer may see either.
 * A read of a counter while it changes returns either value.
 * Two APB accesses never overlap: the bridge holds the next access (PREADY
   low) until the previous one has been acknowledged in both domains.
@@ -144,25 +147,26 @@ A write to ``CONFIG`` with no strobe set completes normally and changes
 nothing. Every register is in the core domain and is reset by
 the core reset.
 
-=======  ====================  ====  =========================================
+=======  ====================  ====  =======================================================
 Offset   Name                  Type  Contents
-=======  ====================  ====  =========================================
+=======  ====================  ====  =======================================================
 0x000    ``ID``                RO    0x504C4D42
 0x004    ``CONFIG``            RW    see below
 0x008    ``STATUS``            RO    see below
-0x00C    ``REPORTS``           RO    reports applied
+0x00C    ``REPORTS``           RO    reports applied, counted as each update pass ends
 0x010    ``REPORT_ERRORS``     RO    packets discarded
 0x014    ``COMMANDS``          RO    valid commands accepted
 0x018    ``COMMAND_ERRORS``    RO    commands rejected
 0x01C    ``SET_CYCLES``        RO    cycles of the last completed set
-0x020    ``EMPTY``             RO    bit g: group g has no report since reset
+0x020    ``EMPTY``             RO    bit g: group g has completed no update pass since reset
 0x024    ``VOID``              RO    bit g: group g was void in the last set
-=======  ====================  ====  =========================================
+=======  ====================  ====  =======================================================
 
 Counters are 32 bits, start at 0 after a core reset and wrap.
+``SET_CYCLES`` and ``VOID`` read 0 after a core reset.
 ``SET_CYCLES`` counts ``clk`` cycles from a valid command's handshake to the
-handshake of its set's last beat, and is written when that beat is
-transferred. ``VOID`` is written when a set's first phase ends and holds the
+handshake of its set's last beat (the last beat's handshake edge less the
+command's), and is written when that beat is transferred. ``VOID`` is written when a set's first phase ends and holds the
 groups that the set scheduled and found void (empty, zero vector or zero own
 gain).
 

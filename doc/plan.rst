@@ -82,6 +82,10 @@ from two flags that the group's previous pass left:
 
 The step d is +1 if ``big`` and x_g < 16, -1 if ``small``, not ``big`` and
 x_g > 0, and 0 otherwise. The new exponent is x' = x_g + d.
+Below x_g = 16 a pass can therefore write values up to twice the largest
+that the group's previous pass wrote without saturating, and a larger rise in
+report power saturates the covariance until the exponent has caught up, one
+step a pass.
 
 For a group that is not empty, each mantissa (I and Q alike) becomes
 

@@ -607,7 +607,7 @@ Known weaknesses
 
 * The noise term of the balancing saturates for sets whose strongest group
   has an exponent of 3 or less and a noise far above its gains.
-* The reciprocal can lie above 1/x by up to 2.8e-5 when x has more than 16
+* The reciprocal can lie above 1/x by up to 3.03e-5 when x has more than 16
   significant bits; the powers still never sum to more than P (model test
   ``balance_random_sets``).
 * A total power of 1.0 cannot be expressed in Q0.16; 65535 is the largest.
