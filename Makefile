@@ -245,7 +245,7 @@ $(SPEED_GRADE)-layout:
 
 .PHONY: ci-checks routed-scan-shift
 
-ci-checks: model-test bench bench-fault gate-idle gate-idle-fault phases lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state signoff-function layout-check equiv-final early check-floorplan floorplan-digest floorplan-digest-fault routed-scan-shift vt-share scan-hold released released-fault $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault \
+ci-checks: model-test bench bench-fault gate-idle gate-idle-fault phases lanes8 lanes8-fault unit-arith unit-arith-fault unit-pm-step unit-pm-step-fault unit-flush unit-flush-fault unit-pm-seq unit-pm-seq-fault four-state four-state-fault signoff-function layout-check equiv-final early check-floorplan floorplan-digest floorplan-digest-fault routed-scan-shift vt-share scan-hold released released-fault $(DERIVATIVE_TARGETS) $(DERIVATIVE)-layout config-fault \
 	$(SPEED_GRADE_TARGETS) $(SPEED_GRADE)-layout
 
 routed-scan-shift: final
@@ -344,11 +344,17 @@ unit-pm-step-fault:
 		python3 tests/unit/pm_step/run.py --lanes 8 --set-limit 10000 --work $(UNIT_FAULT_DIR)/pm_set_limit
 
 # simulations that the sign-off command does not run
-.PHONY: four-state scan-shift
+.PHONY: four-state four-state-fault scan-shift
 
 four-state:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' \
 		scripts/four_state/run.sh --config $(CONFIG) --out $(BUILD)/four_state
+
+four-state-fault:
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' $(UNIT_FAULT) tests/cases/valid_clear_synchronous.patch "ERROR: wgt_tvalid x with rst_n low" \
+		scripts/four_state/run.sh --config $(CONFIG) --out $(UNIT_FAULT_DIR)/four_state_clear
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' $(UNIT_FAULT) tests/cases/port_reset_unsynchronized.patch "ERROR: port reset 0 at clk edge" \
+		scripts/four_state/run.sh --config $(CONFIG) --out $(UNIT_FAULT_DIR)/four_state_release
 
 # The routed netlist is not rebuilt here, so that a check never restarts the
 # layout. make final writes it.

@@ -66,9 +66,10 @@ set_input_delay {*}$bridge -min 0 $apb_inputs
 set_output_delay {*}$bridge -max 4000 $apb_outputs
 set_output_delay {*}$bridge -min 0 $apb_outputs
 
-# The reset ports reach the first stage of their synchronizers, and in test
-# mode every register behind the bypass. They keep the bound of operation
-# and the hold check of shift, where each is timed in its own domain.
+# The reset ports reach the first stage of their synchronizers, rst_n the
+# weight valid's asynchronous clear, and in test mode every register behind
+# the bypass. They keep the bound of operation and the hold check of shift,
+# where each is timed in its own domain.
 set reset_ports [get_ports {rst_n apb_rst_n}]
 set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]

@@ -66,9 +66,13 @@ set_input_delay {*}$bridge -min 0 $apb_inputs
 set_output_delay {*}$bridge -max 4000 $apb_outputs
 set_output_delay {*}$bridge -min 0 $apb_outputs
 
-# The reset ports are asynchronous and reach only the first stage of their
+# The reset ports are asynchronous and reach the first stage of their
 # synchronizers. One clk period bounds the wire so that the stage keeps time
 # to settle, and hold has no meaning against an unrelated edge.
+# rst_n also reaches the asynchronous clear of the weight valid register. The
+# clear's release needs no recovery or removal check, because the port reset
+# holds that register low at the two clk edges that can first see the release
+# (asserted in the four-state run). The same bound and hold exception cover it.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 set reset_ports [get_ports {rst_n apb_rst_n}]

@@ -416,11 +416,20 @@ each reset clears and what the ports show during it, in short:
 =============  ========================  ================================
 Reset          Domain                    Ports during reset
 =============  ========================  ================================
-``rst_n``      datapath, empty flags,    ``chan_tready``, ``sched_ready``
-               register file, counters,  and ``wgt_tvalid`` low, APB
-               core side of the bridge   accesses end with PSLVERR
+``rst_n``      datapath, empty flags,    ``wgt_tvalid`` low from the
+               register file, counters,  assertion, ``chan_tready`` and
+               core side of the bridge   ``sched_ready`` low from the
+                                         fourth ``clk`` edge, APB
+                                         accesses end with PSLVERR
 ``apb_rst_n``  APB side of the bridge    ``apb_pready`` low
 =============  ========================  ================================
+
+``wgt_tvalid`` falls as ``rst_n`` asserts, without a ``clk`` edge, through
+the asynchronous clear of its register, so a sink never sees a beat at an
+edge with ``rst_n`` low, at power-up included. ``chan_tready`` and
+``sched_ready`` follow the synchronizer and can take a transfer at the first
+three ``clk`` edges that see ``rst_n`` low, before the rest of the core
+enters reset.
 
 Each reset must stay low for at least 4 ``apb_clk`` periods and 16 ``clk``
 periods, whichever is longer. At the operating periods this is 40 ns, set

@@ -112,8 +112,9 @@ order. Each vector is four beats in the report's format, with its group on
 ``wgt_tdest``. ``wgt_tlast`` is high on the last beat of the set and low on
 every other beat. A void group, or one that received no power, gets a vector
 of zeros. Sets leave in the order of their commands. ``wgt_tvalid`` is low
-while the core is in reset, and a set in progress when the core reset
-asserts is abandoned.
+whenever ``rst_n`` is low (`Resets`_), so no beat is transferred at an edge
+that sees ``rst_n`` low, and a set in progress when ``rst_n`` asserts is
+abandoned.
 
 Ordering
 --------
@@ -223,10 +224,14 @@ state is synchronized into the other.
   cycles with PSLVERR, read data 0 and no effect (the bridge must see the
   core's reset state in two access cycles running). An access whose setup
   phase starts on or after the first ``apb_clk`` edge after ``rst_n`` rises
-  is served normally once the synchronizers release. ``chan_tready``, ``sched_ready`` and ``wgt_tvalid`` are
-  low while the core is in reset, and the port handshake registers enter
-  reset one cycle before the rest of the core, so that no transfer is taken
-  by logic that is being reset.
+  is served normally once the synchronizers release.
+* ``wgt_tvalid`` falls as ``rst_n`` asserts, without a ``clk`` edge, at
+  power-up too, and stays low until the core has left reset.
+* ``chan_tready`` and ``sched_ready`` follow the synchronized reset. They
+  can be high, and take a transfer, at the first three ``clk`` edges that see
+  ``rst_n`` low, and are low from the fourth until the core has left reset.
+  The rest of the core enters reset one cycle after them, so a transfer they
+  take is never taken by logic that is being reset.
 * A core reset abandons an open APB request on both sides. The core's
   read-data holding register has no reset and loads only on a new request,
   so a core reset never changes it while the bridge samples it. After its

@@ -740,7 +740,14 @@ Each reset port passes through three plain flops of its own clock, so that
 both its assertion and its release are synchronous and timed. The port
 handshake registers take the reset from the second flop and stay in reset
 until the third flop releases, so they enter reset one cycle before the rest
-of the domain and leave it together with it. Every other register has a
+of the domain and leave it together with it. ``chan_tready`` and
+``sched_ready`` can therefore still take a transfer at the first three
+``clk`` edges that see ``rst_n`` low, while the logic behind them is not yet
+in reset. The weight valid register is also cleared by ``rst_n`` itself,
+without a clock, so that ``wgt_tvalid`` is low at every edge that sees
+``rst_n`` low, at power-up too. The clear is held off in ``test_mode``. Its
+release is not timed, because the port reset still holds the register low at
+the two edges that can first see the release. Every other register has a
 synchronous reset, so that it can be a scan flop. The synchronized reset
 forces every clock gate's enable on. In ``test_mode`` the synchronized resets
 are replaced by their ports. Each reset is selected by one and-or-invert
@@ -760,8 +767,9 @@ the interface handshakes, the APB bridge and the gate enables are clocked.
 The enables and the cycle from which each is low are given under
 `Clock gates at idle`_.
 
-Every register except the reset synchronizers becomes a scan flop after the
-floorplan, and 16 chains (15 on ``clk``, one on ``apb_clk``) are stitched by
+Every register except the reset synchronizers and the weight valid register,
+for whose asynchronous clear the kit has no scan flop, becomes a scan flop
+after the floorplan, and 16 chains (15 on ``clk``, one on ``apb_clk``) are stitched by
 location after global placement, so that placement and the early checks see
 whole chains. Once the clock tree is built, and before repair, every chain
 is stitched again along the tree. The flops of each clock are cut into

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 set restored 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^((SDFH|DFFHQN)x[0-9]+_ASAP7_75t_)([A-Z]+)$} $master -> base kind flavor]} {
+  if {![regexp {^((SDFH|DFFHQN|DFFASRHQN)x[0-9]+_ASAP7_75t_)([A-Z]+)$} $master -> base kind flavor]} {
     continue
   }
   if {$flavor ne "L"} {

@@ -18,6 +18,7 @@ proc plain_register {name} {
 # takes the scan flop of its own drive and threshold voltage with the same pins.
 set swapped 0
 set kept 0
+set cleared 0
 set unswappable {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -25,6 +26,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+
+  # No scan flop has an asynchronous clear, so a register with one stays off
+  # the chains.
+  if {[string match DFFASRHQN* [$master getName]]} {
+    incr cleared
+    continue
+  }
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavor]} {
     if {![string match ICG* [$master getName]]} {
       lappend unswappable $name
@@ -54,7 +62,7 @@ foreach inst [$block getInsts] {
 # constraints are read again.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
-utl::info FLW 922 "scan flops $swapped, plain flops kept $kept"
+utl::info FLW 922 "scan flops $swapped, plain flops kept $kept, flops with an asynchronous clear $cleared"
 if {[llength $unswappable] > 0} {
   utl::error FLW 923 "no scan flop for [llength $unswappable] registers, such as [lindex $unswappable 0]"
 }

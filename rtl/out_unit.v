@@ -2,6 +2,7 @@ module out_unit (
     input  wire         clk,
     input  wire         rst,
     input  wire         rst_port,
+    input  wire         valid_clear_n,
     input  wire         scan_en,
     input  wire         cmd_start,
     output wire         fill_half,
@@ -438,17 +439,27 @@ module out_unit (
     reg [127:0] out_data;
     reg [4:0]   out_dest;
 
+    // The clear's release is not timed. The port reset still holds the
+    // register at the edges that can first see it.
+    always @(posedge unit_clk or negedge valid_clear_n) begin
+        if (!valid_clear_n) begin
+            out_valid <= 1'b0;
+        end else if (rst_port) begin
+            out_valid <= 1'b0;
+        end else if (move) begin
+            out_valid <= 1'b1;
+        end else if (transfer) begin
+            out_valid <= 1'b0;
+        end
+    end
+
     always @(posedge unit_clk) begin
         if (rst_port) begin
-            out_valid <= 1'b0;
             out_last <= 1'b0;
             out_dest <= 5'd0;
         end else if (move) begin
-            out_valid <= 1'b1;
             out_last <= stage_last;
             out_dest <= stage_dest;
-        end else if (transfer) begin
-            out_valid <= 1'b0;
         end
         if (move) begin
             out_data <= {stage_high, stage_low};

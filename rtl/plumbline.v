@@ -41,6 +41,7 @@ module plumbline #(
 
     wire rst;
     wire rst_port;
+    wire valid_clear_n;
     wire apb_rst;
     wire apb_rst_port;
 
@@ -173,6 +174,10 @@ module plumbline #(
         .rst       (rst),
         .rst_port  (rst_port)
     );
+
+    // The weight valid clears as rst_n asserts, without a clock. Scan keeps
+    // it on the synchronous reset alone.
+    assign valid_clear_n = rst_n | test_mode;
 
     reset_sync u_apb_reset (
         .clk       (apb_clk),
@@ -415,9 +420,10 @@ module plumbline #(
     );
 
     out_unit u_out_unit (
-        .clk        (clk),
-        .rst        (rst),
-        .rst_port   (rst_port),
+        .clk           (clk),
+        .rst           (rst),
+        .rst_port      (rst_port),
+        .valid_clear_n (valid_clear_n),
         .scan_en    (scan_en),
         .cmd_start  (cmd_start),
         .fill_half  (fill_half),

@@ -62,6 +62,13 @@ from = ["u_apb_bridge.rdata_held", "u_apb_bridge.error_held"]
 reason = "result held in the core from the acknowledge until the next request, and sampled in the apb domain only after the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_out_unit.out_valid"]
+modes = ["func"]
+reason = "asynchronous clear of the weight valid register, so that wgt_tvalid is low at every clk edge that sees rst_n low; its release is not sampled, because the synchronized port reset holds the register low at the two clk edges that can first see it (asserted in make four-state)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
