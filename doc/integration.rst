@@ -363,17 +363,19 @@ In mode ``shift`` the tester must:
   expect each chain to invert its data end to end when its length is odd,
   because the scan flops have only an inverting output.
 
-The chain lengths below are traced from the routed netlist of release 2.1
-(run 16, commit 120e97d, ``make signoff``) by the scan shift check, which shifted
-through every chain without a mismatch. The 15,973 scan flops are every
-register except the six flops of the two reset synchronizers.
+The chain lengths below are traced from the routed netlist of release 3.1
+(run 32, ``make signoff``) by the scan shift check, which shifted through
+every chain without a mismatch. The 15,972 scan flops are every register
+except the six flops of the two reset synchronizers and the weight valid
+register, whose asynchronous clear no scan flop of the kit has. That
+register is reset in ``shift`` through the bypassed port reset.
 
 ===========  ===========  =====  =============  ==========================
 Chains       Clock        Flops  End to end     Ports
 ===========  ===========  =====  =============  ==========================
-0 to 2       ``clk``      1061   inverted       ``scan_in[n]`` to
+0 and 1      ``clk``      1061   inverted       ``scan_in[n]`` to
                                                 ``scan_out[n]``
-3 to 14      ``clk``      1060   not inverted   ``scan_in[n]`` to
+2 to 14      ``clk``      1060   not inverted   ``scan_in[n]`` to
                                                 ``scan_out[n]``
 15           ``apb_clk``  70     not inverted   ``scan_in[15]`` to
                                                 ``scan_out[15]``
@@ -659,10 +661,10 @@ gives 573.80 ps on ``rst_n`` against 573.77 ps flat, and 650.21 ps on
 Scan chains
 ~~~~~~~~~~~
 
-The derivative has 20,534 scan flops, every register except the six of the
-two reset synchronizers, in the same 16 chains and ports. The scan shift
-check of run 24 shifted through every chain of the routed netlist without a
-mismatch. The tester must shift at least 1,365 cycles to load or unload the
+The derivative has 20,533 scan flops, every register except the six of the
+two reset synchronizers and the weight valid register, in the same 16 chains
+and ports. The scan shift check of run 34 shifted through every chain of the
+routed netlist without a mismatch. The tester must shift at least 1,365 cycles to load or unload the
 longest chain; the other rules of mode ``shift`` are those above.
 
 ===========  ===========  =====  =============  ==========================
