@@ -468,12 +468,12 @@ timed at 666.6 ps and against the derivative's records (J1 to J5).
        might not fit CI's 60 minutes.
      - The three build side by side at pinned thread counts, with the time
        stated; the released ones stop after placement if they do not fit.
-     - CI on fresh clones of 19b1b3c and 1e62e3a (32 and 39 minutes, the
-       three layouts through detailed routing), with ``make released``
+     - CI on fresh clones of 19b1b3c, 1e62e3a and bc93826 (32, 39 and 28
+       minutes, the three layouts through detailed routing), with ``make released``
        (netlists and routed DEFs of both released configurations against
        their sums) and ``make released-fault``; the derivative's sign-off
        layout checks are left to its release runs (run 31 on the 3.0
-       commit), since three side by side ran out of memory
+       commit, run 34 on 3.1's), since three side by side ran out of memory
    * - J5
      - low
      - The constraints write one ``clk`` period as the literal 740.7 in the

@@ -239,15 +239,19 @@ Use at the top
   10 ns, the top must still apply the bound from its own reset sources to
   both pins, as below for a top whose ports drive them. ``make views-check``
   applies exactly these lines at a top that wires the block through, and
-  the model then gives the block's own slack: 579.09 ps on ``rst_n`` against
-  579.09 ps flat, and 650.52 ps on ``apb_rst_n`` against 650.53 ps, at SS
-  in the sign-off build of release 2.1 (run 16, commit 120e97d).
+  the model then gives the block's own slack: 502.34 ps on ``rst_n`` against
+  502.19 ps flat, and 650.91 ps on ``apb_rst_n`` against 650.92 ps, at SS
+  in the release run of 3.1 (run 32, commit e279b84).
 
   .. code-block:: tcl
 
      set_max_delay -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] 740.7
      set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
+* ``rst_n`` also reaches ``wgt_tvalid`` through the asynchronous clear of
+  its register. Inside the block that path is held to the same reset bound,
+  and the models carry no arc for it. The fall is asynchronous, as
+  AXI4-Stream allows in reset, so the top need not time it.
 * In ``shift`` the block has no hold check from ``apb_rst_n`` to the core
   registers. The layout tool leaves exceptions with ``-to`` out of its
   models, so the ``shift`` models keep a hold arc from ``apb_rst_n`` to

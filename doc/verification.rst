@@ -593,11 +593,13 @@ all chains in shift mode at 10 ns with zero delays, and checks every
 ``scan_out`` bit, including the inversion of each chain. It fails when two
 ``scan_in`` bits are swapped (``--swap 3 5``). It does not check capture.
 
+The 4-lane layout of release 3.1 (run 32) gives:
+
 ============  ========  ======  ===============
-Chains        Clock     Flops   Net polarity
+Chains        Clock     Flops   End to end
 ============  ========  ======  ===============
-0 to 14       clk       1,158   inverting in 9
-              or 1,159          chains
+0 to 14       clk       1,060   inverting in 2
+              or 1,061          chains
 15            apb_clk   70      non-inverting
 ============  ========  ======  ===============
 
