@@ -353,6 +353,8 @@ four-state:
 four-state-fault:
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' $(UNIT_FAULT) tests/cases/valid_clear_synchronous.patch "ERROR: wgt_tvalid x with rst_n low" \
 		scripts/four_state/run.sh --config $(CONFIG) --out $(UNIT_FAULT_DIR)/four_state_clear
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' $(UNIT_FAULT) tests/cases/valid_clear_synchronous.patch "ERROR: wgt_tvalid 1 with rst_n low" \
+		scripts/four_state/run.sh --config $(CONFIG) --out $(UNIT_FAULT_DIR)/four_state_clear_busy
 	SIM_FOURSTATE='$(SIM_FOURSTATE)' SIM_FOURSTATE_RUN='$(SIM_FOURSTATE_RUN)' $(UNIT_FAULT) tests/cases/port_reset_unsynchronized.patch "ERROR: port reset 0 at clk edge" \
 		scripts/four_state/run.sh --config $(CONFIG) --out $(UNIT_FAULT_DIR)/four_state_release
 

@@ -572,19 +572,22 @@ Both resets are held for their minimum length together (40 ns), and from the
 16th ``clk`` edge and the 4th ``apb_clk`` edge on, every control output
 (``chan_tready``, ``sched_ready``, ``wgt_tvalid``, ``wgt_tlast``,
 ``wgt_tdest``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) is checked in
-every cycle, through 2,000 idle cycles, an APB read, a report and a
-command. With the reset of ``out_dest`` removed from a copy of the output
-unit it fails (``--replace``). ``rst_n`` is unknown at power-up and asserts
-at 0.1 ns, before the first ``clk`` edge, and ``wgt_tvalid`` must be 0
-10 ps after the assertion and at every ``clk`` edge while ``rst_n`` is low.
-The run also asserts that the synchronized port reset is active at the two
-``clk`` edges after ``rst_n`` rises, which is why the release of the weight
+every cycle, through 2,000 idle cycles, an APB read, a report and a command.
+With the reset of ``out_dest`` removed from a copy of the output unit it
+fails (``--replace``). ``rst_n`` is unknown at power-up and asserts at 0.1
+ns, before the first ``clk`` edge. After the burst a second command streams
+into a sink that holds ``wgt_tready`` low, and ``rst_n`` alone asserts 0.1
+ns after a falling ``clk`` edge while a beat waits, for 40 ns. At each
+assertion ``wgt_tvalid`` must be 0 10 ps later and at every ``clk`` edge
+while ``rst_n`` is low, and the abandoned set must not end. The run also
+asserts that the synchronized port reset is active at the two ``clk`` edges
+after each release of ``rst_n``, which is why the release of the weight
 valid's asynchronous clear needs no timing check. ``make four-state-fault``
 sees each check fail: with the clear removed
-(``tests/cases/valid_clear_synchronous.patch``, ``wgt_tvalid`` x at 0.11 ns)
-and with the port reset taken straight from ``rst_n``
-(``tests/cases/port_reset_unsynchronized.patch``). The assertion holds only
-for the power-up release that this run makes.
+(``tests/cases/valid_clear_synchronous.patch``), ``wgt_tvalid`` is x at 0.11
+ns and 1 at 3,525.101 ns, and with the port reset taken straight from
+``rst_n`` (``tests/cases/port_reset_unsynchronized.patch``) the port reset
+is 0 at the first release.
 
 ``make scan-shift`` traces the 16 chains of the routed netlist from each
 ``scan_out`` gate back to its ``scan_in`` through buffers and inverters,

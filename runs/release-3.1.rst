@@ -30,9 +30,11 @@ The four-state run now checks ``wgt_tvalid`` from the assertion of
 The register now also has an asynchronous clear from ``rst_n | test_mode``
 and keeps its synchronous port reset. The clear's release is not timed,
 because the port reset holds the register low at the two ``clk`` edges that
-can first see the release. The four-state run asserts that, and
-``make four-state-fault`` sees both checks fail, with the clear removed and
-with the port reset taken straight from ``rst_n``. All twelve bench runs
+can first see the release. The four-state run asserts that, and it now
+also asserts ``rst_n`` while a beat waits for the sink. ``make
+four-state-fault`` sees its checks fail, with the clear removed (x at
+power-up, 1 with the beat waiting) and with the port reset taken straight
+from ``rst_n``. All twelve bench runs
 pass at 4 and 8 lanes with unchanged workload figures, and the routed
 netlist is proved equal to the RTL (``make equiv-final``, EQUIVALENT).
 
@@ -115,3 +117,27 @@ DEF d1a6f37e and gave the figures above, with the record 20 of 20:
 The survivors are 6, 10, 14 and 26 of the draw over all modules and 92,
 94, 97, 101, 103 and 106 of the control draw, the control ones as in
 release 2.2.
+
+What failed or went unchecked
+-----------------------------
+
+* The layouts were not judged at global route before detailed routing, and
+  each has edges over capacity there (above). No attempt was made to remove
+  them, since the router left no violation and every check passes.
+* The 4-lane block's setup margin fell from +34.0 to +12.7 ps and the speed
+  grade's hold margin from +8.8 to +4.4 ps with the new placements. No
+  second placement was tried.
+* The four-state run asserts the port reset at the clear's release for two
+  resets, at power-up and with a beat waiting, at one phase each. The
+  bench's reset runs release ``rst_n`` several times, but the locked bench
+  cannot look inside the design to check it.
+* The weight valid register is on no scan chain, so scan can neither load
+  nor observe it. Capture and test patterns are not part of the hand-off.
+* The survivors of the draw over all modules were not on record for 3.0,
+  so whether 6 (a bit of the scalar unit's noise constant) and 10 (the
+  output rounding's sign) are new cannot be told. Both bars pass.
+* The speed grade's memory paths were not measured again by class on its
+  new layout. They rest on the macros' typical views, as before.
+* The integration notes' power, drop, grid and pin figures are still those
+  of runs 16 and 24, which they name. The pins and outline are unchanged
+  (``make floorplan-digest``, ``make lef-pins``).

@@ -51,6 +51,7 @@ module four_state_tb;
     integer apb_unknown;
     integer reset_samples;
     integer reset_valid;
+    integer assertion_valid;
     integer release_unheld;
     reg [1:0] rst_n_sampled;
     integer beats;
@@ -150,6 +151,7 @@ module four_state_tb;
     initial begin
         reset_samples = 0;
         reset_valid = 0;
+        assertion_valid = 0;
         release_unheld = 0;
     end
 
@@ -159,7 +161,8 @@ module four_state_tb;
                 reset_samples = reset_samples + 1;
                 if (wgt_tvalid !== 1'b0) begin
                     reset_valid = reset_valid + 1;
-                    if (reset_valid <= 5) begin
+                    assertion_valid = assertion_valid + 1;
+                    if (assertion_valid <= 3) begin
                         $display("ERROR: wgt_tvalid %b with rst_n low at %0.3f ns, after clk edge %0d",
                             wgt_tvalid, $realtime, clk_cycles);
                     end
@@ -169,6 +172,7 @@ module four_state_tb;
     endtask
 
     always @(negedge rst_n) begin
+        assertion_valid = 0;
         #0.01;
         check_reset_valid;
     end
@@ -314,6 +318,39 @@ module four_state_tb;
         end
         repeat (200) begin
             @(negedge clk);
+        end
+
+        // a core reset while a weight beat waits for the sink
+        wgt_tready = 1'b0;
+        set_done = 1'b0;
+        @(negedge clk);
+        sched_valid = 1'b1;
+        while (sched_ready !== 1'b1) begin
+            @(negedge clk);
+        end
+        @(negedge clk);
+        sched_valid = 1'b0;
+        wait_cycles = 0;
+        while (wgt_tvalid !== 1'b1 && wait_cycles < SET_TIMEOUT) begin
+            @(negedge clk);
+            wait_cycles = wait_cycles + 1;
+        end
+        if (wgt_tvalid !== 1'b1) begin
+            $display("ERROR: no weight beat within %0d cycles of the second command", SET_TIMEOUT);
+            burst_failed = 1'b1;
+        end
+        #0.1;
+        rst_n = 1'b0;
+        $display("rst_n asserted at %0.3f ns with wgt_tvalid waiting", $realtime);
+        #(RESET_NS);
+        rst_n = 1'b1;
+        wgt_tready = 1'b1;
+        repeat (200) begin
+            @(negedge clk);
+        end
+        if (set_done) begin
+            $display("ERROR: the set in progress at the core reset ended after it");
+            burst_failed = 1'b1;
         end
 
         $display("checked %0d clk cycles from rising edge %0d and %0d apb_clk cycles from rising edge %0d",
