@@ -118,6 +118,22 @@ The survivors are 6, 10, 14 and 26 of the draw over all modules and 92,
 94, 97, 101, 103 and 106 of the control draw, the control ones as in
 release 2.2.
 
+Run 33, ``plumbline_1g5``: ``SIGNOFF PASS plumbline_1g5: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels`` after 63 minutes. It rebuilt
+DEF 078d8b11 and gave the figures above at 666.6 ps, with the record 20 of
+20:
+
+.. code-block:: text
+
+   mutants   all 26 of 30 caught, control 14 of 20 caught
+   rtl       15853 of 15983 registers' next states proved equal to the RTL
+   ir        drop/VDD 0.84 %, drop/VSS 0.91257 % (at most 3)
+   clocks    port_skew/func/SS/clk 0.011182 ns (at most 0.03333)
+   faults    7 of 7
+   power     standard cells 1.367 mW idle, 47.960 mW load, 2.85% (limit 15%)
+
+Its survivors are those of run 32.
+
 What failed or went unchecked
 -----------------------------
 
