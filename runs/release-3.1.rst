@@ -152,6 +152,17 @@ What failed or went unchecked
 * The survivors of the draw over all modules were not on record for 3.0,
   so whether 6 (a bit of the scalar unit's noise constant) and 10 (the
   output rounding's sign) are new cannot be told. Both bars pass.
+* One of the sign-off mutant checks on this RTL failed before any mutant
+  was on: ``make signoff-function`` on a fresh clone of f3dc946, beside
+  other checks, stopped with ``run test=reports_sets ... does not pass on
+  the RTL as Yosys reads it`` (``tdest 1`` expected, 0 seen). The sign-off
+  command's read of the RTL (``rtl.json``) lacked the write port of
+  ``u_out_unit.groups_half``, which its first ``opt_clean`` had removed, so
+  the stream's tdest stayed 0. Twenty more runs of the same read script,
+  five of them with the same paths, gave the full netlist (md5 3ec79a7d)
+  every time. The check passed in CI on bc93826, in runs 32 and 33, and in
+  a second ``make signoff-function`` on the same clone (26 of 30, 14 of 20).
+  The cause was not found, and CI can fail on it.
 * The speed grade's memory paths were not measured again by class on its
   new layout. They rest on the macros' typical views, as before.
 * The integration notes' power, drop, grid and pin figures are still those
