@@ -8,8 +8,8 @@ Each release is a commit on main. ``make signoff SIGNOFF_FLAGS=--release``
 on a fresh clone of that commit rebuilt the layout of the run given below
 and ended ``SIGNOFF PASS``. Runs 21 and 22 are the release runs of 2.2
 themselves, runs 24 and 25 those of 2.3, one for each configuration, and
-runs 29 to 31 those of 3.0, of the speed grade, the 4-lane block and
-the derivative.
+runs 29 to 31 those of 3.0 and runs 32 to 34 those of 3.1, of the
+4-lane block, the speed grade and the derivative.
 
 =======  =======  ==================  ==================  =============  ====================================================
 Release  Commit   Configurations      Record              Sign-off runs  Summary
@@ -25,6 +25,9 @@ Release  Commit   Configurations      Record              Sign-off runs  Summary
                   ``plumbline_l8``                                       units at the east end
 3.0      d8eed01  ``plumbline_1g5``,  :doc:`release-3.0`  29, 30, 31     the 4-lane block at 1.5 GHz as a drop-in for 2.1
                   ``plumbline``,
+                  ``plumbline_l8``
+3.1      e279b84  ``plumbline``,      :doc:`release-3.1`  32, 33, 34     ``wgt_tvalid`` low whenever ``rst_n`` is low, on
+                  ``plumbline_1g5``,                                     new layouts of every configuration
                   ``plumbline_l8``
 =======  =======  ==================  ==================  =============  ====================================================
 
@@ -71,6 +74,9 @@ Run  Commit       LANES  Stage reached   WNS ps  TNS ns  Hold  Overflow  DRC  Ce
 29   d8eed01      4      detailed route  +27.8   0       +8.8  0         0    12,413 um2  :doc:`release-3.0`
 30   d8eed01      4      detailed route  +34.0   0       +7.5  0         0    12,550 um2  :doc:`release-3.0`
 31   d8eed01      8      detailed route  +16.9   0       +9.4  1         0    16,897 um2  :doc:`release-3.0`
+32   e279b84      4      detailed route  +12.7   0       +9.5  1         0    12,536 um2  :doc:`release-3.1`
+33   e279b84      4      detailed route  +23.0   0       +4.4  1         0    12,522 um2  :doc:`release-3.1`
+34   e279b84      8      detailed route  +16.6   0       +9.9  9         0    16,589 um2  :doc:`release-3.1`
 ===  ===========  =====  ==============  ======  ======  ====  ========  ===  ==========  ========================
 
 Cell area is the standard-cell area without the 18 macros (12,289 um2), from
@@ -136,3 +142,9 @@ HOME: the same DEF as release 2.1's (05fa2c3c), ``SIGNOFF PASS``. Run 31
 is that of the derivative, ``make CONFIG=plumbline_l8 signoff
 SIGNOFF_FLAGS=--release`` on a fresh clone of d8eed01 with an empty HOME:
 the same DEF as release 2.3's (2ce87233), ``SIGNOFF PASS``.
+Runs 32 to 34 are the release runs of 3.1, ``make signoff
+SIGNOFF_FLAGS=--release`` on fresh clones of e279b84 with an empty HOME, of
+``plumbline``, ``plumbline_1g5`` (at 666.6 ps) and ``plumbline_l8``. Each
+rebuilt the layout that ``make final`` had made on 924e972, whose figures
+were recorded with ``--record`` and ``--only`` on e279b84. Run 33's setup
+is at 666.6 ps.

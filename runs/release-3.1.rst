@@ -134,6 +134,22 @@ DEF 078d8b11 and gave the figures above at 666.6 ps, with the record 20 of
 
 Its survivors are those of run 32.
 
+Run 34, ``plumbline_l8``: ``SIGNOFF PASS plumbline_l8: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels`` after 103 minutes. It
+rebuilt DEF 977296f5 and gave the figures above, with the record 20 of 20:
+
+.. code-block:: text
+
+   mutants   all 27 of 30 caught, control 16 of 20 caught
+   rtl       20414 of 20544 registers' next states proved equal to the RTL
+   ir        drop/VDD 0.75971 %, drop/VSS 0.76871 % (at most 3)
+   clocks    port_skew/func/SS/clk 0.013498 ns (at most 0.037035)
+   faults    9 of 9
+   power     standard cells 1.464 mW idle, 61.659 mW load, 2.37% (limit 15%)
+
+Its survivors are 11, 14 and 26 of the draw over all modules and 90, 97,
+100 and 107 of the control draw.
+
 What failed or went unchecked
 -----------------------------
 
